@@ -1,0 +1,27 @@
+{
+  "top": "pdcch_top",
+  "files": [],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.017252, "target_ns": 1.017252},
+    {"port": "ring_clk", "period_ns": 8.0, "target_ns": 8.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "pdcch_tb",
+    "files": ["tb/pdcch_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": []
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pdcch_model.py",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_max_verdict_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
