@@ -1,0 +1,395 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import random
+import sys
+
+import pdcch_model as model
+import transmitter
+
+BANDWIDTH_CODES = {n_rb: code for code, n_rb in enumerate(model.BANDWIDTHS)}
+
+
+def subframe(n_rb, cfi, ng, cell_id, rnti, sf, sizes=(27, 31), llr_shift=22, order="ascending",
+             grants=(), others=0, decoys=0, extra=False, llr_level=4.5, noise=0.2, seed=0):
+    return {
+        "config": {"n_rb": n_rb, "ng": ng, "cell_id": cell_id, "rnti": rnti,
+                   "size_a": sizes[0], "size_b": sizes[1], "llr_shift": llr_shift},
+        "cfi": cfi, "sf": sf, "order": order, "grants": list(grants), "others": others,
+        "decoys": decoys, "extra": extra, "llr_level": llr_level, "noise": noise, "seed": seed,
+    }
+
+
+def grant(size, space, level, pick="random", alias=False):
+    return {"size": size, "space": space, "level": level, "pick": pick, "alias": alias}
+
+
+# SEARCH FOR THE WORST CASE
+
+def worst_case_rnti(n_cce, sf, start):
+    # All 44 candidates are scheduled, and no other candidate starts at the last one's CCE.
+    for rnti in range(start, 0xFFF4):
+        schedule = model.schedule_candidates(n_cce, model.hash_start(rnti, sf))
+        if len(schedule) != 44:
+            continue
+        last = schedule[-1]
+        clashes = [entry for entry in schedule
+                   if entry["cce"] == last["cce"] and (entry["level"], entry["space"]) != (8, "ue")]
+        if not clashes:
+            return rnti
+    raise RuntimeError("no RNTI schedules all 44 candidates")
+
+
+def control_size(config, cfi):
+    l_ctrl = model.control_symbols(cfi, config["n_rb"])
+    m_quad = len(model.available_regs(config["cell_id"], config["n_rb"], config["ng"], l_ctrl))
+    return m_quad, m_quad // 9
+
+
+def case_specs():
+    cases = {}
+
+    cases["ordinary"] = [
+        subframe(6, 2, 0, 0, 0x003D, 0, llr_shift=19, order="ascending", seed=101,
+                 grants=[grant(0, "ue", 1, "highest")]),
+        subframe(15, 3, 1, 77, 0x1A2B, 3, llr_shift=21, order="shuffled", seed=102, others=2,
+                 grants=[grant(1, "ue", 1)]),
+        subframe(25, 1, 0, 301, 0x7F00, 5, sizes=(20, 40), llr_shift=20, order="natural", seed=103,
+                 grants=[grant(0, "ue", 1)]),
+        subframe(50, 2, 3, 503, 0xC0DE, 9, llr_shift=22, order="shuffled", seed=104, others=2,
+                 grants=[grant(0, "ue", 1, "highest"), grant(1, "ue", 2, "highest")]),
+        subframe(75, 3, 0, 152, 0x4E21, 2, sizes=(12, 64), llr_shift=22, order="natural", seed=105,
+                 others=3, grants=[grant(1, "ue", 4, "highest"), grant(0, "ue", 1)]),
+        subframe(100, 1, 1, 0, 0x0042, 8, llr_shift=18, order="ascending", seed=106, others=1,
+                 grants=[grant(0, "common", 4, "highest")]),
+        subframe(100, 2, 2, 417, 0xFFF3, 6, llr_shift=22, order="natural", seed=107, others=4,
+                 grants=[grant(0, "ue", 2, "highest"), grant(1, "ue", 1), grant(1, "ue", 8, "highest")]),
+        subframe(100, 3, 3, 244, 0x9A5C, 4, sizes=(45, 57), llr_shift=27, order="shuffled", seed=108,
+                 others=3, llr_level=4.0, grants=[grant(0, "ue", 4, "highest"), grant(1, "ue", 8)]),
+    ]
+
+    worst = subframe(100, 3, 0, 1, 0, 7, sizes=(64, 64), llr_shift=22, order="shuffled", seed=201,
+                     decoys=8, grants=[grant(1, "ue", 8, "last", alias=True)])
+    worst["config"]["rnti"] = worst_case_rnti(control_size(worst["config"], 3)[1], 7, 0x3C00)
+    cases["worst"] = [worst]
+
+    cases["workload"] = [
+        subframe(100, 3, 1, 88, 0x5A17, 4, order="natural", seed=301, others=4,
+                 grants=[grant(0, "ue", 2), grant(1, "ue", 8)]),
+        subframe(100, 3, 1, 88, 0x5A17, 5, order="shuffled", seed=302, others=4, decoys=2,
+                 grants=[grant(1, "ue", 1)]),
+        subframe(100, 2, 1, 88, 0x5A17, 6, order="ascending", seed=303, others=6, decoys=4),
+        subframe(100, 3, 1, 88, 0x5A17, 7, order="natural", seed=304, others=3,
+                 grants=[grant(0, "common", 4), grant(1, "ue", 2), grant(0, "ue", 8)]),
+    ]
+
+    cases["smallcce"] = [
+        subframe(100, 1, 3, 36, 0x2468, 1, llr_shift=21, order="shuffled", seed=401,
+                 grants=[grant(0, "common", 8, "first", alias=True)]),
+        subframe(15, 1, 3, 5, 0x1357, 2, llr_shift=20, order="natural", seed=402,
+                 grants=[grant(0, "ue", 1, "first")]),
+    ]
+
+    cases["rb6"] = [
+        subframe(6, 1, 3, 13, 0x6001, 0, llr_shift=20, order="shuffled", seed=501,
+                 grants=[grant(0, "ue", 1)]),
+        subframe(6, 3, 2, 400, 0x6002, 9, llr_shift=19, order="natural", seed=502,
+                 grants=[grant(0, "ue", 1), grant(1, "ue", 1, "highest")]),
+    ]
+
+    cases["sleep"] = [
+        subframe(50, 2, 1, 222, 0x0B0B, 1, order="shuffled", seed=601, decoys=1),
+        subframe(50, 2, 1, 222, 0x0B0B, 2, order="ascending", seed=602),
+        subframe(100, 3, 2, 333, 0x0B0B, 3, order="natural", seed=603, others=8, decoys=4),
+    ]
+
+    cases["multi"] = [
+        subframe(100, 2, 0, 140, 0x7777, 8, order="shuffled", seed=701, others=3,
+                 grants=[grant(0, "ue", 1, "first")]),
+        subframe(100, 3, 1, 141, 0x7778, 9, order="natural", seed=702, others=2,
+                 grants=[grant(0, "common", 4), grant(1, "common", 4), grant(1, "ue", 1),
+                         grant(0, "ue", 2), grant(1, "ue", 4)]),
+    ]
+
+    cases["extra"] = [
+        subframe(50, 1, 2, 59, 0x3001, 0, order="ascending", seed=801, extra=True,
+                 grants=[grant(0, "ue", 2)]),
+        subframe(25, 2, 0, 100, 0x3002, 3, order="shuffled", seed=802, extra=True,
+                 grants=[grant(1, "ue", 1)]),
+        subframe(100, 3, 3, 467, 0x3003, 6, order="natural", seed=803, extra=True, others=2,
+                 grants=[grant(0, "ue", 2)]),
+        subframe(6, 3, 0, 11, 0x3004, 8, llr_shift=19, order="shuffled", seed=804, extra=True,
+                 grants=[grant(0, "ue", 1)]),
+    ]
+    return cases
+
+
+# PLACEMENT
+
+def overlaps(first, level, other_first, other_level):
+    return first < other_first + other_level and other_first < first + level
+
+
+def alias_prone(candidate, other, k_bits):
+    # A candidate of the same code length decodes our grant too when its circular buffer
+    # lines up with the grant's, which happens when the first CCEs differ by a multiple of 3K bits.
+    if other is candidate:
+        return False
+    if not overlaps(candidate["cce"], candidate["level"], other["cce"], other["level"]):
+        return False
+    return (72 * (candidate["cce"] - other["cce"])) % (3 * k_bits) == 0
+
+
+def pick_candidate(options, pick, rng):
+    if pick == "first":
+        return options[0]
+    if pick == "last":
+        return options[-1]
+    if pick == "highest":
+        return max(options, key=lambda entry: entry["cce"])
+    return options[rng.randrange(len(options))]
+
+
+def place_grants(spec, n_cce, rng):
+    config = spec["config"]
+    sizes = (config["size_a"], config["size_b"])
+    schedule = model.schedule_candidates(n_cce, model.hash_start(config["rnti"], spec["sf"]))
+    used = set()
+    placed = []
+    for request in spec["grants"]:
+        payload_bits = sizes[request["size"]]
+        options = []
+        for candidate in schedule:
+            if (candidate["size"], candidate["space"], candidate["level"]) != (
+                    request["size"], request["space"], request["level"]):
+                continue
+            span = set(range(candidate["cce"], candidate["cce"] + candidate["level"]))
+            if span & used:
+                continue
+            if not request["alias"] and any(
+                    alias_prone(candidate, other, payload_bits + 16) for other in schedule
+                    if sizes[other["size"]] == payload_bits):
+                continue
+            options.append(candidate)
+        if not options:
+            raise RuntimeError("subframe seed %d: no free candidate for %s" % (spec["seed"], request))
+        chosen = pick_candidate(options, request["pick"], rng)
+        used |= set(range(chosen["cce"], chosen["cce"] + chosen["level"]))
+        payload = transmitter.random_payload(rng, payload_bits)
+        placed.append(dict(chosen, payload=payload))
+    return placed, schedule, used
+
+
+def other_rnti(rng, rnti):
+    while True:
+        value = rng.randrange(0x003D, 0xFFF4)
+        if value != rnti:
+            return value
+
+
+def place_others(spec, n_cce, schedule, used, rng):
+    config = spec["config"]
+    sizes = (config["size_a"], config["size_b"])
+    pdcchs = []
+
+    # decoys sit on our own candidates with another RNTI, so the CRC must reject them
+    free = [entry for entry in schedule
+            if not set(range(entry["cce"], entry["cce"] + entry["level"])) & used]
+    for _ in range(spec["decoys"]):
+        if not free:
+            break
+        entry = free.pop(rng.randrange(len(free)))
+        span = set(range(entry["cce"], entry["cce"] + entry["level"]))
+        if span & used:
+            continue
+        used |= span
+        payload = transmitter.random_payload(rng, sizes[entry["size"]])
+        pdcchs.append({"cce": entry["cce"], "level": entry["level"],
+                       "bits": transmitter.encode_dci(payload, other_rnti(rng, config["rnti"]), entry["level"])})
+
+    for _ in range(spec["others"]):
+        for _ in range(50):
+            level = (1, 2, 2, 4, 8)[rng.randrange(5)]
+            if n_cce < level:
+                continue
+            first = level * rng.randrange(n_cce // level)
+            span = set(range(first, first + level))
+            if span & used:
+                continue
+            used |= span
+            size = (sizes[0], sizes[1], 44)[rng.randrange(3)]
+            payload = transmitter.random_payload(rng, size)
+            pdcchs.append({"cce": first, "level": level,
+                           "bits": transmitter.encode_dci(payload, other_rnti(rng, config["rnti"]), level)})
+            break
+    return pdcchs
+
+
+# SUBFRAME BUILD
+
+def build_subframe(spec):
+    rng = random.Random(spec["seed"])
+    config = spec["config"]
+    n_rb = config["n_rb"]
+    _, n_cce = control_size(config, spec["cfi"])
+
+    grants, schedule, used = place_grants(spec, n_cce, rng)
+    pdcchs = [{"cce": entry["cce"], "level": entry["level"],
+               "bits": transmitter.encode_dci(entry["payload"], config["rnti"], entry["level"])}
+              for entry in grants]
+    pdcchs += place_others(spec, n_cce, schedule, used, rng)
+
+    gains = transmitter.random_channel(rng)
+    power = transmitter.mean_channel_power(gains, 12 * n_rb)
+    amplitude = round(math.sqrt(spec["llr_level"] * (1 << config["llr_shift"]) / power))
+    channel = {"gains": gains, "amplitude": amplitude, "sigma": spec["noise"] * amplitude,
+               "order": spec["order"], "extra": spec["extra"]}
+    words = transmitter.transmit_subframe(config, spec["sf"], spec["cfi"], pdcchs, channel, rng)
+    result = model.receive_subframe(config, spec["sf"], words)
+    return {"spec": spec, "grants": grants, "words": words, "result": result, "amplitude": amplitude}
+
+
+def build_cases(names=None):
+    specs = case_specs()
+    built = {}
+    for name, subframes in specs.items():
+        if names and name not in names:
+            continue
+        built[name] = [build_subframe(spec) for spec in subframes]
+    return built
+
+
+# CASE FILES
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+
+def subframe_line(built):
+    spec = built["spec"]
+    config = spec["config"]
+    result = built["result"]
+    registers = (config["cell_id"] & 0xFF, config["cell_id"] >> 8, BANDWIDTH_CODES[config["n_rb"]],
+                 config["ng"], config["rnti"] & 0xFF, config["rnti"] >> 8,
+                 config["size_a"], config["size_b"], config["llr_shift"])
+    value = 0
+    for index, register in enumerate(registers):
+        value |= register << (24 + 8 * index)
+    value |= spec["sf"] << 20
+    value |= len(built["words"]) << 8
+    value |= len(result["dci"]) << 2
+    value |= (1 if result["sleep"] else 0) << 1
+    return "%024x" % value
+
+
+def info_line(result):
+    scheduled = len(result["decodes"])
+    return "%08x" % ((result["cfi"] << 28) | (result["l_ctrl"] << 24) | (result["n_cce"] << 16) | (scheduled << 8))
+
+
+def write_case(directory, subframes):
+    os.makedirs(directory, exist_ok=True)
+    write_lines(os.path.join(directory, "count.hex"), ["%08x" % len(subframes)])
+    write_lines(os.path.join(directory, "subframes.hex"), [subframe_line(built) for built in subframes])
+    write_lines(os.path.join(directory, "info.hex"), [info_line(built["result"]) for built in subframes])
+    write_lines(os.path.join(directory, "fft.hex"),
+                ["%036x" % ((symbol << 138) | (index << 128) | data)
+                 for built in subframes for symbol, index, data in built["words"]])
+    write_lines(os.path.join(directory, "dci.hex"),
+                ["%020x" % word for built in subframes for word in built["result"]["dci"]])
+
+
+# DUMPS
+
+DUMP_README = """\
+Intermediate results of the reference model
+===========================================
+
+Each folder <case>/<n>/ holds subframe n (from 0) of the case of the same name in
+tests/cases. Hex files are $readmemh text, one word per line, lower-case, fixed width.
+
+========================  =====================================================================
+File                      Contents
+========================  =====================================================================
+summary.txt               cfi, l_ctrl, m_quad, n_cce, y (the hash Y of the subframe),
+                          decodes, dci_words and sleep, one "name value" pair per line
+pilots.hex                pilot table words 0 .. 2*N_RB-1, 32 digits
+llr_combined.hex          LLR store words 0 .. ceil(M_quad/4)-1 before the descrambling pass
+llr_descrambled.hex       the same words after the descrambling pass
+schedule.txt              one line per decode in schedule order: index, first CCE, level,
+                          size (0 = A, 1 = B), space (0 = common, 1 = UE), all decimal
+soft_NN.hex               soft values x_s(i) of decode NN, one line per i = 0 .. K-1, 4 digits:
+                          [14:10] x_2, [9:5] x_1, [4:0] x_0, 5-bit two's complement
+decoded.txt               one line per decode: index, pass or fail, and the decoded bits
+                          c(0 .. K-1) as 20 hex digits with c(0) at bit 79 and zeros below
+dci.hex                   the expected DCI words of the subframe, 20 digits
+========================  =====================================================================
+
+LLR nibbles of bits n >= 8*M_quad in the last LLR store word are never written by the
+block. They read 0 here and must be masked in a comparison.
+"""
+
+
+def write_dumps(directory, built_cases):
+    os.makedirs(directory, exist_ok=True)
+    with open(os.path.join(directory, "README.rst"), "w") as handle:
+        handle.write(DUMP_README)
+    for name, subframes in built_cases.items():
+        for number, built in enumerate(subframes):
+            folder = os.path.join(directory, name, str(number))
+            os.makedirs(folder, exist_ok=True)
+            result = built["result"]
+            decodes = result["decodes"]
+            write_lines(os.path.join(folder, "summary.txt"), [
+                "cfi %d" % result["cfi"], "l_ctrl %d" % result["l_ctrl"],
+                "m_quad %d" % result["m_quad"], "n_cce %d" % result["n_cce"], "y %d" % result["y"],
+                "decodes %d" % len(decodes), "dci_words %d" % len(result["dci"]),
+                "sleep %d" % (1 if result["sleep"] else 0)])
+            write_lines(os.path.join(folder, "pilots.hex"), ["%032x" % word for word in result["pilots"]])
+            write_lines(os.path.join(folder, "llr_combined.hex"),
+                        ["%032x" % word for word in result["llr_combined"]])
+            write_lines(os.path.join(folder, "llr_descrambled.hex"),
+                        ["%032x" % word for word in result["llr_descrambled"]])
+            write_lines(os.path.join(folder, "schedule.txt"), [
+                "%d %d %d %d %d" % (index, entry["cce"], entry["level"], entry["size"],
+                                    1 if entry["space"] == "ue" else 0)
+                for index, entry in enumerate(decodes)])
+            results = []
+            for index, entry in enumerate(decodes):
+                x0, x1, x2 = entry["soft"]
+                write_lines(os.path.join(folder, "soft_%02d.hex" % index), [
+                    "%04x" % (((c & 0x1F) << 10) | ((b & 0x1F) << 5) | (a & 0x1F))
+                    for a, b, c in zip(x0, x1, x2)])
+                bits = 0
+                for i, bit in enumerate(entry["decoded"]):
+                    bits |= bit << (79 - i)
+                results.append("%d %s %020x" % (index, "pass" if entry["pass"] else "fail", bits))
+            write_lines(os.path.join(folder, "decoded.txt"), results)
+            write_lines(os.path.join(folder, "dci.hex"), ["%020x" % word for word in result["dci"]])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", help="folder for the case files")
+    parser.add_argument("--dumps", help="folder for the intermediate dumps")
+    parser.add_argument("--case", action="append", help="build only this case (repeatable)")
+    arguments = parser.parse_args()
+    if not arguments.out and not arguments.dumps:
+        parser.error("give --out, --dumps or both")
+
+    built_cases = build_cases(arguments.case)
+    for name, subframes in built_cases.items():
+        if arguments.out:
+            write_case(os.path.join(arguments.out, name), subframes)
+        decodes = sum(len(built["result"]["decodes"]) for built in subframes)
+        words = sum(len(built["result"]["dci"]) for built in subframes)
+        print("%-10s %2d subframes %4d decodes %3d DCI words" % (name, len(subframes), decodes, words))
+    if arguments.dumps:
+        write_dumps(arguments.dumps, built_cases)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,245 @@
+#!/usr/bin/env python3
+import random
+import sys
+
+import gen_cases
+import pdcch_model as model
+import transmitter
+
+failures = []
+
+
+def check(condition, message):
+    if not condition:
+        failures.append(message)
+    return condition
+
+
+# ROUNDING
+
+def test_rounding():
+    vectors = ((3, 1, 2), (-3, 1, -2), (1, 1, 1), (-1, 1, -1), (5, 2, 1), (6, 2, 2), (-6, 2, -2),
+               (-5, 2, -1), (7, 0, 7), ((3 << 21) - (1 << 20), 21, 3), (-(5 << 21) - (1 << 20), 21, -6))
+    for value, shift, expected in vectors:
+        check(model.rnd(value, shift) == expected, "rnd(%d, %d) != %d" % (value, shift, expected))
+    check(model.llr(100 << 22, 22) == 7 and model.llr(-(100 << 22), 22) == -7, "LLR saturation")
+
+
+# CRC
+
+def test_crc():
+    bits = [(byte >> (7 - i)) & 1 for byte in b"123456789" for i in range(8)]
+    check(model.crc16(bits) == 0x31C3, "CRC-16 of 123456789 is %04x, expected 31c3" % model.crc16(bits))
+
+    rng = random.Random(1)
+    for size in range(12, 65):
+        payload = transmitter.random_payload(rng, size)
+        rnti = rng.randrange(1 << 16)
+        coded = transmitter.attach_crc(payload, rnti)
+        check(model.crc_passes(coded, size, rnti), "CRC attach and check disagree at size %d" % size)
+        check(not model.crc_passes(coded, size, rnti ^ 0x0100), "CRC passes under a wrong RNTI")
+
+
+# GOLD SEQUENCE
+
+def direct_gold(c_init, length):
+    x1 = [1] + [0] * 30
+    x2 = [(c_init >> i) & 1 for i in range(31)]
+    for n in range(1600 + length):
+        x1.append(x1[n + 3] ^ x1[n])
+        x2.append(x2[n + 3] ^ x2[n + 2] ^ x2[n + 1] ^ x2[n])
+    return [x1[n + 1600] ^ x2[n + 1600] for n in range(length)]
+
+
+def test_gold():
+    c_inits = (0, 1, 0x7FFFFFFF, model.crs_c_init(503, 9), model.pcfich_c_init(301, 4),
+               model.pdcch_c_init(0, 0), model.pdcch_c_init(511, 9))
+    for c_init in c_inits:
+        for length in (1, 27, 28, 29, 440, 6400):
+            check(model.gold_sequence(c_init, length) == direct_gold(c_init, length),
+                  "Gold sequence differs at c_init %d, length %d" % (c_init, length))
+
+
+# INTERLEAVERS
+
+def direct_matrix_order(count):
+    rows = -(-count // 32)
+    matrix = [[None] * 32 for _ in range(rows)]
+    dummies = 32 * rows - count
+    for position in range(32 * rows):
+        matrix[position // 32][position % 32] = None if position < dummies else position - dummies
+    order = []
+    for column in model.PERMUTATION:
+        for row in range(rows):
+            if matrix[row][column] is not None:
+                order.append(matrix[row][column])
+    return order
+
+
+def test_interleaver():
+    for m_quad in range(1, 801):
+        wbar = model.interleaver_order(m_quad)
+        check(wbar == direct_matrix_order(m_quad), "REG interleaver differs at M_quad %d" % m_quad)
+        for cell_id in (0, 7, 503):
+            expected = [wbar[(m + cell_id) % m_quad] for m in range(m_quad)]
+            if not check(transmitter.interleave_quads(m_quad, cell_id) == expected,
+                         "cyclic shift differs at M_quad %d, cell %d" % (m_quad, cell_id)):
+                return
+    for k_bits in range(28, 81):
+        labelled = [[(stream, i) for i in range(k_bits)] for stream in range(3)]
+        check(list(model.circular_buffer(k_bits)) == transmitter.rate_match(labelled, 3 * k_bits),
+              "circular buffer differs at K %d" % k_bits)
+
+
+# VITERBI
+
+def reference_viterbi(soft):
+    # Written from the trellis forward, state by state, to check the model's shuffle form.
+    k_bits = len(soft[0])
+    taps = transmitter.GENERATOR_TAPS
+
+    def outputs(state, u):
+        history = [u] + [(state >> (5 - j)) & 1 for j in range(6)]
+        return [sum(history[delay] for delay in tap) & 1 for tap in taps]
+
+    def run(metrics, i):
+        offers = {}
+        for state in range(64):
+            for u in range(2):
+                branch = sum(-soft[s][i] if bit else soft[s][i] for s, bit in enumerate(outputs(state, u)))
+                following = (u << 5) | (state >> 1)
+                offers.setdefault(following, {})[state & 1] = (metrics[state] + branch) % 1024
+        chosen, decisions = [0] * 64, [0] * 64
+        for following, offer in offers.items():
+            difference = (offer[1] - offer[0]) % 1024
+            decisions[following] = 1 if 0 < difference < 512 else 0
+            chosen[following] = offer[decisions[following]]
+        return chosen, decisions
+
+    metrics = [0] * 64
+    for i in range(k_bits):
+        metrics, _ = run(metrics, i)
+    history = []
+    for i in range(k_bits):
+        metrics, decisions = run(metrics, i)
+        history.append(decisions)
+    best = 0
+    for state in range(64):
+        if 0 < (metrics[state] - metrics[best]) % 1024 < 512:
+            best = state
+    bits = []
+    state = best
+    for i in reversed(range(k_bits)):
+        bits.insert(0, state >> 5)
+        state = ((state % 32) << 1) | history[i][state]
+    return bits
+
+
+def test_viterbi():
+    rng = random.Random(2)
+    inputs = [[[0] * 28 for _ in range(3)], [[1] * 44 for _ in range(3)]]
+    for k_bits, spread in ((28, 1), (43, 2), (47, 12), (80, 12), (80, 3), (60, 7)):
+        inputs.append([[rng.randint(-spread, spread) for _ in range(k_bits)] for _ in range(3)])
+    for soft in inputs:
+        check(model.viterbi_decode(soft) == reference_viterbi(soft),
+              "Viterbi differs from the reference at K %d" % len(soft[0]))
+
+
+def test_cfi_tie():
+    check(model.decode_cfi([0] * 32, 0, 0) == 1, "CFI tie does not take the smaller CFI")
+
+
+# ROUND TRIP
+
+def round_trip_expected(payload_bits, level):
+    # Above 53 payload bits, 72 coded bits are too few for a unique tail-biting path,
+    # and even noiseless level-1 decodes fail.
+    return level > 1 or payload_bits <= 53
+
+
+def test_round_trip():
+    rng = random.Random(3)
+    for payload_bits in range(12, 65):
+        for level in model.LEVELS:
+            rnti = rng.randrange(0x003D, 0xFFF4)
+            payload = transmitter.random_payload(rng, payload_bits)
+            coded = transmitter.encode_dci(payload, rnti, level)
+            llrs = [-7 if bit else 7 for bit in coded]
+            decoded = model.viterbi_decode(model.derate_match(llrs, payload_bits + 16))
+            recovered = model.crc_passes(decoded, payload_bits, rnti) and decoded[:payload_bits] == payload
+            if round_trip_expected(payload_bits, level):
+                check(recovered, "round trip fails at size %d, level %d" % (payload_bits, level))
+
+
+# CASES
+
+def describe(entry):
+    return "CCE %d L%d size %d %s" % (entry["cce"], entry["level"], entry["size"], entry["space"])
+
+
+def is_alias(entry, intended, sizes):
+    for grant in intended:
+        if sizes[grant["size"]] != sizes[entry["size"]] or grant["payload"] != entry["payload"]:
+            continue
+        if gen_cases.overlaps(entry["cce"], entry["level"], grant["cce"], grant["level"]):
+            return True
+    return False
+
+
+def test_cases():
+    totals = {"grants": 0, "aliases": 0, "subframes": 0}
+    for name, subframes in gen_cases.build_cases().items():
+        for number, built in enumerate(subframes):
+            where = "%s/%d" % (name, number)
+            spec, result, intended = built["spec"], built["result"], built["grants"]
+            config = spec["config"]
+            sizes = (config["size_a"], config["size_b"])
+            totals["subframes"] += 1
+
+            check(result["cfi"] == spec["cfi"], "%s: CFI %d decoded, %d sent" % (where, result["cfi"], spec["cfi"]))
+            passed = [entry for entry in result["decodes"] if entry["pass"]]
+            for grant in intended:
+                found = [entry for entry in passed if (entry["cce"], entry["level"], entry["size"], entry["space"],
+                                                        entry["payload"]) == (grant["cce"], grant["level"], grant["size"],
+                                                                              grant["space"], grant["payload"])]
+                check(len(found) == 1, "%s: grant at %s recovered %d times" % (where, describe(grant), len(found)))
+                totals["grants"] += 1
+            for entry in passed:
+                if any(entry["cce"] == grant["cce"] and entry["level"] == grant["level"]
+                       and entry["size"] == grant["size"] for grant in intended):
+                    continue
+                if check(is_alias(entry, intended, sizes), "%s: unexpected pass at %s" % (where, describe(entry))):
+                    totals["aliases"] += 1
+            check(result["sleep"] == (not passed), "%s: sleep flag" % where)
+            check(len(result["dci"]) == len(passed), "%s: DCI word count" % where)
+            if result["dci"]:
+                check(result["dci"][-1] & 1 and not any(word & 1 for word in result["dci"][:-1]),
+                      "%s: last-grant flag" % where)
+
+            keys = [(entry["cce"], entry["level"], entry["size"]) for entry in result["decodes"]]
+            check(len(keys) == len(set(keys)), "%s: a candidate is decoded twice" % where)
+
+    worst = gen_cases.build_cases(["worst"])["worst"][0]["result"]
+    check(len(worst["decodes"]) == 44, "worst: %d decodes scheduled" % len(worst["decodes"]))
+    check(worst["decodes"][-1]["pass"], "worst: the last candidate does not pass")
+    return totals
+
+
+def main():
+    test_rounding()
+    test_crc()
+    test_gold()
+    test_interleaver()
+    test_viterbi()
+    test_cfi_tie()
+    test_round_trip()
+    totals = test_cases()
+    for message in failures:
+        print("FAIL " + message)
+    print("%d subframes, %d grants recovered, %d alias decodes, %d failures"
+          % (totals["subframes"], totals["grants"], totals["aliases"], len(failures)))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
