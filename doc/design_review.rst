@@ -1,0 +1,137 @@
+Hummingbird-PDCCH design review
+===============================
+
+The plan was reviewed before design work, on the customer's requirements and
+the plan alone. The review worked concrete cases through the plan, recomputed
+its budgets and kept only faults it could show with a failing case. Each
+finding was fixed in the plan, and the specification carries the fixes. A
+further general read found R1, R4, R5, R7 and R8 again, and two more cases that
+the same fixes cover: a ring write to the shadow set while an apply is pending
+(R5) and the sign flip of an LLR of -8 (R1).
+
+High severity means the block would miss its function or a requirement in
+ordinary use, medium that it would fail in a corner case or lose a margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 100 RB, CFI 3, cell ID 0 (757 REGs, 24 x 32 interleaver) the first
+       three PDCCH REGs of symbol 1 need ``c(176)``, ``c(688)`` and ``c(1200)``,
+       but a forward-only generator in the combiner offers ``c(0)`` onward.
+       About half the LLR signs are wrong and every grant is missed.
+     - High
+     - The combiner writes unscrambled LLRs, and a descrambling pass rewrites
+       the LLR store in address order (about 400 cycles). LLRs saturate at 7 in
+       magnitude, so the sign flip is exact.
+     - ``ordinary`` (nonzero cell IDs, CFI 1 to 3, grants at high CCEs)
+   * - R2
+     - An FFT in natural bin order sends words 300 to 599 first. An estimator
+       that snoops the writes meets pilot 100 while its generator offers the
+       bits of pilot 0, and a pilot-table word joins two FFT words.
+     - High
+     - The estimator reads symbol 0 back from banks 0 to 2 in address order
+       once it is complete (200 cycles).
+     - ``ordinary`` (shuffled and natural-bin word order)
+   * - R3
+     - At 100 RB, CFI 1, Ng 2 (``N_CCE`` 13) both level-8 candidates start at
+       CCE 0 and one grant leaves more than once. At 15 RB, CFI 1, Ng 2
+       (``N_CCE`` 1) the hashes take a modulo by zero.
+     - High
+     - Candidate ``m`` is scheduled only if ``m < min(M_L, floor(N_CCE / L))``,
+       and a repeated first CCE, level and size is decoded once.
+     - ``smallcce``, also in the four-state simulator
+   * - R4
+     - At 6 RB and CFI 1, dropping symbol 1 leaves 5 REGs instead of 23 and
+       every candidate fails.
+     - High
+     - The control region is CFI + 1 symbols at 6 RB, and symbol 3 reuses
+       banks 3 to 5.
+     - ``rb6`` (CFI 1 and 3)
+   * - R5
+     - A ring reset while an apply waits for ``sf_start`` clears the request
+       and the shadow together, while the ``clk`` side still sees the request
+       and can copy a changing or default set. A ``clk`` reset after an apply
+       leaves the block idle for good.
+     - High
+     - An unreset transfer register held from the request until the
+       acknowledge falls, a pending set copied at once and made active at
+       ``sf_start``, and a ``configured`` flag that makes the ring side
+       re-apply.
+     - ``resets`` (each reset alone in mid-traffic, an access in the first
+       cycle after each)
+   * - R6
+     - A ring reset of one instance mid-frame cuts a frame addressed further
+       down. The next instance completes it with bytes of the following frame
+       and writes a wrong register.
+     - Medium
+     - ``ring_in_first`` and ``ring_out_first`` mark frame starts. A cut frame
+       is discarded, and a node ignores input after a reset until the next
+       frame start.
+     - ``ring`` (the testbench models both neighbours)
+   * - R7
+     - Bank pins lie on one 84 um edge, and the 10 um channels planned for the
+       write registers fall under the 14 um blockage rule, with about 400 nets
+       leaving each channel mouth.
+     - High
+     - Three face-to-face pairs with shared 14 um channels (142.3 um in all),
+       registers and hold buffers in the channels.
+     - ``make floorplan-check`` (channel widths, blockages) and the congestion
+       map of the placement run at the channel mouths
+   * - R8
+     - The short arm (about 7,440 um2) held the engines, soft buffers and
+       verdict, 32,500 cells, 60% dense with two engines and 77% with three.
+       The unit table summed to 51,100 cells.
+     - High
+     - The de-rate-matchers and soft buffers move beside the LLR store, a third
+       engine and its SRAM go to the inside corner, and the table is corrected.
+     - ``make floorplan-check`` (short-arm density) and the congestion map of
+       the placement run
+   * - R9
+     - A grant that passes in round 3 and leaves at once cannot carry the
+       last-grant flag when nothing passes later.
+     - Medium
+     - The verdict holds the newest grant until another passes or the last
+       result is in, with a queue of ``NUM_ENGINES + 1`` words.
+     - ``backpressure`` (one early grant, several grants, ``dci_ready`` held
+       low)
+   * - R10
+     - Interpolating four channels adds 8 products to the 32 of the combining,
+       so 8 multipliers need 5 cycles a pair.
+     - Medium
+     - 10 multipliers at 4 cycles a pair.
+     - ``workload`` (symbols at the maximum rate, symbol 0 consumed before
+       symbol 2 arrives)
+   * - R11
+     - With ``dci_ready`` registered, the output register reloads at the edge
+       that takes a grant without knowing it was taken, so the grant is sent
+       twice or lost.
+     - High
+     - ``dci_ready`` gates the load enable of the output register in the same
+       cycle, within 477 ps.
+     - ``backpressure`` (``dci_ready`` random every cycle) and the placed timing
+       of the ``dci_ready`` path
+   * - R12
+     - Three engines in lockstep need 16 rounds, 4,160 cycles against 4,000.
+     - High
+     - The third engine runs its own sequencer (15 pair rounds and 14 single
+       rounds, about 3,900 cycles), and the subframe starts with a level-1
+       candidate.
+     - Decode time of 44 candidates at the two largest sizes, measured if three
+       engines are built. Not built while ``NUM_ENGINES = 2``.
+   * - R13
+     - The compared sums differ by up to 42c for a clip of c, not 36c, so clips
+       of 13 and 14 would pass the plan's test and choose wrong survivors.
+     - Medium
+     - ``42c < 512``, so the decoder inputs are clipped to 12.
+     - ACS assertion in ``acs_unit`` on the ``worst`` run
+
+The ``worst``, ``early``, ``sleep`` and ``extra`` runs of the testbench cover
+the latency bound, an early ``sf_start``, the sleep request and a dropped
+symbol, which no finding named.
