@@ -1,0 +1,22 @@
+// Two-flop synchronizer for level signals from another clock domain.
+module sync_cell #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  // No reset, so the chain always shows the source domain's present level and a local
+  // reset never makes a false edge at its output.
+  logic [WIDTH-1:0] first_stage;
+  logic [WIDTH-1:0] second_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage  <= data_in;
+    second_stage <= first_stage;
+  end
+
+  assign data_out = second_stage;
+
+endmodule
