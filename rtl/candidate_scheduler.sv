@@ -1,0 +1,415 @@
+// Search-space hashing, candidate order and round issue to the lockstep engine pair.
+module candidate_scheduler #(
+  parameter int NUM_ENGINES = 2
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          sf_go,
+  input  logic [3:0]                    sf_num,
+  input  logic [15:0]                   cfg_rnti,
+  input  logic [6:0]                    cfg_size_a,
+  input  logic [6:0]                    cfg_size_b,
+  input  logic                          fe_done,
+  input  logic [6:0]                    fe_n_cce,
+
+  output logic [NUM_ENGINES-1:0]        fill_start,
+  output logic [NUM_ENGINES-1:0][6:0]   fill_cce,
+  output logic [NUM_ENGINES-1:0][1:0]   fill_level,
+  output logic [6:0]                    fill_k,
+  input  logic [NUM_ENGINES-1:0]        fill_empty,
+  input  logic [NUM_ENGINES-1:0]        fill_full,
+
+  input  logic [NUM_ENGINES-1:0]        llr_request,
+  input  logic [NUM_ENGINES-1:0][7:0]   llr_address,
+  output logic [NUM_ENGINES-1:0]        llr_grant,
+  output logic                          dec_llr_ce,
+  output logic [7:0]                    dec_llr_addr,
+
+  output logic [NUM_ENGINES-1:0]        decode_start,
+  output logic [6:0]                    decode_k,
+  output logic [NUM_ENGINES-1:0][11:0]  decode_tag,
+  input  logic [NUM_ENGINES-1:0]        engine_idle,
+
+  output logic                          schedule_empty,
+  output logic                          dec_busy
+);
+
+  // A decode tag holds the first CCE, level, size and space in their DCI word order, then the
+  // flag of the last scheduled candidate.
+
+  localparam logic [16:0] HASH_PRIME  = 17'd65537;
+  localparam logic [15:0] HASH_FACTOR = 16'd39827;
+
+  // HASH
+  // Y(k) = 39827 * Y(k-1) mod 65537 by shift and add, one factor bit every two cycles. The
+  // first cycle doubles the sum, the second adds Y(k-1) where the bit is set. Both sums stay
+  // below 65537, so each needs at most one subtraction of the prime. The add works against
+  // 65537 - Y(k-1), prepared in the doubling cycle, so that the sum and the sum less the prime
+  // come from two adders side by side.
+  logic        hash_load;
+  logic        hash_busy;
+  logic        hash_ready;
+  logic        hash_add;
+  logic [3:0]  hash_bit;
+  logic [4:0]  hash_rounds;
+  logic [16:0] hash_y;
+  logic [16:0] hash_sum;
+  logic [3:0]  sf_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hash_load <= 1'b0;
+    end else begin
+      hash_load <= sf_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sf_go) begin
+      sf_value <= sf_num;
+    end
+  end
+
+  logic [16:0] hash_y_complement;
+  logic [17:0] doubled;
+  logic [17:0] added;
+  logic [17:0] added_wrapped;
+  logic [16:0] product;
+
+  assign doubled       = {hash_sum, 1'b0};
+  assign added         = 18'(hash_sum) + 18'(hash_y);
+  assign added_wrapped = 18'(hash_sum) - 18'(hash_y_complement);
+  assign product       = HASH_FACTOR[hash_bit] ? (added_wrapped[17] ? added[16:0] : added_wrapped[16:0]) : hash_sum;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || sf_go) begin
+      hash_busy  <= 1'b0;
+      hash_ready <= 1'b0;
+    end else if (hash_load) begin
+      hash_busy   <= 1'b1;
+      hash_ready  <= 1'b0;
+      hash_y      <= {1'b0, cfg_rnti};
+      hash_sum    <= '0;
+      hash_bit    <= 4'd15;
+      hash_add    <= 1'b0;
+      hash_rounds <= 5'(sf_value) + 5'd1;
+    end else if (hash_busy) begin
+      hash_add <= ~hash_add;
+      if (!hash_add) begin
+        hash_sum          <= (doubled >= 18'(HASH_PRIME)) ? 17'(doubled - 18'(HASH_PRIME)) : doubled[16:0];
+        hash_y_complement <= HASH_PRIME - hash_y;
+      end else begin
+        hash_bit <= hash_bit - 4'd1;
+        if (hash_bit == 4'd0) begin
+          hash_y      <= product;
+          hash_sum    <= '0;
+          hash_rounds <= hash_rounds - 5'd1;
+          if (hash_rounds == 5'd1) begin
+            hash_busy  <= 1'b0;
+            hash_ready <= 1'b1;
+          end
+        end else begin
+          hash_sum <= product;
+        end
+      end
+    end
+  end
+
+  // START OF DECODING
+  logic       fe_seen;
+  logic [6:0] n_cce;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || sf_go) begin
+      fe_seen        <= 1'b0;
+      schedule_empty <= 1'b0;
+    end else begin
+      schedule_empty <= fe_done & (fe_n_cce == 7'd0);
+      if (fe_done) begin
+        fe_seen <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fe_done) begin
+      n_cce <= fe_n_cce;
+    end
+  end
+
+  // SPREAD REMAINDERS
+  // Y mod floor(N_CCE / L) for the four levels by restoring division, one bit of Y a cycle.
+  // A level whose spread is 0 has no candidate, so its remainder is never used.
+  logic            divide_busy;
+  logic            divide_ready;
+  logic [4:0]      divide_bit;
+  logic [3:0][6:0] spread;
+  logic [3:0][6:0] remainder;
+
+  always_comb begin
+    for (int level = 0; level < 4; level++) begin
+      spread[level] = n_cce >> level;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || sf_go) begin
+      divide_busy  <= 1'b0;
+      divide_ready <= 1'b0;
+    end else if (fe_seen && hash_ready && !divide_busy && !divide_ready && n_cce != 7'd0) begin
+      divide_busy <= 1'b1;
+      divide_bit  <= 5'd16;
+      remainder   <= '0;
+    end else if (divide_busy) begin
+      for (int level = 0; level < 4; level++) begin
+        logic [7:0] partial;
+        partial = {remainder[level], hash_y[divide_bit]};
+        remainder[level] <= (partial >= 8'(spread[level])) ? 7'(partial - 8'(spread[level])) : partial[6:0];
+      end
+      divide_bit <= divide_bit - 5'd1;
+      if (divide_bit == 5'd0) begin
+        divide_busy  <= 1'b0;
+        divide_ready <= 1'b1;
+      end
+    end
+  end
+
+  // CANDIDATE WALK
+  // Per size: UE level 1 (6), UE level 2 (6), common level 4 (4), common level 8 (2),
+  // UE level 4 (2), UE level 8 (2). Candidate m exists when m < min(M, spread). A UE
+  // candidate at level 4 or 8 that starts on a common candidate of its level is dropped.
+  function automatic logic [1:0] group_level(input logic [2:0] group);
+    case (group)
+      3'd0:    return 2'd0;
+      3'd1:    return 2'd1;
+      3'd2:    return 2'd2;
+      3'd3:    return 2'd3;
+      3'd4:    return 2'd2;
+      default: return 2'd3;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] group_count(input logic [2:0] group);
+    case (group)
+      3'd0, 3'd1: return 3'd6;
+      3'd2:       return 3'd4;
+      default:    return 3'd2;
+    endcase
+  endfunction
+
+  function automatic logic group_common(input logic [2:0] group);
+    return (group == 3'd2) || (group == 3'd3);
+  endfunction
+
+  localparam int QUEUE_DEPTH = 4;
+
+  logic       walk_busy;
+  logic       walk_done;
+  logic       walk_size;
+  logic [2:0] walk_group;
+  logic [2:0] walk_m;
+  logic [6:0] walk_index;
+
+  logic [1:0] walk_level;
+  logic [6:0] walk_spread;
+  logic [6:0] walk_limit;
+  logic       walk_space;
+  logic       walk_duplicate;
+  logic       walk_exists;
+  logic       walk_stall;
+  logic       walk_group_end;
+  logic [2:0] next_group;
+  logic [6:0] next_index;
+
+  logic [2:0] queue_count;
+  logic       queue_push;
+
+  // Level, spread and candidate count of a group are loaded as the walk enters it.
+  function automatic logic [6:0] group_limit(input logic [2:0] group);
+    logic [6:0] group_spread;
+    group_spread = spread[group_level(group)];
+    return (7'(group_count(group)) < group_spread) ? 7'(group_count(group)) : group_spread;
+  endfunction
+
+  assign walk_space = ~group_common(walk_group);
+
+  always_comb begin
+    walk_duplicate = 1'b0;
+    if (walk_group == 3'd4) begin
+      walk_duplicate = (walk_index < 7'd4) & (walk_index < walk_spread);
+    end else if (walk_group == 3'd5) begin
+      walk_duplicate = (walk_index < 7'd2) & (walk_index < walk_spread);
+    end
+  end
+
+  assign walk_exists    = walk_busy & (7'(walk_m) < walk_limit);
+  assign queue_push     = walk_exists & ~walk_duplicate & (queue_count != 3'(QUEUE_DEPTH));
+  assign walk_stall     = walk_exists & ~walk_duplicate & ~queue_push;
+  assign walk_group_end = (7'(walk_m) + 7'd1 >= walk_limit);
+  assign next_group     = (walk_group == 3'd5) ? 3'd0 : walk_group + 3'd1;
+  assign next_index     = group_common(next_group) ? 7'd0 : remainder[group_level(next_group)];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || sf_go) begin
+      walk_busy <= 1'b0;
+      walk_done <= 1'b0;
+    end else if (divide_ready && !walk_busy && !walk_done) begin
+      walk_busy  <= 1'b1;
+      walk_size  <= 1'b0;
+      walk_group <= 3'd0;
+      walk_m      <= 3'd0;
+      walk_index  <= remainder[0];
+      walk_level  <= group_level(3'd0);
+      walk_spread <= spread[0];
+      walk_limit  <= group_limit(3'd0);
+    end else if (walk_busy && !walk_stall) begin
+      if (walk_group_end) begin
+        walk_group  <= next_group;
+        walk_m      <= 3'd0;
+        walk_index  <= next_index;
+        walk_level  <= group_level(next_group);
+        walk_spread <= spread[group_level(next_group)];
+        walk_limit  <= group_limit(next_group);
+        if (walk_group == 3'd5) begin
+          walk_size <= 1'b1;
+          if (walk_size) begin
+            walk_busy <= 1'b0;
+            walk_done <= 1'b1;
+          end
+        end
+      end else begin
+        walk_m     <= walk_m + 3'd1;
+        walk_index <= group_common(walk_group) ? 7'(walk_m) + 7'd1
+                    : ((walk_index + 7'd1 == walk_spread) ? 7'd0 : walk_index + 7'd1);
+      end
+    end
+  end
+
+  // CANDIDATE QUEUE
+  logic [QUEUE_DEPTH-1:0][10:0] queue_entry;  // first CCE, level, size, space
+  logic [1:0]                   queue_head;
+  logic [1:0]                   queue_tail;
+  logic [10:0]                  head_entry;
+  logic [10:0]                  next_entry;
+  logic [1:0]                   queue_pop;
+
+  assign head_entry = queue_entry[queue_head];
+  assign next_entry = queue_entry[queue_head + 2'd1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || sf_go) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      queue_head  <= queue_head + queue_pop;
+      queue_tail  <= queue_tail + 2'(queue_push);
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_entry[queue_tail] <= {walk_index << walk_level, walk_level, walk_size, walk_space};
+    end
+  end
+
+  // ROUND ISSUE
+  // A round is issued once the walk has shown whether a candidate follows it, so that the
+  // pair and the last flag are known. Both dematchers must be empty, because the pair
+  // starts its decodes together.
+  logic                            round_pending;
+  logic [NUM_ENGINES-1:0]          round_mask;
+  logic [NUM_ENGINES-1:0][11:0]    round_tag;
+  logic                            issue;
+  logic                            issue_pair;
+  logic                            launch;
+
+  assign issue      = fe_seen & ~round_pending & (&fill_empty) & ~(|fill_start)
+                    & ((queue_count >= 3'd3) | (walk_done & (queue_count != 3'd0)));
+  assign issue_pair = (queue_count >= 3'd2) & (next_entry[1] == head_entry[1]);
+  assign queue_pop  = issue ? (issue_pair ? 2'd2 : 2'd1) : 2'd0;
+  assign launch     = round_pending & (&(fill_full | ~round_mask)) & (&engine_idle) & ~(|decode_start);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || sf_go) begin
+      fill_start    <= '0;
+      round_pending <= 1'b0;
+      decode_start  <= '0;
+    end else begin
+      fill_start   <= '0;
+      decode_start <= '0;
+      if (issue) begin
+        fill_start    <= issue_pair ? NUM_ENGINES'(2'b11) : NUM_ENGINES'(2'b01);
+        round_pending <= 1'b1;
+      end else if (launch) begin
+        decode_start  <= round_mask;
+        round_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      fill_cce[0]   <= head_entry[10:4];
+      fill_level[0] <= head_entry[3:2];
+      fill_cce[1]   <= next_entry[10:4];
+      fill_level[1] <= next_entry[3:2];
+      fill_k        <= (head_entry[1] ? cfg_size_b : cfg_size_a) + 7'd16;
+      round_mask    <= issue_pair ? NUM_ENGINES'(2'b11) : NUM_ENGINES'(2'b01);
+      round_tag[0]  <= {head_entry, walk_done & (queue_count == 3'd1)};
+      round_tag[1]  <= {next_entry, walk_done & (queue_count == 3'd2)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      decode_k   <= fill_k;
+      decode_tag <= round_tag;
+    end
+  end
+
+  // BUSY
+  always_ff @(posedge clk) begin
+    if (!rst_n || sf_go) begin
+      dec_busy <= 1'b0;
+    end else begin
+      dec_busy <= fe_seen & (n_cce != 7'd0)
+                & ~(walk_done & (queue_count == 3'd0) & ~round_pending & ~(|decode_start)
+                    & (&engine_idle) & (&fill_empty));
+    end
+  end
+
+  // LLR STORE PORT
+  // The dematchers take turns, one cycle each, and each needs a word every four cycles.
+  localparam int TURN_BITS = $clog2(NUM_ENGINES);
+
+  logic [TURN_BITS-1:0] port_turn;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_turn <= '0;
+    end else begin
+      port_turn <= (port_turn == TURN_BITS'(NUM_ENGINES - 1)) ? '0 : port_turn + 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      llr_grant[engine] = (port_turn == TURN_BITS'(engine));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || sf_go) begin
+      dec_llr_ce <= 1'b0;
+    end else begin
+      dec_llr_ce <= |(llr_request & llr_grant);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dec_llr_addr <= llr_address[port_turn];
+  end
+
+endmodule

@@ -1,0 +1,218 @@
+// Grant hold, DCI queue and output register, and the sleep request.
+module verdict #(
+  parameter int NUM_ENGINES = 2
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          sf_go,
+  input  logic [3:0]                    sf_num,
+
+  input  logic [NUM_ENGINES-1:0]        result_valid,
+  input  logic [NUM_ENGINES-1:0]        result_pass,
+  input  logic [NUM_ENGINES-1:0][63:0]  result_payload,
+  input  logic [NUM_ENGINES-1:0][11:0]  result_tag,
+  output logic [NUM_ENGINES-1:0]        result_accept,
+  input  logic                          schedule_empty,
+
+  output logic                          sleep_req,
+  output logic                          dci_valid,
+  output logic [79:0]                   dci_data,
+  input  logic                          dci_ready,
+  output logic                          verdict_done
+);
+
+  localparam int DEPTH       = NUM_ENGINES + 1;
+  localparam int COUNT_BITS  = $clog2(DEPTH + 1);
+  localparam int INDEX_BITS  = $clog2(DEPTH);
+  localparam int ENGINE_BITS = $clog2(NUM_ENGINES);
+
+  logic [3:0] sf_value;
+
+  always_ff @(posedge clk) begin
+    if (sf_go) begin
+      sf_value <= sf_num;
+    end
+  end
+
+  // RESULT IN SCHEDULE ORDER
+  // The engines of a round finish together and engine e holds the earlier candidate, so the
+  // lowest valid engine is always next.
+  logic                   taken_valid;
+  logic                   taken_pass;
+  logic                   taken_last;
+  logic [78:0]            taken_word;      // DCI word without the last flag
+  logic [ENGINE_BITS-1:0] taken_engine;
+
+  always_comb begin
+    taken_valid  = 1'b0;
+    taken_engine = '0;
+    for (int engine = NUM_ENGINES - 1; engine >= 0; engine--) begin
+      if (result_valid[engine]) begin
+        taken_valid  = 1'b1;
+        taken_engine = ENGINE_BITS'(engine);
+      end
+    end
+  end
+
+  assign taken_pass = result_pass[taken_engine];
+  assign taken_last = result_tag[taken_engine][0];
+  assign taken_word = {result_payload[taken_engine], result_tag[taken_engine][11:1], sf_value};
+
+  // GRANT HOLD
+  // A passing result replaces the held grant, which is queued, and the last result queues
+  // what is held with the last flag. So one result queues at most two words.
+  logic                   held_valid;
+  logic [78:0]            held_word;
+  logic [1:0]             pushes;
+  logic                   accept;
+  logic                   sleep_now;
+  logic [79:0]            push_first;
+  logic [79:0]            push_second;
+
+  logic [DEPTH-1:0][79:0] queue_word;
+  logic [COUNT_BITS-1:0]  queue_count;
+  logic [COUNT_BITS-1:0]  queue_free;
+  logic [INDEX_BITS-1:0]  queue_head;
+  logic [INDEX_BITS-1:0]  queue_tail;
+  logic [INDEX_BITS-1:0]  queue_tail_next;
+  logic                   output_load;
+  logic                   queue_pop;
+
+  always_comb begin
+    pushes      = 2'd0;
+    push_first  = {held_word, 1'b0};
+    push_second = {taken_word, 1'b1};
+    if (taken_pass) begin
+      if (held_valid) begin
+        pushes = taken_last ? 2'd2 : 2'd1;
+      end else if (taken_last) begin
+        pushes     = 2'd1;
+        push_first = {taken_word, 1'b1};
+      end
+    end else if (taken_last && held_valid) begin
+      pushes     = 2'd1;
+      push_first = {held_word, 1'b1};
+    end
+  end
+
+  assign accept    = taken_valid & ~sf_go & (COUNT_BITS'(pushes) <= queue_free);
+  assign sleep_now = (accept & taken_last & ~taken_pass & ~held_valid) | (schedule_empty & ~sf_go);
+
+  always_comb begin
+    result_accept = '0;
+    result_accept[taken_engine] = accept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || sf_go) begin
+      held_valid <= 1'b0;
+    end else if (accept) begin
+      if (taken_pass) begin
+        held_valid <= ~taken_last;
+      end else if (taken_last) begin
+        held_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && taken_pass) begin
+      held_word <= taken_word;
+    end
+  end
+
+  // SLEEP AND DONE
+  always_ff @(posedge clk) begin
+    if (!rst_n || sf_go) begin
+      sleep_req    <= 1'b0;
+      verdict_done <= 1'b0;
+    end else begin
+      verdict_done <= (accept & taken_last) | schedule_empty;
+      if (sleep_now) begin
+        sleep_req <= 1'b1;
+      end
+    end
+  end
+
+  // DCI QUEUE
+  // Words already queued and the word on the port survive an sf_go.
+  function automatic logic [INDEX_BITS-1:0] advance(input logic [INDEX_BITS-1:0] index);
+    return (index == INDEX_BITS'(DEPTH - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  assign queue_free      = COUNT_BITS'(DEPTH) - queue_count;
+  assign queue_tail_next = advance(queue_tail);
+
+  // dci_ready reaches this load enable in the same cycle, so a word taken on an edge is
+  // replaced on that edge and is never sent twice.
+  assign output_load = ~dci_valid | dci_ready;
+  assign queue_pop   = output_load & (queue_count != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+    end else begin
+      queue_count <= queue_count + COUNT_BITS'(accept ? pushes : 2'd0) - COUNT_BITS'(queue_pop);
+      if (queue_pop) begin
+        queue_head <= advance(queue_head);
+      end
+      if (accept && pushes == 2'd1) begin
+        queue_tail <= queue_tail_next;
+      end else if (accept && pushes == 2'd2) begin
+        queue_tail <= advance(queue_tail_next);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && pushes != 2'd0) begin
+      queue_word[queue_tail] <= push_first;
+    end
+    if (accept && pushes == 2'd2) begin
+      queue_word[queue_tail_next] <= push_second;
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dci_valid <= 1'b0;
+    end else if (output_load) begin
+      dci_valid <= (queue_count != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      dci_data <= queue_word[queue_head];
+    end
+  end
+
+  // SLEEP LATENCY
+  // The last result of a subframe without a grant raises sleep_req within four cycles.
+  // sleep_req then holds until sf_go, so it must be high in the fourth cycle after the
+  // result unless an sf_go came between.
+  logic last_failed;
+  logic round_passed;
+  logic sleep_due;
+
+  always_comb begin
+    last_failed  = 1'b0;
+    round_passed = 1'b0;
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      if (result_valid[engine]) begin
+        round_passed = round_passed | result_pass[engine];
+        last_failed  = last_failed | (result_tag[engine][0] & ~result_pass[engine]);
+      end
+    end
+  end
+
+  assign sleep_due = (last_failed & ~round_passed & ~held_valid) | schedule_empty;
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ($past(sleep_due, 4) & ~$past(sf_go, 4) & ~$past(sf_go, 3) & ~$past(sf_go, 2) & ~$past(sf_go, 1))
+    |-> sleep_req);
+
+endmodule
