@@ -60,7 +60,19 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": []
+    "plusargs": [
+      "+test=ordinary",
+      "+test=worst",
+      "+test=workload",
+      "+test=smallcce",
+      "+test=rb6",
+      "+test=sleep",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=ring",
+      "+test=early",
+      "+test=extra"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pdcch_model.py",
