@@ -468,7 +468,13 @@ module reg_deinterleaver (
 
   always_comb begin
     merged = (forward_valid && forward_word == rmw_word) ? fe_llr_wdata : llr_rdata;
-    merged[32 * rmw_slot +: 32] = held_llr[rmw_entry];
+    // Decoded slot enables rather than a variable part-select, which a netlist writer can emit
+    // with a negative base that some simulators wrap to slot 0.
+    for (int s = 0; s < 4; s++) begin
+      if (rmw_slot == 2'(s)) begin
+        merged[32 * s +: 32] = held_llr[rmw_entry];
+      end
+    end
   end
 
   // STORE PORT

@@ -558,8 +558,12 @@ module sfbc_combiner (
     if (token[TAG_COPY]) begin
       llr_tag <= tag[4];
     end
-    if (llr_valid && !llr_tag.pcfich) begin
-      reg_llr[4 * {llr_tag.pair_index, llr_step} +: 4] <= llr;
+    // Decoded nibble enables rather than a variable part-select, which a netlist writer can emit
+    // with a negative base that some simulators wrap to nibble 0.
+    for (int j = 0; j < 8; j++) begin
+      if (llr_valid && !llr_tag.pcfich && {llr_tag.pair_index, llr_step} == 3'(j)) begin
+        reg_llr[4 * j +: 4] <= llr;
+      end
     end
     if (llr_valid && llr_tag.pair_index && llr_step == 2'd3) begin
       reg_symbol <= llr_tag.symbol;
