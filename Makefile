@@ -11,7 +11,7 @@ include tb/tb.mk
 include flow/flow.mk
 include checks/checks.mk
 
-.PHONY: help ci function early signoff
+.PHONY: help ci function eqcheck-placed early signoff
 
 help:
 	@echo "make ci        checks run by continuous integration"
@@ -19,4 +19,27 @@ help:
 
 # SIGN-OFF FUNCTION CHECKS
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
+
+# EQUIVALENCE OF THE PLACED NETLIST
+# Scan is held off and its outputs are left out, since the RTL has no chains.
+eqcheck-placed: place-global
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FLOW_BUILD)/5_scan_stitch.v EQ_CONSTANTS='scan_en: 0' EQ_REMOVED_PORTS=scan_out
+
+# CONSTRAINTS AND TAPS ON THE PLACED DESIGN
+early: place-global
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_scan_stitch.def --out build/signoff/early -j 4
+
+# CONTINUOUS INTEGRATION
+CI_STEPS := model-test cases-check function sim latency synth place-global eqcheck-placed early floorplan-check
+
+ci:
+	@bash checks/run_steps.sh $(CI_STEPS)
+
+# FULL BUILD AND SIGN-OFF
+# The own checks run even when the sign-off command fails, and either failure fails the target.
+signoff: layout
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
