@@ -71,7 +71,8 @@
       "+test=resets",
       "+test=ring",
       "+test=early",
-      "+test=extra"
+      "+test=extra",
+      "+test=marginal"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,17 +12,18 @@ BANDWIDTH_CODES = {n_rb: code for code, n_rb in enumerate(model.BANDWIDTHS)}
 
 
 def subframe(n_rb, cfi, ng, cell_id, rnti, sf, sizes=(27, 31), llr_shift=22, order="ascending",
-             grants=(), others=0, decoys=0, extra=False, llr_level=4.5, noise=0.2, seed=0):
+             grants=(), others=0, decoys=0, extra=False, llr_level=4.5, noise=0.2, seed=0, lossy=False):
     return {
         "config": {"n_rb": n_rb, "ng": ng, "cell_id": cell_id, "rnti": rnti,
                    "size_a": sizes[0], "size_b": sizes[1], "llr_shift": llr_shift},
         "cfi": cfi, "sf": sf, "order": order, "grants": list(grants), "others": others,
         "decoys": decoys, "extra": extra, "llr_level": llr_level, "noise": noise, "seed": seed,
+        "lossy": lossy,
     }
 
 
-def grant(size, space, level, pick="random", alias=False):
-    return {"size": size, "space": space, "level": level, "pick": pick, "alias": alias}
+def grant(size, space, level, pick="random", alias=False, optional=False):
+    return {"size": size, "space": space, "level": level, "pick": pick, "alias": alias, "optional": optional}
 
 
 # SEARCH FOR THE WORST CASE
@@ -122,7 +123,56 @@ def case_specs():
         subframe(6, 3, 0, 11, 0x3004, 8, llr_shift=19, order="shuffled", seed=804, extra=True,
                  grants=[grant(0, "ue", 1)]),
     ]
+    cases["marginal"] = marginal_specs()
     return cases
+
+
+# MARGINAL DECODES
+# Every grant of these subframes sits close to the decoding limit, so that a single wrong soft
+# value, path metric or LLR turns a pass into a fail or the reverse. Grants may alias, which puts
+# more decodes on grant data, and a grant that finds no free candidate is left out.
+
+def marginal_grants(requests):
+    return [grant(size, space, level, alias=True, optional=True) for size, space, level in requests]
+
+
+NOISY_GRANTS = ((0, "ue", 1), (1, "ue", 1), (0, "ue", 1), (1, "ue", 1), (0, "ue", 1), (1, "ue", 1),
+                (0, "ue", 2), (1, "ue", 2), (0, "ue", 2), (1, "ue", 2), (0, "common", 4), (1, "common", 4),
+                (0, "ue", 4), (1, "ue", 4), (1, "common", 8), (0, "ue", 8))
+
+NOISY_LAYOUTS = ((100, 1, 0), (50, 2, 1), (100, 1, 2), (25, 3, 0), (50, 1, 0), (15, 2, 1))
+
+NOISY_SIZES = ((27, 43), (12, 31), (20, 52), (31, 27), (40, 16))
+
+CORNER_LAYOUTS = ((50, 1, 0), (75, 1, 2), (25, 2, 1), (15, 3, 3), (75, 1, 3), (100, 1, 1), (25, 2, 3), (50, 1, 2))
+
+# RNTI and subframe pairs at the ends of the hash range: Y(sf) = 65536 (at sf 0 and sf 9),
+# Y(0) = 65536 on the way to Y(5), the largest RNTI and RNTI 1.
+HASH_CORNERS = ((0x0EB5, 0), (0xC034, 9), (0x0EB5, 5), (0xFFFF, 3), (0x0001, 7))
+
+
+def marginal_specs():
+    specs = []
+
+    # low SNR, about half of the grants lost
+    for index in range(24):
+        n_rb, cfi, ng = NOISY_LAYOUTS[index % len(NOISY_LAYOUTS)]
+        if index < len(HASH_CORNERS):
+            rnti, sf = HASH_CORNERS[index]
+        else:
+            rnti, sf = 0x1000 + 4099 * index % 0xE000, index % 10
+        specs.append(subframe(n_rb, cfi, ng, (37 * index + 11) % 504, rnti, sf,
+                              sizes=NOISY_SIZES[index % len(NOISY_SIZES)], llr_shift=18 + index % 4,
+                              order=("ascending", "shuffled", "natural")[index % 3], seed=1000 + index,
+                              llr_level=0.7, noise=0.5, lossy=True, grants=marginal_grants(NOISY_GRANTS)))
+
+    # Level-1 grants of 52 and 53 bits at the usual SNR. At a code rate this close to 1, a
+    # single erased or wrong soft value fails about half of the decodes.
+    for index, (n_rb, cfi, ng) in enumerate(CORNER_LAYOUTS):
+        specs.append(subframe(n_rb, cfi, ng, (53 * index + 7) % 504, 0x4321 + 977 * index, (3 * index) % 10,
+                              sizes=(52, 53), llr_shift=20, order="shuffled", seed=1200 + index, lossy=True,
+                              grants=marginal_grants([(index % 2, "ue", 1), (1 - index % 2, "ue", 1)] * 3)))
+    return specs
 
 
 # PLACEMENT
@@ -172,6 +222,8 @@ def place_grants(spec, n_cce, rng):
                     if sizes[other["size"]] == payload_bits):
                 continue
             options.append(candidate)
+        if not options and request["optional"]:
+            continue
         if not options:
             raise RuntimeError("subframe seed %d: no free candidate for %s" % (spec["seed"], request))
         chosen = pick_candidate(options, request["pick"], rng)

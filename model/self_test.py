@@ -187,8 +187,10 @@ def is_alias(entry, intended, sizes):
 
 
 def test_cases():
-    totals = {"grants": 0, "aliases": 0, "subframes": 0}
+    totals = {"grants": 0, "aliases": 0, "subframes": 0, "lossy": 0, "lossy_recovered": 0}
+    lossy = {}
     for name, subframes in gen_cases.build_cases().items():
+        lossy[name] = [0, 0]
         for number, built in enumerate(subframes):
             where = "%s/%d" % (name, number)
             spec, result, intended = built["spec"], built["result"], built["grants"]
@@ -202,6 +204,11 @@ def test_cases():
                 found = [entry for entry in passed if (entry["cce"], entry["level"], entry["size"], entry["space"],
                                                         entry["payload"]) == (grant["cce"], grant["level"], grant["size"],
                                                                               grant["space"], grant["payload"])]
+                if spec.get("lossy"):
+                    check(len(found) <= 1, "%s: grant at %s recovered %d times" % (where, describe(grant), len(found)))
+                    lossy[name][0] += 1
+                    lossy[name][1] += len(found)
+                    continue
                 check(len(found) == 1, "%s: grant at %s recovered %d times" % (where, describe(grant), len(found)))
                 totals["grants"] += 1
             for entry in passed:
@@ -218,6 +225,13 @@ def test_cases():
 
             keys = [(entry["cce"], entry["level"], entry["size"]) for entry in result["decodes"]]
             check(len(keys) == len(set(keys)), "%s: a candidate is decoded twice" % where)
+
+    # Subframes near the decoding limit must lose some of their grants and keep others.
+    for name, (sent, recovered) in lossy.items():
+        if sent:
+            check(0 < recovered < sent, "%s: %d of %d grants near the decoding limit recovered" % (name, recovered, sent))
+            totals["lossy"] += sent
+            totals["lossy_recovered"] += recovered
 
     worst = gen_cases.build_cases(["worst"])["worst"][0]["result"]
     check(len(worst["decodes"]) == 44, "worst: %d decodes scheduled" % len(worst["decodes"]))
@@ -236,8 +250,10 @@ def main():
     totals = test_cases()
     for message in failures:
         print("FAIL " + message)
-    print("%d subframes, %d grants recovered, %d alias decodes, %d failures"
-          % (totals["subframes"], totals["grants"], totals["aliases"], len(failures)))
+    print("%d subframes, %d grants recovered, %d of %d grants near the decoding limit recovered, "
+          "%d alias decodes, %d failures"
+          % (totals["subframes"], totals["grants"], totals["lossy_recovered"], totals["lossy"],
+             totals["aliases"], len(failures)))
     return 1 if failures else 0
 
 
