@@ -82,3 +82,43 @@ set place_density 0.60
 set slvt_limit 0.28
 set setup_margin 0
 set max_wire_length 200
+
+# CORNERS
+# Hold is repaired at SS and FF together. The fakeram views are typical only and serve both.
+set liberty_ff [concat \
+    [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,SLVT}_FF_nldm_2*.lib.gz] \
+    [glob $lib_dir/asap7sc7p5t_SEQ_{LVT,SLVT}_FF_nldm_220123.lib] \
+    $lib_dir/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+    $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib]
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# CLOCK TREE
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 25                    ;# ps, within the port register window
+set cts_max_sink_slew 50               ;# ps at SS, under the 60 ps clock pin limit at TT
+set cts_cluster_size 20
+set cts_cluster_diameter 30            ;# um
+set clock_wire_layer M5
+set macro_clock_pin clk
+set macro_leaf_buffer BUFx16f_ASAP7_75t_L  ;# a fakeram clock pin is 25 fF
+set port_buffer BUFx4_ASAP7_75t_L
+set hold_margin 8
+
+# GLOBAL ROUTE
+set clock_layers M4-M7
+set route_adjustment 0.25
+set congestion_iterations 100
+
+# DETAILED ROUTE AND FILL
+set route_threads 8
+set route_end_iteration 64
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat $tap_cell $filler_cells]
+
+# ECO
+set eco_rounds 2
+
+# FINAL AND VIEWS
+set lyt_file $platform_dir/KLayout/asap7.lyt
+set cell_gds [glob $platform_dir/gds/asap7sc7p5t_28_{L,SL,R}_220121a.gds]
