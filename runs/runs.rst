@@ -1,0 +1,46 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at SS (0.63 V, 100 C) with 5%
+OCV and 30 ps setup uncertainty; hold is the worst of SS and FF. Records are in
+this folder under the run's number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Outcome
+   * - 01
+     - synthesis
+     - -190.8 ps (ideal clocks)
+     - -14,948 ps
+     - not timed
+     - n/a
+     - n/a
+     - 8,901.7 um2 cells, 60,333 cells
+     - ``NUM_ENGINES`` stays 2; outline sized from this area
+   * - 02
+     - detailed placement
+     - +71.9 ps (ideal clocks)
+     - 0
+     - not timed
+     - 0 (trial global route)
+     - not run
+     - 10,045.5 um2 cells, 62,499 cells
+     - placed timing within the stage's bound
+   * - 03
+     - routed GDS, whole sign-off
+     - +49.2 ps
+     - 0
+     - +3.7 ps
+     - 0
+     - 7 (M6.W.2)
+     - 49,675.1 um2 die, 70,837 placed cells
+     - SIGNOFF FAIL: crossings, electrical, clocks, drc, mutants, record
