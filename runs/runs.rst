@@ -20,7 +20,7 @@ this folder under the run's number.
    * - 01
      - synthesis
      - -190.8 ps (ideal clocks)
-     - -14,948 ps
+     - -54,036 ps (synthesis report)
      - not timed
      - n/a
      - n/a
