@@ -55,7 +55,7 @@ Results
   was left to place them. Engine 0's de-rate-matcher sits in the northeast of
   the tall arm.
 
-The placed WNS of +71.9 ps meets the specification's bound for this stage
+The placed WNS of +71.9 ps (timing excerpt in 02_placement_timing.txt) meets the specification's bound for this stage
 (no worse than -51 ps). Hold, the shift mode and the clock tree are not judged at
 this stage.
 
