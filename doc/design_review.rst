@@ -30,7 +30,9 @@ ordinary use, medium that it would fail in a corner case or lose a margin.
      - The combiner writes unscrambled LLRs, and a descrambling pass rewrites
        the LLR store in address order (about 400 cycles). LLRs saturate at 7 in
        magnitude, so the sign flip is exact.
-     - ``ordinary`` (nonzero cell IDs, CFI 1 to 3, grants at high CCEs)
+     - ``ordinary`` (nonzero cell IDs, CFI 1 to 3, grants at high CCEs) and
+       ``marginal`` (low-SNR subframes, where one wrong LLR sign changes a
+       result)
    * - R2
      - An FFT in natural bin order sends words 300 to 599 first. An estimator
        that snoops the writes meets pilot 100 while its generator offers the
@@ -123,15 +125,43 @@ ordinary use, medium that it would fail in a corner case or lose a margin.
      - The third engine runs its own sequencer (15 pair rounds and 14 single
        rounds, about 3,900 cycles), and the subframe starts with a level-1
        candidate.
-     - Decode time of 44 candidates at the two largest sizes, measured if three
-       engines are built. Not built while ``NUM_ENGINES = 2``.
+     - Not exercised. Run 01 kept ``NUM_ENGINES`` at 2, so the third engine
+       is not built. With two engines the decoder unit bench measures 5,565
+       cycles for 44 decodes at 64 bits.
    * - R13
      - The compared sums differ by up to 42c for a clip of c, not 36c, so clips
        of 13 and 14 would pass the plan's test and choose wrong survivors.
      - Medium
      - ``42c < 512``, so the decoder inputs are clipped to 12.
-     - ACS assertion in ``acs_unit`` on the ``worst`` run
+     - ACS assertion in ``acs_unit`` on the ``worst`` and ``marginal`` runs
 
-The ``worst``, ``early``, ``sleep`` and ``extra`` runs of the testbench cover
-the latency bound, an early ``sf_start``, the sleep request and a dropped
-symbol, which no finding named.
+The testbench has twelve runs: ``ordinary``, ``worst``, ``workload``,
+``smallcce``, ``rb6``, ``sleep``, ``backpressure``, ``resets``, ``ring``,
+``early``, ``extra`` and ``marginal``. The ``worst``, ``early``, ``sleep`` and
+``extra`` runs cover the latency bound, an early ``sf_start``, the sleep request
+and a dropped symbol, which no finding named. The ``marginal`` run keeps
+decodes close to the decoding limit, so a single wrong soft value, path metric
+or LLR changes a result, which no high-SNR case shows.
+
+
+Design as built
+---------------
+
+The fixes stand in the design as reviewed, with these outcomes.
+
+* R7. The bank channels are 14.04 um wide (260 sites), and the floorplan stage
+  blocks every gap under 14 um (specification, section Floorplan).
+* R8. The short arm holds 17,395 cells at 34.8% local density after detailed
+  placement (run 02), under the 40% bound. The de-rate-matchers, at about
+  18,000 cells together, overfilled the placement guide beside the LLR store
+  (101%), so the guide was removed and the placer places them in the tall arm
+  (run 02).
+* R12. Two engines decode 44 candidates at 64 bits in 5,565 cycles against the
+  6,000 allowed (decoder unit bench), and a third engine would add about
+  17,000 cells to a block already above its planned size (run 01). The third
+  engine and its sequencer are therefore not built.
+* R13. The decoder inputs are clipped to 12, and the assertion in ``acs_unit``
+  checks every trellis step in every run of the testbench.
+* The latency bound holds with 8,401 cycles in the ``worst`` run, and the
+  sleep request rises at most 2 cycles after the last result in the verdict
+  unit bench.

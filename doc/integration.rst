@@ -14,39 +14,49 @@ description. Sizes, budgets and the floorplan are derived in the specification.
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout of the project. None has
-been built yet.
+``make layout`` builds the views from a clean checkout, through synthesis and
+the layout flow, into ``build/flow/`` and ``build/flow/views/``. No run record
+gives figures from them yet. Timing, power and IR drop will come from the
+sign-off runs, which are recorded with the other runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 20 55 25
 
    * - View
      - Content
-     - Status
+     - File under ``build/flow/``
    * - Routed GDS
-     - Full layout with the kit cells and SRAM macros merged
-     - Not yet built
+     - Full layout with the kit's cells merged. The kit has no GDS for the SRAM
+       macros, so they stand as empty cells (black boxes) named after the macro.
+     - ``final.gds``
    * - Abstract LEF
-     - Outline, pins and obstructions over the L on every layer, with the notch
-       left free
-     - Not yet built
-   * - Final netlist
-     - Verilog after scan stitching and repair, for chip-level simulation and
-       timing
-     - Not yet built
+     - Bounding box, pins, and obstructions over the two rectangles of the L on
+       every layer, with the notch left free
+     - ``views/pdcch_top.lef``
    * - Liberty
-     - Timing model of the block at SS (0.63 V, 100 C) and FF
-     - Not yet built
+     - Timing model at SS (0.63 V, 100 C) and at FF, in the ``func`` mode. Each
+       corner is written in a session of its own, because with both corners
+       loaded the FF view takes the SS clock-to-output and would hide hold
+       problems at the next level.
+     - ``views/pdcch_top_ss.lib``, ``views/pdcch_top_ff.lib``
+   * - Final netlist
+     - Verilog after scan stitching and repair, without tap and filler cells,
+       for chip-level simulation and timing
+     - ``views/pdcch_top.v``
    * - SPEF
-     - Parasitics of the routed block
-     - Not yet built
+     - Parasitics of the routed block. The kit has one set of extraction rules,
+       so the two corners' files are the same.
+     - ``views/pdcch_top_ss.spef``, ``views/pdcch_top_ff.spef``
    * - SDC
-     - Constraints of the ``func`` and ``shift`` modes as used for sign-off
-     - Kept with the project
+     - The ``func`` mode as the flow ends, without the ``set_driving_cell``
+       lines, because the chip's own drivers take their place. The ``shift``
+       mode stays with the project's constraints.
+     - ``views/pdcch_top.sdc``
    * - Timing reports
-     - Setup and hold at SS and FF, with the ``acs_loop`` group on its own
-     - Not yet built
+     - Setup at SS and hold at SS and FF from the final stage, with the
+       ``acs_loop`` group on its own
+     - ``reports/``
 
 The SRAM Liberty is typical only and is derated by 10% at all corners. Figures
 that rest on it are estimates.
@@ -56,11 +66,11 @@ Outline and pins
 ----------------
 
 The outline is an L whose bounding box has a width of 1.5 times its height, with
-the northeast third of the width and half of the height cut out. The current
-estimate is a bounding box of 258.7 x 172.5 um and a notch of 86.2 x 86.2 um.
-It comes from the planned cell area and will be replaced by the first
-synthesis, and the outline is frozen at RTL freeze (specification, section
-Floorplan).
+the northeast third of the width and half of the height cut out. The bounding
+box is 272.970 x 181.980 um (49,675.1 um2), the notch 90.99 x 90.99 um, and the
+L 41,395.9 um2 (run 02). The outline is frozen with the RTL at commit 9a65b7b.
+The plan had estimated a bounding box of 258.7 x 172.5 um from a smaller cell
+area (specification, section Floorplan).
 
 The notch is reserved for the front end's power sequencer. The block puts
 nothing in it on any layer, and the abstract LEF leaves it free. Outside the
@@ -76,13 +86,13 @@ Clocks
 ------
 
 ``clk`` runs at 983.04 MHz, 32 times the 30.72 Msps sample rate, and all ports
-except the ring and the resets is synchronous to it. ``ring_clk`` runs at
+except the ring and the resets are synchronous to it. ``ring_clk`` runs at
 125 MHz and needs no phase or frequency relation to ``clk``. In the ``shift``
 mode both clocks run at 100 MHz.
 
 Port budgets count from the mean clock arrival at the block's port registers.
 Chip-level timing must therefore use the block's Liberty, which carries the
-clock tree latency. The latency is not yet measured.
+clock tree latency. No run record gives the latency yet.
 
 The chip must keep to the drive and load that sign-off assumes. Inputs are
 driven at least as strongly as ``BUFx2_ASAP7_75t_R``, and outputs are loaded
@@ -105,8 +115,10 @@ A reset of one domain alone has the effects listed in the interface
 description, section Resets. For integration two of them matter.
 
 * After ``rst_n`` alone the instance re-applies its configuration by itself.
-  ``sf_start`` pulses that arrive before the re-apply has completed are ignored,
-  so one subframe may be lost.
+  The set is pending again at the first edge that takes ``sf_start`` after a
+  long reset, and about 28 ns after ``rst_n`` falls at the latest after a short
+  one (interface description, section Release timing). An ``sf_start`` before
+  then is ignored, and that subframe is lost.
 * After ``ring_rst_n`` alone the host must write and apply that instance again.
   Until then the instance decodes with its old configuration.
 
@@ -145,7 +157,8 @@ a frame comes back four cycles after it left, plus the host's registers.
 The ring ports are registered on both sides, so the timing between neighbours
 is closed at chip level with the block's Liberty. To keep hold between
 neighbours, the ``ring_clk`` skew between two instances must stay below the
-shortest clock-to-output of ``ring_out_*``, which is not yet measured.
+shortest clock-to-output of ``ring_out_*``. The FF Liberty view carries it, and
+no run record gives it yet.
 
 An instance in ring reset forwards nothing, which interrupts the chain for all
 instances behind it. We recommend resetting the ring domains of the four
@@ -173,12 +186,13 @@ Sleep request
 interface description, section Ports. It rises within 4 cycles of the last CRC
 result of a subframe with no grant, and at most 13,000 cycles after the last
 control RE (specification, section Cycle budgets), early enough for the front
-end to power down during the fourth symbol. It stays high until the next
-``sf_start`` is taken.
+end to power down during the fourth symbol. The measured figures are in section
+Results.
 
-The request only says that the rest of the current subframe can be skipped.
-Because it falls only after the next ``sf_start``, the power sequencer must wake
-the front end for the next subframe by its own timing.
+The request only says that the rest of the current subframe can be skipped. It
+falls at the second edge after the edge that takes the next accepted
+``sf_start``, so the power sequencer must wake the front end for the next
+subframe by its own timing.
 
 
 Scan
@@ -202,24 +216,23 @@ Scan
      - 100 MHz during shift
 
 Capture runs with ``scan_en`` low, and only the shift mode is timed for test.
-The chains are stitched
-by location after placement, so their order, lengths and the position of the
-``ring_clk`` chain are read from the final netlist. None is measured yet.
+The chains are stitched by location after placement, so their order is read
+from the final netlist. Run 02 stitched eight ``clk`` chains of 1,525 flops on
+``scan_in[7:0]`` and one ``ring_clk`` chain of 127 flops on ``scan_in[8]``.
 
 
 Power
 -----
 
-The block has one supply pair. Its grid runs on the M1 and M2 rails, M5 straps
-over the macros and M8 and M9 straps everywhere except the notch, and the chip
+The block has one supply pair. Its grid runs on the M1 and M2 rails, M7 straps,
+M5 straps over the macros, and M8 and M9 straps over the whole L, and the chip
 grid connects to the M8 and M9 straps. IR analysis assumes 2.5 mW per SRAM.
 
 The block holds its static drop to the specification's limit in section
 Results. The drops of the block and of the chip grid add, so the chip must keep
 its drop at the block's straps within what the rail budget leaves after the
-block's share. The power
-of the block comes from the sustained workload run of the testbench and is not
-yet measured.
+block's share. The power of the block comes from the sustained workload run of
+the testbench. Neither figure is measured yet.
 
 
 What the integrator provides
@@ -242,32 +255,33 @@ Results
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 44
 
    * - Figure
      - Specification's limit
      - Measured
    * - Setup slack, ``func``, SS
      - 0 ps or more
-     - Not yet measured
+     - +71.9 ps placed with ideal clocks (run 02). Routed figure not yet
+       recorded.
    * - Hold slack, SS and FF
      - 0 ps or more
-     - Not yet measured
+     - Not yet recorded
    * - SLVT share of instances
      - 28% at most
-     - Not yet measured
+     - 1.93% placed (run 02)
    * - Static IR drop per rail
      - 3% at most
      - Not yet measured
    * - Verdict after the last control RE
      - 13,000 cycles at most
-     - Not yet measured
+     - 8,401 cycles (run ``worst``)
    * - Sleep request after the last CRC result
      - 4 cycles at most
-     - Not yet measured
+     - 2 cycles (verdict unit bench)
    * - Synthesized cells
      - 147,000 at most
-     - Not yet measured
+     - 60,333 (run 01)
    * - Power
      -
      - Not yet measured

@@ -255,6 +255,11 @@ accepted ``sf_start`` makes a pending set active, latches ``sf_number``, clears
 ``sleep_req`` and opens a new subframe. An ``sf_start`` with no valid set has no
 effect. ``sf_number`` must lie in 0 to 9.
 
+When the edge ``t`` takes an accepted ``sf_start``, the new subframe starts at
+edge ``t + 1`` and ``sleep_req`` is low from edge ``t + 2``. An FFT word taken at
+edge ``t`` belongs to the old subframe, and the first word of the new one may be
+taken at edge ``t + 1``.
+
 ``sleep_req`` rises within 4 cycles of the last scheduled CRC result when no
 candidate of the subframe passed, and with no candidate scheduled it rises
 within 4 cycles of the end of the descrambling pass. It stays high until the
@@ -391,7 +396,7 @@ unchanged. Unused bits read 0.
      - ``BANDWIDTH``
      - [2:0] 0 to 5 for 6, 15, 25, 50, 75 and 100 RB
      - 5
-     - Written only when the byte is 0 to 5, otherwise ignored
+     - Written only when the whole byte is 0x00 to 0x05
    * - 0x03
      - ``PHICH_NG``
      - [1:0] 0 to 3 for Ng of 1/6, 1/2, 1 and 2
@@ -411,12 +416,12 @@ unchanged. Unused bits read 0.
      - ``DCI_SIZE_A``
      - [6:0] payload bits, 12 to 64
      - 27
-     - Written only when the byte is 12 to 64, otherwise ignored
+     - Written only when the whole byte is 0x0C to 0x40
    * - 0x07
      - ``DCI_SIZE_B``
      - [6:0] payload bits, 12 to 64
      - 31
-     - Written only when the byte is 12 to 64, otherwise ignored
+     - Written only when the whole byte is 0x0C to 0x40
    * - 0x08
      - ``LLR_SHIFT``
      - [4:0] rounding shift of the combiner sums
@@ -438,7 +443,9 @@ unchanged. Unused bits read 0.
      -
      - Writes ignored
 
-Cell IDs 504 to 511 are accepted and used as given.
+A byte with bit 7 set is therefore ignored by ``BANDWIDTH``, ``DCI_SIZE_A`` and
+``DCI_SIZE_B`` even when its low bits are in range (0x85 leaves ``BANDWIDTH`` as
+it was). Cell IDs 504 to 511 are accepted and used as given.
 
 Apply handshake
 ~~~~~~~~~~~~~~~
@@ -485,15 +492,15 @@ in reset.
      - Kept
      - Defaults
    * - Pending and active sets
-     - Cleared
+     - Cleared, the active set to zero
      - Kept, decoding goes on with them
    * - ``configured``
      - Cleared, so the ring side re-applies its shadow set
      - Kept
    * - Apply in flight
      - Completes after the release, or is re-done by the re-apply
-     - Completes with the values loaded at its start, or is dropped. A partial
-       set is never copied.
+     - Completes with the values loaded when its request rose. An apply whose
+       request has not risen yet is dropped. A partial set is never copied.
    * - Automatic re-apply
      - Takes place if a host apply came before
      - Disabled until the next host apply
@@ -504,13 +511,14 @@ in reset.
      - Words dropped until a subframe opens again
      - Not affected
    * - ``sf_start``
-     - Ignored until the re-applied set is pending
+     - Ignored until the re-applied set is pending (section Release timing)
      - Not affected
    * - ``sleep_req``, ``dci_valid``
      - Low
      - Not affected
    * - Ring port
-     - Works, ``CONTROL[1]`` reads 0 until the re-apply
+     - Works. ``CONTROL[1]`` reads 0 until the re-apply lands. After a host
+       apply, ``CONTROL[0]`` reads 1 while the re-apply waits for the release.
      - ``ring_out_valid`` low, input dropped until the next first byte after
        the release
 
@@ -538,6 +546,11 @@ Edges are the rising edges of the domain's clock.
    * - Reset port rises
      - The internal reset is released at the second edge after. Inputs are first
        taken at the third edge after.
+   * - ``rst_n`` rises, with a host apply since the last ring reset
+     - The re-applied set is pending at the third ``clk`` edge after, so an
+       ``sf_start`` taken at that edge is accepted. After a pulse shorter than
+       about three ``ring_clk`` cycles the set is pending no later than three
+       ``ring_clk`` cycles plus four ``clk`` cycles after ``rst_n`` fell.
    * - ``test_mode`` high
      - The internal reset follows the reset port directly.
 
@@ -579,9 +592,9 @@ Where requests meet
      - The front end owns it from the start of a subframe until ``fe_done`` and
        the decoder from ``fe_done`` until the next subframe starts.
    * - Two de-rate-matchers on the one LLR read port
-     - One read a cycle. The order is free, because each soft buffer depends
-       only on its own candidate's LLRs and the store is not written during
-       decoding. Only the fill time changes.
+     - They take the port on alternate cycles. Each soft buffer depends only on
+       its own candidate's LLRs and the store is not written during decoding,
+       so the turn order changes no result.
    * - Survivor SRAM, pass 2 writes against traceback reads
      - The pair writes the same address in lockstep during pass 2 and reads
        during the traceback. The next pass 2 starts after the traceback ends,

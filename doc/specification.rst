@@ -11,10 +11,14 @@ The modem carries one instance per downlink component carrier, four in all.
 The block runs on ``clk`` at 983.04 MHz, which is 32 times the 30.72 Msps sample
 rate, with a period of 1017.25 ps. Configuration arrives on an 8-bit daisy-chained
 register ring clocked by ``ring_clk`` at 125 MHz, asynchronous to ``clk``. We
-harden it in ASAP7 as one flat block (sign-off level ``pdcch``) of about 49,000
-placed standard cells and nine SRAM macros. The number of Viterbi engines is set
-by the parameter ``NUM_ENGINES``, which is 2. The first synthesis may raise it
-to 3, and the cost of a third engine is noted where it matters.
+harden it in ASAP7 as one flat block (sign-off level ``pdcch``) with nine SRAM
+macros. Synthesis gives 60,333 cells (run 01), and placement with scan and
+repair 62,499 (run 02). The number of Viterbi engines is set by the parameter
+``NUM_ENGINES``, which is 2 (section Units).
+
+The RTL is frozen at commit 9a65b7b, and the outline is frozen with it (section
+Floorplan). A later RTL change needs a reason from a report, a review or a
+failing test.
 
 All outputs are bit-exact against the team's reference model, which follows the
 rules below. Where a rule refers to 3GPP it means TS 36.211, 36.212 and 36.213
@@ -57,80 +61,101 @@ bound is derived in section Cycle budgets.
 Units
 -----
 
-Data flows from west to east: FFT port, symbol buffer, estimator and combiner,
-LLR store, descrambling pass, de-rate-matchers, engines and verdict. The cell
-counts are the planning estimates and are replaced by the synthesis figures.
+Data flows from west to east through the FFT port, symbol buffer, estimator and
+combiner, LLR store, descrambling pass, de-rate-matchers, engines and verdict.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 62 12
+   :widths: 22 78
 
    * - Module
      - Function
-     - Cells (estimate)
    * - ``symbol_buffer``
      - Registers the FFT port, writes each word into one of six banks (three per
        symbol, two symbols in flight), counts the words of each symbol and serves
        reads to the estimator and combiner. Write pipeline registers and hold
        buffers stand in the bank channels, and a capture register sits at each
        bank read port.
-     - 3,000
    * - ``crs_estimator``
      - Reads symbol 0 back once it is complete, descrambles the pilots of both
        ports and antennas and writes the pilot table.
-     - 1,500
    * - ``gold_sequence``
      - Gold sequence generator with the 1600-step advance, 32 bits a cycle. It
        serves the CRS, PCFICH and the descrambling pass in turn, always in
        ascending order.
-     - 1,000
    * - ``sfbc_combiner``
      - PCFICH decoding, then for each PDCCH REG the pilot interpolation, the
        Alamouti combining over both antennas and the LLR rounding. It holds 10
        multipliers and takes 4 cycles a pair of REs.
-     - 9,000
    * - ``reg_deinterleaver``
      - Skips the PCFICH and PHICH REGs, numbers the others, applies the
        sub-block permutation and the cell-specific cyclic shift, and writes the
        32 LLR bits of each REG by read-modify-write with a forwarding register.
-     - 1,500
    * - ``llr_descrambler``
      - The descrambling pass over the LLR store, 2 cycles a word.
-     - 300
    * - ``candidate_scheduler``
      - Computes the search spaces and issues the candidates in schedule order.
-     - 1,500
    * - ``rate_dematcher``
      - One per engine. Reads the candidate LLRs, accumulates repetitions into a
        3 x 80 soft buffer of flip-flops and presents the clipped values. It fills
-       the next candidate while its engine runs the traceback.
-     - 4,500 each
+       the next candidate while its engine runs the traceback. The two share the
+       LLR store read port on alternate cycles.
    * - ``viterbi_engine``
      - 64 ACS units (``acs_unit``) at one trellis step a cycle, survivor writes
        and traceback, then the CRC-16 check.
-     - 10,000 each
    * - ``verdict``
      - Holds the newest passing grant, queues grants for the DCI port, raises
        ``sleep_req`` and drives the DCI output register.
-     - 700
    * - ``config_ring``
      - Ring node in the ``ring_clk`` domain with the shadow registers and the
        read-back.
-     - 800
    * - ``config_sync``
      - Four-phase crossing of the configuration into the ``clk`` domain, with
        the pending and active sets and the ``configured`` flag.
-     - 300
    * - ``subframe_control``
-     - Takes ``sf_start``, sequences the subframe, drives the clock gate enables
-       and abandons a subframe on an early ``sf_start``.
-     - 500
+     - Registers ``sf_start``, accepts it when a configuration is valid, makes
+       the pending set active and starts the units with ``sf_go``. It keeps the
+       subframe open until the verdict, and a new ``sf_start`` before then
+       abandons the subframe.
    * - ``sram_256x128``, ``sram_256x64``, ``clock_gate``, ``sync_cell``,
        ``reset_sync``
      - Wrappers, one per macro or kit cell kind.
-     -
 
-The estimates add up to about 49,000 cells with two engines. The front end
+The plan estimated 49,000 cells with two engines. Run 01 synthesized the block
+to 60,333 cells, and the groups came out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Group
+     - Plan
+     - Run 01
+   * - Front end (symbol buffer to descrambler)
+     - 16,300
+     - 23,200
+   * - Decoder (scheduler, two de-rate-matchers, two engines, verdict)
+     - 31,200
+     - 37,300
+   * - Control (ring, crossing, subframe control)
+     - 1,600
+     - 860
+   * - Whole block, synthesized at once
+     - 49,000
+     - 60,333
+
+The group figures come from syntheses of each group alone, so they do not add
+up to the block's count. Most of the excess is in the de-rate-matchers, at
+9,049 cells each against 4,500 planned, which is mostly the 1,440-bit soft
+buffer and its load multiplexers, and in the symbol buffer's 774 read capture
+flops, which the plan did not count (run 01).
+
+``NUM_ENGINES`` stays at 2. The block is already 23% above the planned size,
+and a third engine would add about 17,000 cells. The third engine is not built,
+so its budgets below are the plan's and finding R12 of the design review is not
+exercised.
+
+The front end
 (buffer to descrambler) and the decoder (scheduler to verdict) are joined only
 through the LLR store, ``fe_done`` and ``fe_n_cce``. The top multiplexes the LLR
 store port between them, so that the front end owns it from the start of a
@@ -558,8 +583,9 @@ Memories
 --------
 
 All macros are ``fakeram_256x128`` (16.72 x 84 um, pins on one long edge, M4),
-reached through the ``sram_256x128`` wrapper. The third engine, if built, adds
-one ``fakeram_256x64`` behind ``sram_256x64``.
+reached through the ``sram_256x128`` wrapper. A third engine would add one
+``fakeram_256x64`` behind ``sram_256x64``, which the RTL instantiates only with
+``NUM_ENGINES = 3``.
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +604,7 @@ one ``fakeram_256x64`` behind ``sram_256x64``.
      - One word per trellis step, ``{engine 1, engine 0}`` decisions of 64 bits
        each, up to 80 words
    * - ``u_survivor_third``
-     - Third engine decisions, only with ``NUM_ENGINES = 3``
+     - Third engine decisions, only with ``NUM_ENGINES = 3`` (not built)
 
 The macros are single-port with one write enable and no bit mask, so a
 partial write is a read-modify-write. The wrapper registers the macro output,
@@ -639,6 +665,15 @@ window and each de-rate-matcher must absorb at least six LLRs a cycle. Only the
 first fill of a subframe is exposed, which is why the schedule begins with a
 level-1 candidate (3 words).
 
+As built, the two de-rate-matchers take the read port on alternate cycles,
+whatever the other one does. A granted read returns its word three cycles
+later. A de-rate-matcher takes one chunk of 8 LLRs a cycle, so a word lasts it
+four cycles, and one read every second cycle keeps it supplied at 8 LLRs a
+cycle. A chunk that crosses the end of a stream takes two cycles.
+
+The decoder unit bench measures 5,565 cycles for 44 decodes at 64 and 64 bits,
+counted from ``fe_done``, against the 6,000 budgeted.
+
 A third engine would run its own sequencer rather than join the lockstep,
 giving 15 pair rounds and 14 single rounds, about 3,900 cycles with the first
 fill against the 4,000 allowed. Three engines in lockstep would need 16 rounds
@@ -679,9 +714,10 @@ with ``dci_ready`` held high.
 The backlog arises when the previous symbol completes just before the last one
 starts and the last one then arrives at full rate. The previous symbol's 2,400
 cycles of combining then overlap only the 600 cycles of arrival. Pipeline
-latencies add tens of cycles. The ``worst`` and ``workload`` runs of the
-testbench measure the figure as ``verdict_cycles``, and sign-off holds the
-largest value to 13,000.
+latencies add tens of cycles. The testbench runs report the largest figure
+they saw as ``verdict_cycles``, and sign-off holds the largest value to 13,000.
+The ``worst`` run (100 RB, CFI 3, all 44 candidates at 64 bits, the grant on the
+last one) measures 8,401 cycles.
 
 Path metric width
 ~~~~~~~~~~~~~~~~~
@@ -718,6 +754,49 @@ pending set and raises the acknowledge, and the pending set becomes active at
 the next accepted ``sf_start``. The active set therefore never changes inside a
 subframe.
 
+Subframe start
+~~~~~~~~~~~~~~
+
+The port register takes ``sf_start`` at edge ``t``. Acceptance is decided from
+that register in the next cycle. At edge ``t + 1`` a pending set becomes active
+and ``sf_go``, which restarts every unit, rises. The verdict clears
+``sleep_req`` at edge ``t + 2``. The FFT port register runs in step with the
+``sf_start`` register, so a word taken at edge ``t`` is still judged against the
+old subframe, and the first word of the new one can be taken at edge ``t + 1``.
+
+Re-apply after a ``clk`` reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first ``clk`` edge of a reset clears ``configured``, marks the pending set
+invalid and clears the active set to zero, also marked invalid. No
+``sf_start`` is accepted until a copy lands. If a host apply has happened since
+the last ring reset and the handshake is idle, the ring side sees the flag low
+after two ``ring_clk`` edges and raises a request at the third. The request passes two ``clk`` stages, but the copy also waits for the
+internal reset, which is released at the second ``clk`` edge after ``rst_n``
+rises. The set is therefore pending at the third ``clk`` edge after the later of
+the request and the release:
+
+* after a reset longer than about three ``ring_clk`` cycles, at the third
+  ``clk`` edge after ``rst_n`` rises, which is the first edge that takes an
+  input,
+* after a shorter pulse, no later than three ``ring_clk`` cycles plus four
+  ``clk`` cycles after ``rst_n`` falls (28 ns).
+
+An ``sf_start`` taken at the edge at which the set becomes pending is accepted.
+An apply that is in flight when the reset falls either completes after the
+release or is replaced by the re-apply, within the same bound.
+
+Apply against a ring reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request register resets with the ring domain, but the transfer register
+does not. A request is high for at least one ``ring_clk`` cycle (8 ns), and the
+``clk`` side copies it at the third ``clk`` edge after it rises (3 ns), so a ring
+reset never drops an apply whose request has risen, and the pending set takes
+the values loaded when it rose. An apply whose request has not risen yet, for
+example one remembered while the handshake was busy, is dropped with the rest
+of the ring domain's state.
+
 
 Test
 ----
@@ -729,11 +808,16 @@ The block has full scan and clock gating throughout.
   stitches them by location after global placement, and no chain ends on the
   first stage of a synchronizer. The RTL leaves ``scan_in`` unused and ties
   ``scan_out`` to 0.
+* Run 02 stitched eight ``clk`` chains of 1,525 flops and one ``ring_clk`` chain
+  of 127, which is 12,327 of the 12,331 flip-flops of run 01. The other four
+  are the two ``reset_sync`` pairs, whose cell has no scan twin. They stay out
+  of the chains, and ``test_mode`` bypasses them in test.
 * In the ``shift`` mode both clocks run at 10 ns (100 MHz) with ``scan_en``
   high.
 * ``clock_gate`` wraps ``ICGx1_ASAP7_75t_L`` with its test enable on
   ``scan_en``. Gates sit on each engine, on the de-rate-matchers, the combiner
-  and the estimator, and on the buffer read path.
+  and the estimator, and on the buffer read path. Each gate is enabled by its
+  own unit's valid signals.
 * With ``test_mode`` high the reset ports drive the internal resets directly.
 
 
@@ -746,74 +830,102 @@ Outline
 The outline is an L. Its bounding box has ``W = 1.5 H``, and the northeast
 ``W/3`` by ``H/2`` is cut out for the front end's power sequencer, so the L has
 an area of ``5/6 W H = 1.25 H^2``. Utilization counts standard cells plus
-macros over the L area and starts at 52%.
+macros over the L area and starts at 52%. ``H`` is a whole number of row pairs
+(0.54 um), which puts the notch on a row boundary.
 
-The figures below are estimates from the planned 6,700 um2 of cells. The first
-synthesis replaces the cell area, and the outline is frozen at RTL freeze.
+The plan sized the outline from an estimate of 6,700 um2 of cells. Run 02 sized
+it from the 8,901.7 um2 of run 01's netlist, and the outline is frozen with the
+RTL. A later netlist is placed in the frozen outline at whatever utilization it
+gives. The frozen figures come from the flow's outline report and the floorplan
+check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 40 25 35
 
    * - Item
-     - Value (estimate)
+     - Plan
+     - Frozen (run 02)
    * - Macros, 9 x 16.72 x 84 um
      - 12,640 um2
+     - 12,640.3 um2
    * - Standard cells
      - 6,700 um2
-   * - L area, (12,640 + 6,700) / 0.52
+     - 8,901.7 um2
+   * - L area
      - 37,200 um2
-   * - H, from 1.25 H^2
+     - 41,395.9 um2
+   * - Starting utilization
+     - 52%
+     - 52.04%
+   * - H
      - 172.5 um
+     - 181.980 um (337 row pairs)
    * - W
      - 258.7 um
+     - 272.970 um
+   * - Bounding box area
+     -
+     - 49,675.1 um2
    * - Tall arm (west), 2W/3 by H
      - 172.5 x 172.5 um
+     - 181.98 x 181.98 um
    * - Short arm (southeast), W/3 by H/2
      - 86.2 x 86.2 um, 7,440 um2
+     - 90.99 x 90.99 um, 8,279 um2
    * - Notch (northeast), W/3 by H/2
      - 86.2 x 86.2 um
+     - 90.99 x 90.99 um
 
-The notch holds no row, cell, pin, wire, via or power strap on any layer. If the
-tools do not accept a rectilinear die, the die is the bounding box and the notch
-is closed by a hard placement blockage and routing blockages on all layers.
+The notch holds no row, cell, pin, wire, via or power strap on any layer. The
+die is the L polygon itself. Routing obstructions over the notch on M1 to M9 and
+V1 to V8 also keep it free for tools that read only the bounding box. They
+stand 0.2 um back from the inner edges so that the pins there keep their
+spacing.
 
 Macros
 ~~~~~~
 
 The six banks stand upright along the north edge of the tall arm as three
-face-to-face pairs. The pins of a pair meet in a shared 14 um channel, and the
-pairs abut back to back, which takes ``6 x 16.72 + 3 x 14 = 142.3`` um of the
-172.5 um arm. The write pipeline registers and hold buffers sit in the channels
-and the read capture registers at each channel's south mouth, so the 128-bit
+face-to-face pairs, starting at the west edge. The pins of a pair meet in a
+shared 14.04 um channel (260 sites), and the pairs abut back to back, which
+takes ``6 x 16.72 + 3 x 14.04 = 142.44`` um of the 181.98 um arm and leaves
+38.46 um of rows east of the bank row. The write pipeline registers, hold
+buffers and read capture registers are placed in the channels, so the 128-bit
 read buses drop straight south into the combiner and never turn the inside
 corner.
 
-The pilot table stands beside the combiner in the south half of the tall arm.
-The LLR store and the survivor SRAM stand at the inside corner with their pins
-facing east toward the engines, and the de-rate-matchers with their soft
-buffers sit beside the LLR store, so that only three soft values a step cross
-into the short arm. Macros in the south half sit flush with the south edge. The
-banks leave 172.5 - 84 = 88.5 um below them, so a south macro under a bank
-leaves a 4.5 um gap that must be blocked.
+The south macros sit flush with the south edge of the core. The pilot table
+stands under the back-to-back join of the first two pairs, clear of the channel
+mouths. The LLR store and the survivor SRAM stand at the inside corner with
+their pins facing east, the survivor against the short arm and the LLR store
+20.52 um (380 sites) west of it, which leaves a channel for the LLR store's pins.
+The banks' south edges lie at 97.44 um and the south macros reach 84.58 um, so
+the 12.86 um gap under a bank is blocked wherever a south macro
+lies below one (the pilot table and the LLR store).
 
-Any gap narrower than 14 um between a macro and another macro or the die edge
-gets a hard placement blockage, because such rows cannot hold tap cells. The
-30.2 um of the tall arm's width that the banks leave must therefore fall in
-gaps of 0 or at least 14 um.
+Any gap narrower than 14 um between a macro and another macro or the edge of
+the rows gets a hard placement blockage, because such rows cannot hold tap
+cells. The floorplan stage finds these gaps and blocks them.
+
+The plan put the de-rate-matchers and their soft buffers beside the LLR store.
+At about 18,000 cells together they overfilled that placement guide (101%,
+run 02), so the guide was removed and the placer places them. Engine 0's
+de-rate-matcher sits in the northeast of the tall arm (run 02). Only three soft
+values a step cross into the short arm either way.
 
 Short arm
 ~~~~~~~~~
 
-The short arm is 86.2 um tall, within a few microns of the 84 um macro edge.
-A macro there would leave only blocked gaps around it, so the arm holds no
-macro. It holds the engines' ACS arrays, branch metrics, traceback
-and CRC and the verdict, about 20,700 cells. At the planned 0.137 um2 a cell
-that is about 2,830 um2, or 38% of the arm, under the 40% local density that the
-floorplan check allows. A third engine would raise it to about 56%, so a third
-engine and its 256x64 SRAM go to the inside corner of the tall arm instead.
-Each engine's 64 ACS units are placed as one compact array to keep the shuffle
-wires short.
+The short arm is 90.99 um tall, within a few microns of the 84 um macro edge. A
+macro there would leave only blocked gaps around it, so the arm holds no macro.
+An exclusive fence holds the engines, the survivor's read register, the verdict
+and the logic that drives only ``dci_*`` and ``sleep_req``. After detailed
+placement it holds 17,395 cells at 34.8% local density (run 02), under the 40%
+that the floorplan check allows. The plan estimated 20,700 cells at 38%. The
+plan would have put a third engine and its 256x64 SRAM at the inside corner of
+the tall arm. Apart from this fence the flow gives the placer no region or
+guide.
 
 Pins
 ~~~~
@@ -825,27 +937,28 @@ Pins
    * - Ports
      - Edge
    * - ``fft_*``
-     - West
+     - West, below the bank row
    * - ``sf_start``, ``sf_number``
      - East edge of the tall arm, facing the notch
    * - ``sleep_req``
-     - North edge of the short arm, facing the notch
+     - North edge of the short arm at its middle, facing the notch
+   * - ``clk``, ``rst_n``
+     - South, within 4 um east of the inside corner
    * - ``dci_*``
-     - South, under the short arm
+     - South, under the short arm, east of ``clk`` and ``rst_n``
    * - ``ring_*``, ``scan_*``, ``test_mode``
      - South, west half
-   * - ``clk``, ``rst_n``
-     - South, near the inside corner
 
-The FFT write logic and the estimator lie along the west edge. The subframe
-control logic lies in the northeast corner of the tall arm, by the notch.
+Pins stay 2 um clear of any macro that touches an edge, because the macros
+block M1 to M4 there. Horizontal pins are on M4 and vertical pins on M5.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
 
-Signals use M1 to M7. Power uses the M1 and M2 rails, M5 straps over the macros
-for their M4 pins, and M8 and M9 straps everywhere except the notch. M8 and M9
-carry no signal.
+Signals are routed on M2 to M7, and clocks on M4 to M7. Power uses the M1 and
+M2 rails, M7 straps that carry the rails up, and M8 and M9 straps over the
+whole L. The macros get M5 straps over their M4 pins, with short via stacks to
+M8. M8 and M9 carry no signal.
 
 
 Timing plan
@@ -875,13 +988,21 @@ add, the modulo compare and the select, and back through the perfect shuffle.
 A serial add followed by a ripple compare takes about 1,150 ps at SS and fails,
 so the compare works on the metric difference and the branch-metric
 difference in parallel with the adds. The loop is reported as a separate
-path group, ``acs_loop``.
+path group, ``acs_loop``. Its slack is +123.2 ps after synthesis (run 01) and
++187.5 ps after detailed placement (run 02), both with ideal clocks.
 
 We use LVT cells, with SLVT only on paths that need it. SLVT is held to 28% of
 instances for standby leakage, and the project measures the share with a
-script. Long paths are fixed in the RTL at trial synthesis until the placed
-timing at SS, with scan, clock gates, OCV and uncertainty, is within 5% of the
-period.
+script. The share is 7.8% of cells after synthesis (run 01) and 1.93% after
+placement and repair (run 02).
+
+Long paths are fixed in the RTL at trial synthesis until the placed timing at
+SS, with scan, clock gates, OCV and uncertainty, is within 5% of the period
+(a WNS of -51 ps). The worst paths of run 01 (-190.8 ps with ideal clocks and
+fan-out wires) ran from an engine's ``result_valid`` into the verdict queue and
+from ``dci_ready`` into the queue count. They were left to placement repair,
+and the placed WNS is +71.9 ps at SS with ideal clocks (run 02), so the RTL
+needed no change for timing.
 
 
 Scope
@@ -896,5 +1017,6 @@ The customer's requirements decide where the plan went further or said less.
   sums scale with the channel and receive gain, and the register sets the point
   at which they are rounded to 4 bits. ``CONTROL`` and ``ID`` are
   additions for the apply handshake and for identification.
-* The engine count is 2. A third engine is built only if the first synthesis
-  calls for it, and its budgets above are then measured.
+* The engine count is 2. Two engines meet the decode budget (decoder unit
+  bench) and the block is already above its planned size (run 01), so the
+  third engine's budgets above stay the plan's and are not measured.
