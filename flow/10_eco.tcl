@@ -13,7 +13,8 @@ proc extract_timing {} {
 }
 
 proc timing_met {} {
-    expr {[worst_slack -max -corner ss] >= 0 && [worst_slack -min -corner ss] >= 0 && [worst_slack -min -corner ff] >= 0}
+    set hold [lmap scene {ss ff shift_ss shift_ff} { worst_slack -min -scene $scene }]
+    expr {[worst_slack -max -corner ss] >= 0 && [tcl::mathfunc::min {*}$hold] >= 0}
 }
 
 # Each net is known by its pins, and each cell by its master and place, so that a round can

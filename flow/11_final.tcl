@@ -8,6 +8,7 @@ extract_parasitics -ext_model_file $rcx_rules
 foreach corner {ss ff} {
     write_spef $build_dir/final_$corner.spef
     read_spef -corner $corner $build_dir/final_$corner.spef
+    read_spef -corner shift_$corner $build_dir/final_$corner.spef
 }
 report_corners 11_final
 report_checks -path_delay max -corner ss -group_path_count 20 -format end > $build_dir/reports/final_setup_ss.rpt
@@ -21,7 +22,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_di
 # HAND-OFF FILES
 write_def $build_dir/final.def
 write_verilog -remove_cells $physical_cells $build_dir/final.v
-write_sdc $build_dir/final.sdc
+write_sdc -mode func $build_dir/final.sdc
 
 # The GDS merge reads the same technology, cells and macros as the flow.
 set channel [open $build_dir/final_stream.args w]

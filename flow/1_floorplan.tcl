@@ -9,6 +9,27 @@ source $rc_file
 set block [ord::get_db_block]
 
 # OUTLINE
+# The L is the frozen bounding box less its northeast notch. Its height must be a whole number
+# of row pairs and the notch must stand on the site grid, or rows and pins lose their alignment.
+foreach lib [[ord::get_db] getLibs] {
+    set site_master [$lib findSite $site]
+    if {$site_master ne "NULL" && $site_master ne ""} break
+}
+set row_height [micron [$site_master getHeight]]
+set site_width [micron [$site_master getWidth]]
+set width $die_width
+set height $die_height
+set arm_x [expr {$width - $notch_width}]
+set arm_y [expr {$height - $notch_height}]
+foreach {name value step} [list H $height [expr {2 * $row_height}] "notch height" $notch_height $row_height \
+        "notch x" [expr {$arm_x - $core_margin}] $site_width] {
+    set steps [expr {$value / $step}]
+    if {abs($steps - round($steps)) > 1e-6} {
+        stage_error [format "outline %s of %.3f um is off its %.3f um grid" $name $value $step]
+    }
+}
+stop_on_errors "outline"
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -20,25 +41,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-# The L is the bounding box less its northeast W/3 x H/2, so its area is 5/6 W H. H is a whole
-# number of row pairs, which puts the notch on a row boundary and W/3 on the site grid.
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
-foreach lib [[ord::get_db] getLibs] {
-    set site_master [$lib findSite $site]
-    if {$site_master ne "NULL" && $site_master ne ""} break
-}
-set row_height [micron [$site_master getHeight]]
-set height_raw [expr {sqrt($l_area / (5.0 / 6.0 * $aspect_ratio))}]
-set row_pairs [expr {round($height_raw / (2 * $row_height))}]
-set height [expr {$row_pairs * 2 * $row_height}]
-set width [expr {$aspect_ratio * $height}]
-set arm_x [expr {$width * 2.0 / 3.0}]
-set arm_y [expr {$height / 2.0}]
-set l_area [expr {5.0 / 6.0 * $width * $height}]
+set l_area [expr {$width * $height - $notch_width * $notch_height}]
 puts [format "outline W %.3f um H %.3f um, L area %.1f um2" $width $height $l_area]
-puts [format "cells %.1f um2, macros %.1f um2, utilization %.2f%%" $cell_area $macro_area \
-    [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
+puts [format "cells %.1f um2, macros %.1f um2, utilization %.2f%% (%.0f%% at the freeze)" $cell_area $macro_area \
+    [expr {100.0 * ($cell_area + $macro_area) / $l_area}] [expr {100.0 * $utilization}]]
 
 set outline [list 0 0 $width 0 $width $arm_y $arm_x $arm_y $arm_x $height 0 $height]
 set m $core_margin

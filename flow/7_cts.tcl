@@ -115,7 +115,7 @@ stop_on_errors "macro clocks"
 # CONSTRAINTS ON THE TREE
 # Port budgets count from the mean register arrival, so the constraints are read again.
 set ::clock_tree_built 1
-constrain_stage
+constrain_modes
 set_clock_wires
 estimate_parasitics -placement
 report_clock_skew -digits 1

@@ -20,7 +20,7 @@ proc load_libraries {} {
 
 # STA only warns on a query that matches nothing, so the query commands are wrapped while the
 # SDC is read and every empty match without -quiet is counted as a stage error.
-proc read_checked_sdc {file} {
+proc read_checked_sdc {file {mode ""}} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     foreach query $queries {
         rename ::$query ::sdc_checked_$query
@@ -32,7 +32,8 @@ proc read_checked_sdc {file} {
             return $found
         }]
     }
-    set status [catch {read_sdc $file} message]
+    set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
+    set status [catch {read_sdc {*}$options $file} message]
     foreach query $queries {
         rename ::$query {}
         rename ::sdc_checked_$query ::$query

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# Stages from the clock tree on time setup at SS and hold at SS and FF in one session.
+# Stages from the clock tree on time setup at SS and hold at SS and FF in one session, in the
+# functional and the shift mode.
 proc load_corner_stage {odb {tree_built 1}} {
     global tech_lef cell_lefs macro_lefs liberty_ss liberty_ff threads
     define_corners ss ff
@@ -14,8 +15,25 @@ proc load_corner_stage {odb {tree_built 1}} {
     check_supply_pins
     stop_on_errors "input $odb"
     set ::clock_tree_built $tree_built
-    constrain_stage
+    constrain_modes
     set_clock_wires
+}
+
+# The shift mode clocks rst_n, so only its constraints check the release of rst_n at the reset
+# synchronizer (removal), which the functional ones cut. Repairs see both modes, and commands
+# that name no scene stay in the functional one.
+proc constrain_modes {} {
+    global liberty_ss liberty_ff rc_file dont_use
+    read_checked_sdc $::env(FLOW_SDC) func
+    read_checked_sdc $::env(FLOW_SHIFT_SDC) shift
+    stop_on_errors "SDC $::env(FLOW_SDC) and $::env(FLOW_SHIFT_SDC)"
+    if {"shift_ss" ni [lmap scene [get_scenes] { $scene name }]} {
+        define_scene shift_ss -mode shift -liberty $liberty_ss
+        define_scene shift_ff -mode shift -liberty $liberty_ff
+    }
+    set_mode func
+    source $rc_file
+    set_dont_use $dont_use
 }
 
 proc set_clock_wires {} {
@@ -41,6 +59,7 @@ proc report_corners {stage} {
         puts $channel [format "setup_tns_%s_ps %.1f" $corner [total_negative_slack -max -corner $corner]]
         puts $channel [format "hold_wns_%s_ps %.1f" $corner [worst_slack -min -corner $corner]]
         puts $channel [format "hold_tns_%s_ps %.1f" $corner [total_negative_slack -min -corner $corner]]
+        puts $channel [format "hold_wns_shift_%s_ps %.1f" $corner [worst_slack -min -scene shift_$corner]]
     }
     close $channel
     report_clock_skew -digits 1 >> $report

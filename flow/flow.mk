@@ -3,6 +3,7 @@
 FLOW_BUILD ?= build/flow
 FLOW_NETLIST ?= build/synth/pdcch_top.v
 FLOW_SDC ?= constraints/func.sdc
+FLOW_SHIFT_SDC ?= constraints/shift.sdc
 FLOW_THREADS ?= 4
 OPENROAD ?= openroad
 PICTURE_RESOLUTION ?= 0.2
@@ -10,9 +11,9 @@ FLOORPLAN_CHECK_DEF ?= $(FLOW_BUILD)/5_scan_stitch.def
 
 FLOW_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_place_detail \
     7_cts 8_route_global 9_route_detail 10_eco 11_final
-FLOW_LATE := flow/corners.tcl $(PNR_HOOK_FILES)
+FLOW_LATE := flow/corners.tcl $(FLOW_SHIFT_SDC) $(PNR_HOOK_FILES)
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(wildcard constraints/*.tcl)
-FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) $(PNR_HOOKS)
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) FLOW_THREADS=$(FLOW_THREADS) $(PNR_HOOKS)
 
 .PHONY: floorplan place-global place picture floorplan-check cts route final views layout
 

@@ -21,9 +21,15 @@ set lvt_suffix _ASAP7_75t_L
 set slvt_suffix _ASAP7_75t_SL
 
 # FLOORPLAN
-set utilization 0.52
-set core_margin 0.54                   ;# two rows, 10 sites
+# The outline was frozen at RTL freeze, from the first full synthesis at 52% utilization. The
+# floorplan stage only reports the utilization that a new netlist gives in it.
+set die_width 272.970                  ;# bounding box
+set die_height 181.980
+set notch_width 90.990                 ;# northeast corner, W/3 x H/2
+set notch_height 90.990
+set utilization 0.52                   ;# at the freeze
 set aspect_ratio 1.5                   ;# bounding box W / H
+set core_margin 0.54                   ;# two rows, 10 sites
 set macro_master fakeram_256x128
 set bank_channel 14.04                 ;# 260 sites
 set dematch_channel 20.52              ;# LLR store pins to survivor back, 380 sites
@@ -60,7 +66,7 @@ set power_net VDD
 set ground_net VSS
 set rail_width 0.018
 set m7_width 0.544
-set m7_pitch 21.6
+set m7_pitch 10.8                      ;# rails beside macros reach a strap within 11 um
 set m7_offset 2.7
 set m8_width 1.6
 set m8_pitch 21.6
@@ -72,8 +78,10 @@ set macro_m5_width 0.12
 set macro_m5_pitch 5.4
 set macro_m5_offset 1.0
 set macro_grid_halo 1.0
+set macro_via_rows 7                   ;# 0.52 um pads on M6 and M7
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
+set supply_width_limits {M4 0.48 M6 0.64 M7 0.64}  ;# um across the layer, from the deck
 
 # GLOBAL PLACEMENT
 set place_density 0.60
