@@ -17,7 +17,7 @@ RTL_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/pdcch_top.v
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 synth: $(SYNTH_NETLIST)
 
@@ -62,7 +62,7 @@ open(target, "w").write(head + ");" + body)
 endef
 export STRIP_PORTS
 
-eqcheck:
+equivalence:
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	@test -f "$(EQ_NETLIST)" || { echo "no netlist $(EQ_NETLIST)"; exit 1; }
 	@test -d build || { echo "no build folder"; exit 1; }
