@@ -11,7 +11,7 @@ include tb/tb.mk
 include flow/flow.mk
 include checks/checks.mk
 
-.PHONY: help ci function eqcheck-placed early signoff
+.PHONY: help ci function equivalence-placed early signoff
 
 help:
 	@echo "make ci        checks run by continuous integration"
@@ -23,15 +23,15 @@ function:
 
 # EQUIVALENCE OF THE PLACED NETLIST
 # Scan is held off and its outputs are left out, since the RTL has no chains.
-eqcheck-placed: place-global
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FLOW_BUILD)/5_scan_stitch.v EQ_CONSTANTS='scan_en: 0' EQ_REMOVED_PORTS=scan_out
+equivalence-placed: place-global
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(FLOW_BUILD)/5_scan_stitch.v EQ_CONSTANTS='scan_en: 0' EQ_REMOVED_PORTS=scan_out
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early: place-global
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_scan_stitch.def --out build/signoff/early -j 4
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := model-test cases-check function sim latency synth place-global eqcheck-placed early floorplan-check
+CI_STEPS := model-test cases-check function sim latency synth place-global equivalence-placed early floorplan-check
 
 ci:
 	@bash checks/run_steps.sh $(CI_STEPS)
