@@ -44,3 +44,21 @@ this folder under the run's number.
      - 7 (M6.W.2)
      - 49,675.1 um2 die, 70,837 placed cells
      - SIGNOFF FAIL: crossings, electrical, clocks, drc, mutants, record
+   * - 04
+     - routed GDS, whole sign-off
+     - +56.4 ps
+     - 0
+     - -6.6 ps (removal, shift)
+     - 0
+     - 0
+     - 49,675.1 um2 die, 70,125 placed cells
+     - SIGNOFF FAIL: ir (3.46%), slack (removal in shift), clocks (one pin's slew)
+   * - 05
+     - routed GDS, whole sign-off (commit 02e5cb8)
+     - +73.1 ps
+     - 0
+     - +6.4 ps
+     - 0
+     - 0
+     - 49,675.1 um2 die, 70,313 placed cells
+     - every check passed; verdict FAIL only on three stale pending rows, since removed
