@@ -66,3 +66,5 @@ at SS and 19.3 ps at FF, SRAM clock pins within +17.4 ps of the register mean
 checks were not run on this layout: scan shift and SLVT share were last run on
 the run 03 layout, and the latency bounds and the floorplan check run in CI. The SRAM views are typical only and have no
 layout, so the power, IR and timing figures that touch them are estimates.
+
+.. image:: routed.png
