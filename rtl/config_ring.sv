@@ -11,7 +11,8 @@ module config_ring (
   output logic [7:0]  ring_out_data,
 
   output logic [48:0] shadow,          // {cell_id, bandwidth, ng, rnti, size_a, size_b, llr_shift}
-  output logic        apply_start,
+  output logic        apply_start,     // host apply, loads the transfer register
+  output logic        reapply_start,   // resends the transfer register as it stands
   input  logic        apply_idle,
   input  logic        configured
 );
@@ -140,9 +141,11 @@ module config_ring (
     end
   end
 
-  // Re-apply the shadow set after a clk-side reset
-  assign apply_start = apply_idle & (apply_waiting | (applied & ~configured));
-  assign apply_busy  = apply_waiting | ~apply_idle;
+  // A clk-side reset re-sends the set of the last host apply. Reloading from the shadow here
+  // would send registers that the host has written but not yet applied.
+  assign apply_start   = apply_idle & apply_waiting;
+  assign reapply_start = apply_idle & ~apply_waiting & applied & ~configured;
+  assign apply_busy    = apply_waiting | ~apply_idle;
 
   // READ BACK
   logic [7:0] read_value;

@@ -6,6 +6,7 @@ module config_sync #(
   input  logic             ring_rst_n,
   input  logic [WIDTH-1:0] shadow,
   input  logic             apply_start,      // only while apply_idle
+  input  logic             reapply_start,    // only while apply_idle
   output logic             apply_idle,
   output logic             configured_ring,
 
@@ -42,7 +43,7 @@ module config_sync #(
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       req <= 1'b0;
-    end else if (apply_start && apply_idle) begin
+    end else if ((apply_start || reapply_start) && apply_idle) begin
       req <= 1'b1;
     end else if (ack_ring) begin
       req <= 1'b0;

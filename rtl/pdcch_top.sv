@@ -56,6 +56,7 @@ module pdcch_top #(
   logic [48:0] shadow_set;
   logic [48:0] active_set;
   logic        apply_start;
+  logic        reapply_start;
   logic        apply_idle;
   logic        configured_ring;
   logic        activate;
@@ -73,6 +74,7 @@ module pdcch_top #(
     .ring_out_data  (ring_out_data),
     .shadow         (shadow_set),
     .apply_start    (apply_start),
+    .reapply_start  (reapply_start),
     .apply_idle     (apply_idle),
     .configured     (configured_ring)
   );
@@ -84,6 +86,7 @@ module pdcch_top #(
     .ring_rst_n      (ring_rst_n_sync),
     .shadow          (shadow_set),
     .apply_start     (apply_start),
+    .reapply_start   (reapply_start),
     .apply_idle      (apply_idle),
     .configured_ring (configured_ring),
     .clk             (clk),

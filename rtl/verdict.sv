@@ -62,9 +62,12 @@ module verdict #(
   // A passing result replaces the held grant, which is queued, and the last result queues
   // what is held with the last flag. So one result queues at most two words.
   logic                   held_valid;
+  logic                   held_release;    // held grant of an abandoned subframe
   logic [78:0]            held_word;
   logic [1:0]             pushes;
   logic                   accept;
+  logic                   release_now;
+  logic                   push_now;
   logic                   sleep_now;
   logic [79:0]            push_first;
   logic [79:0]            push_second;
@@ -82,7 +85,10 @@ module verdict #(
     pushes      = 2'd0;
     push_first  = {held_word, 1'b0};
     push_second = {taken_word, 1'b1};
-    if (taken_pass) begin
+    if (held_release) begin
+      pushes     = 2'd1;
+      push_first = {held_word, 1'b1};
+    end else if (taken_pass) begin
       if (held_valid) begin
         pushes = taken_last ? 2'd2 : 2'd1;
       end else if (taken_last) begin
@@ -95,8 +101,13 @@ module verdict #(
     end
   end
 
-  assign accept    = taken_valid & ~sf_go & (COUNT_BITS'(pushes) <= queue_free);
-  assign sleep_now = (accept & taken_last & ~taken_pass & ~held_valid) | (schedule_empty & ~sf_go);
+  // An abandoned subframe's held grant leaves with the last flag, ahead of every grant of the
+  // next subframe. Until it is queued only failing results are taken, which queue nothing, so
+  // the sleep request keeps its bound.
+  assign release_now = held_release & (queue_free != '0);
+  assign accept      = taken_valid & ~sf_go & (held_release ? ~taken_pass : (COUNT_BITS'(pushes) <= queue_free));
+  assign push_now    = release_now | (accept & ~held_release);
+  assign sleep_now   = (accept & taken_last & ~taken_pass & ~held_valid) | (schedule_empty & ~sf_go);
 
   always_comb begin
     result_accept = '0;
@@ -104,12 +115,20 @@ module verdict #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || sf_go) begin
-      held_valid <= 1'b0;
-    end else if (accept) begin
-      if (taken_pass) begin
+    if (!rst_n) begin
+      held_valid   <= 1'b0;
+      held_release <= 1'b0;
+    end else if (sf_go) begin
+      held_valid   <= 1'b0;
+      held_release <= held_valid | (held_release & ~release_now);
+    end else begin
+      if (release_now) begin
+        held_release <= 1'b0;
+      end
+
+      if (accept && taken_pass) begin
         held_valid <= ~taken_last;
-      end else if (taken_last) begin
+      end else if (accept && taken_last) begin
         held_valid <= 1'b0;
       end
     end
@@ -154,23 +173,23 @@ module verdict #(
       queue_head  <= '0;
       queue_tail  <= '0;
     end else begin
-      queue_count <= queue_count + COUNT_BITS'(accept ? pushes : 2'd0) - COUNT_BITS'(queue_pop);
+      queue_count <= queue_count + COUNT_BITS'(push_now ? pushes : 2'd0) - COUNT_BITS'(queue_pop);
       if (queue_pop) begin
         queue_head <= advance(queue_head);
       end
-      if (accept && pushes == 2'd1) begin
+      if (push_now && pushes == 2'd1) begin
         queue_tail <= queue_tail_next;
-      end else if (accept && pushes == 2'd2) begin
+      end else if (push_now && pushes == 2'd2) begin
         queue_tail <= advance(queue_tail_next);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept && pushes != 2'd0) begin
+    if (push_now && pushes != 2'd0) begin
       queue_word[queue_tail] <= push_first;
     end
-    if (accept && pushes == 2'd2) begin
+    if (push_now && pushes == 2'd2) begin
       queue_word[queue_tail_next] <= push_second;
     end
   end
