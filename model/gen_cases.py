@@ -111,6 +111,8 @@ def case_specs():
         subframe(100, 3, 1, 141, 0x7778, 9, order="natural", seed=702, others=2,
                  grants=[grant(0, "common", 4), grant(1, "common", 4), grant(1, "ue", 1),
                          grant(0, "ue", 2), grant(1, "ue", 4)]),
+        subframe(100, 3, 1, 142, 0x7779, 0, order="ascending", seed=703, others=2,
+                 grants=[grant(0, "ue", 1, "first")] * 6),
     ]
 
     cases["extra"] = [
@@ -336,9 +338,24 @@ def subframe_line(built):
     return "%024x" % value
 
 
+# The scheduler pairs two candidates of one size in schedule order, so a size with an odd
+# count ends on a single round.
+def double_pass_rounds(decodes):
+    count = 0
+    index = 0
+    while index < len(decodes):
+        if index + 1 < len(decodes) and decodes[index + 1]["size"] == decodes[index]["size"]:
+            count += decodes[index]["pass"] and decodes[index + 1]["pass"]
+            index += 2
+        else:
+            index += 1
+    return count
+
+
 def info_line(result):
     scheduled = len(result["decodes"])
-    return "%08x" % ((result["cfi"] << 28) | (result["l_ctrl"] << 24) | (result["n_cce"] << 16) | (scheduled << 8))
+    return "%08x" % ((result["cfi"] << 28) | (result["l_ctrl"] << 24) | (result["n_cce"] << 16) | (scheduled << 8)
+                     | double_pass_rounds(result["decodes"]))
 
 
 def write_case(directory, subframes):

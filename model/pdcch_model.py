@@ -455,6 +455,14 @@ def verdict(decodes, sf):
     return words
 
 
+def abandoned_verdict(decodes, sf, taken):
+    """Return the DCI words of a subframe abandoned after the verdict took its first results.
+
+    The held grant leaves with the last-grant flag, so the words are those of the passing
+    candidates among the first taken decodes, the last one flagged."""
+    return verdict(decodes[:taken], sf)
+
+
 # SUBFRAME
 
 def receive_subframe(config, sf, words):

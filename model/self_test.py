@@ -186,6 +186,26 @@ def is_alias(entry, intended, sizes):
     return False
 
 
+def test_double_pass_rounds():
+    # The size A list has an odd length, so its last candidate runs alone and is not paired
+    # with the first candidate of size B.
+    decodes = [{"size": size, "pass": passed}
+               for size, passed in ((0, True), (0, True), (0, False), (1, True), (1, True))]
+    count = gen_cases.double_pass_rounds(decodes)
+    check(count == 2, "%d rounds with two passes counted, expected 2" % count)
+
+
+def test_abandoned_verdict():
+    decodes = [{"payload": [1, 0, 1], "cce": cce, "level": 1, "size": 0, "space": "ue", "pass": passed}
+               for cce, passed in ((0, True), (1, False), (2, True), (3, True))]
+    full = model.verdict(decodes, 5)
+    check([word & 1 for word in full] == [0, 0, 1], "full subframe: flags %s" % [word & 1 for word in full])
+    cut = model.abandoned_verdict(decodes, 5, 3)
+    check(len(cut) == 2 and cut[0] == full[0] and cut[1] == full[1] | 1,
+          "abandoned after three results: %d words, or the held grant without its flag" % len(cut))
+    check(model.abandoned_verdict(decodes, 5, 0) == [], "abandoned before any result: words sent")
+
+
 def test_cases():
     totals = {"grants": 0, "aliases": 0, "subframes": 0, "lossy": 0, "lossy_recovered": 0}
     lossy = {}
@@ -236,6 +256,11 @@ def test_cases():
     worst = gen_cases.build_cases(["worst"])["worst"][0]["result"]
     check(len(worst["decodes"]) == 44, "worst: %d decodes scheduled" % len(worst["decodes"]))
     check(worst["decodes"][-1]["pass"], "worst: the last candidate does not pass")
+
+    # The backpressure run needs a subframe with a full queue while a second result waits.
+    multi = gen_cases.build_cases(["multi"])["multi"]
+    most = max(gen_cases.double_pass_rounds(built["result"]["decodes"]) for built in multi)
+    check(most >= 2, "multi: at most %d rounds with two passes in a subframe" % most)
     return totals
 
 
@@ -245,8 +270,10 @@ def main():
     test_gold()
     test_interleaver()
     test_viterbi()
+    test_abandoned_verdict()
     test_cfi_tie()
     test_round_trip()
+    test_double_pass_rounds()
     totals = test_cases()
     for message in failures:
         print("FAIL " + message)
