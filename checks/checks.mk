@@ -9,7 +9,7 @@ CHECK_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 CHECK_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 CHECK_MODELS := tb/unit/icg_cell_model.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
 
-.PHONY: own-checks scan-shift xcheck slvt-share clock-skew latency
+.PHONY: own-checks scan-shift xcheck slvt-share clock-skew latency gated-reset
 
 # SCAN SHIFT
 # Cell models come from the SS Liberty views, because the kit's Verilog models exist for RVT only.
@@ -111,8 +111,21 @@ latency:
 	    --unit-log $(LATENCY_BUILD)/verdict_tb.log \
 	    --verdict-limit $(LATENCY_VERDICT_LIMIT) --sleep-limit $(LATENCY_SLEEP_LIMIT)
 
+# GATED REGISTERS AND RESETS
+# A register behind a clock gate can miss a reset that arrives while its gate is closed, so none
+# may have a reset or read one.
+GATED_BUILD := $(CHECKS_BUILD)/gated
+
+gated-reset:
+	@mkdir -p $(GATED_BUILD)
+	@$(PYTHON) checks/gated_reset.py --yosys $(YOSYS) --build $(GATED_BUILD) $(addprefix --model ,$(CHECK_MODELS)) \
+	    $(CHECK_RTL) > $(GATED_BUILD)/check.log 2>&1; \
+	status=$$?; \
+	cat $(GATED_BUILD)/check.log; \
+	exit $$status
+
 # ALL CHECKS
-OWN_CHECKS := scan-shift xcheck slvt-share clock-skew latency floorplan-check
+OWN_CHECKS := scan-shift xcheck slvt-share clock-skew latency floorplan-check gated-reset
 CHECKS_MAKEFILE ?= $(firstword $(MAKEFILE_LIST))
 
 own-checks:
