@@ -31,7 +31,7 @@ early: place-global
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_scan_stitch.def --out build/signoff/early -j 4
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := model-test cases-check function sim latency synth place-global equivalence-placed early floorplan-check
+CI_STEPS := model-test cases-check function sim units latency gated-reset synth place-global equivalence-placed early floorplan-check
 
 ci:
 	@bash checks/run_steps.sh $(CI_STEPS)
