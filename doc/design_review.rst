@@ -144,6 +144,85 @@ decodes close to the decoding limit, so a single wrong soft value, path metric
 or LLR changes a result, which no high-SNR case shows.
 
 
+Second review
+-------------
+
+A second reading of the plan against the requirements found five more cases,
+R14 to R18. Each held for the plan as written. Two were faults of the design as
+built and are fixed in the RTL, and three were already handled by it. Each now
+has a directed test or check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - R14
+     - Set A is active and the host has written a new cell ID to the shadow
+       but not yet its C-RNTI or the apply. A reset of the ``clk`` domain
+       alone clears ``configured``, the ring side re-applies from the shadow,
+       and the next subframe decodes with the mixed set, finds nothing and
+       requests sleep.
+     - High
+     - Fixed. The re-apply re-sends the transfer register as the last host
+       apply left it, without reloading it from the shadow. After both resets
+       nothing is applied until the host applies, which the design already
+       did.
+     - ``resets`` run (half-written shadow, then ``rst_n`` alone; unconfigured
+       block after both resets) and the control unit bench
+   * - R15
+     - With ``dci_ready`` low and a stall only when the queue is full, two
+       passes in one round with one free word lose a grant. Several passes in
+       a subframe are normal, since a level-8 grant also passes at levels 4
+       and 2 from the same first CCE.
+     - High
+     - Already handled. The verdict takes one result at a time and only when
+       the queue has a word for each word the result queues. The engine keeps
+       its result until then, and no round starts before every engine is idle.
+     - ``backpressure`` run (two passes per round, ``dci_ready`` held low) and
+       the verdict unit bench
+   * - R16
+     - The asynchronous reset reaches ``subframe_control`` before an edge and
+       a distant engine after it. The engine's gate enable drops at that edge,
+       so registers behind the gate get no edge during the reset and keep a
+       stale step count or busy state.
+     - High
+     - Already handled. All control state is on the free-running clock, which
+       takes the reset one edge later at the latest. No register behind a
+       clock gate has a reset or depends on the internal reset, and each is
+       loaded before it is read.
+     - ``make gated-reset`` (every register behind each gate, traced to its
+       inputs in the RTL)
+   * - R17
+     - An ``sf_start`` abandons a subframe while its held grant waits for a
+       later pass or the last result. Cleared, the grant is lost and the
+       subframe never sends a flagged word. Kept, it leaves in the next
+       subframe without the flag.
+     - Medium
+     - Fixed. The held grant is queued with the last-grant flag as soon as a
+       queue word is free, ahead of every result of the new subframe. Queued
+       and presented words still leave, and untaken results of the abandoned
+       subframe are dropped.
+     - ``early`` run (abort with words waiting, ``dci_ready`` low) and the
+       verdict unit bench (queue empty, queue full, abort with the last
+       result, a second abort while the release waits)
+   * - R18
+     - After a ``clk`` reset the automatic re-apply is in flight when the
+       host's apply for set B arrives. An apply taken only when idle is lost,
+       and one that reloads the transfer register can let the ``clk`` side copy
+       a mixture.
+     - Medium
+     - Already handled. An apply during a busy handshake is remembered and
+       starts once the acknowledge has fallen. The interface description now
+       gives how long the host must leave the shadow unchanged after an apply.
+     - ``resets`` run (apply of B while the re-apply waits for the release)
+       and the control unit bench (apply offsets swept across the handshake)
+
+
 Design as built
 ---------------
 

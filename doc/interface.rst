@@ -464,14 +464,29 @@ A configuration reaches the decoder as follows.
 #. The pending set becomes active at the next accepted ``sf_start``.
 
 A write of 1 to ``CONTROL[0]`` while the handshake is busy is remembered, one at
-most, and started when it is idle.
+most, and started when it is idle. The shadow set is taken into the transfer
+register when the apply starts, not when it is written, so a register written
+in between goes out with it. With the ``clk`` domain out of reset the apply
+starts at most 6 ``ring_clk`` cycles after the edge that takes byte 2 of the
+apply frame (control unit bench, largest of 46,895 applies over random clock
+phases, 15,743 of them behind a busy handshake). The host must therefore leave
+the shadow set unchanged for 8 ``ring_clk`` cycles after that byte, which allows
+one more cycle for each synchronizer of the handshake, or until ``CONTROL[0]``
+reads 0. While the ``clk`` domain is in reset a remembered apply waits with the
+handshake and ``CONTROL[0]`` stays 1, so only the second rule holds then.
 
-The ring side also applies the current shadow set by itself when three
+The ring side also re-sends the set of the last host apply by itself when three
 conditions hold together:
 
 * a host apply has happened since the last ring reset,
-* the handshake is idle,
+* the handshake is idle and no host apply is remembered,
 * ``configured`` reads 0, as it does after a reset of the ``clk`` domain.
+
+The re-apply sends the transfer register as it stands and does not reload it
+from the shadow set, so registers written since the last apply stay in the
+shadow until the host applies them. After both resets, and after a ring reset,
+no set reaches the ``clk`` side until the host applies one, so an unconfigured
+block ignores ``sf_start`` and never requests sleep.
 
 
 Resets
@@ -502,7 +517,8 @@ in reset.
      - Completes with the values loaded when its request rose. An apply whose
        request has not risen yet is dropped. A partial set is never copied.
    * - Automatic re-apply
-     - Takes place if a host apply came before
+     - Takes place if a host apply came before, with the set of the last host
+       apply, whatever was written to the shadow since
      - Disabled until the next host apply
    * - Subframe in progress
      - Abandoned, queued and presented grants dropped
@@ -600,10 +616,14 @@ Where requests meet
        during the traceback. The next pass 2 starts after the traceback ends,
        so they never meet.
    * - ``sf_start`` while a subframe is in progress (before its verdict)
-     - The subframe is abandoned. Its held grant and the results not yet
-       queued are dropped, all units restart and ``sleep_req`` is cleared.
-       Words already queued and the word presented are still delivered, ahead of
-       any word of the new subframe.
+     - The subframe is abandoned. All units restart, ``sleep_req`` is cleared
+       and the results not yet taken by the verdict are dropped. The word
+       presented, the words already queued and then the held grant, with the
+       last-grant flag set, are still delivered, ahead of any word of the new
+       subframe. The held grant waits for a free queue word, and the verdict
+       takes no result of the new subframe until it is queued. An abandoned
+       subframe therefore sends a prefix of its grants in schedule order, the
+       last one flagged, or nothing if no grant had passed.
    * - ``sf_start`` in the cycle of the last result
      - The order is free. Either the verdict completes first and its grant is
        queued, or the subframe is abandoned.
@@ -619,10 +639,16 @@ Where requests meet
    * - Shadow write in the ``ring_clk`` cycle in which an apply starts
      - The transfer register takes the shadow set as it stood before that
        cycle, so the write goes out with the next apply. This can happen only
-       with a remembered request or an automatic re-apply.
+       with a remembered request, because the automatic re-apply does not read
+       the shadow set.
    * - Apply request while the handshake is busy
      - Remembered, one at most, and started when the handshake is idle with the
        shadow set as it stands then. Further requests merge into it.
+   * - Host apply while the automatic re-apply after a ``clk`` reset is in
+       flight
+     - Remembered like any apply during a busy handshake. The re-applied set
+       lands first, and the host's set follows it whole and replaces it as the
+       pending set.
    * - Ring frame cut by a reset of one node
      - The node stops forwarding at the first edge after ``ring_rst_n`` falls
        and drops input until the next first byte after the release. Downstream

@@ -578,6 +578,22 @@ The queue holds ``NUM_ENGINES + 1`` words, and decoding stalls while a further
 result could overflow it. Holding the newest grant until the next one passes is
 what lets a single early grant still leave with the flag set.
 
+The verdict takes one result a cycle, lowest engine first, and only when the
+queue has a free word for each word that the result queues (two at most). An
+engine keeps its result until it is taken, and the scheduler starts a round only
+when every engine is idle. Two passes in one round, with ``dci_ready`` low,
+therefore hold the second engine's result in the engine rather than overflowing
+the queue.
+
+An ``sf_start`` that abandons a subframe keeps its held grant. The grant is
+queued with the last-grant flag at 1 as soon as the queue has a free word, and
+no result of the new subframe is taken before that, so the abandoned subframe's
+words end with a flagged one and leave ahead of the new subframe's. Results of
+the abandoned subframe not yet taken are dropped, since the engines restart.
+The release waits only while ``dci_ready`` keeps the queue full. Failing results
+are still taken meanwhile, because they queue nothing, so the sleep request
+keeps its bound, and only a passing result of the new subframe waits.
+
 
 Memories
 --------
@@ -744,7 +760,17 @@ Each domain has one ``reset_sync`` with two flip-flops, asynchronous assertion
 and synchronous release. All other flip-flops reset synchronously from its
 output or have no reset, because no ASAP7 scan flip-flop has an asynchronous
 reset. With ``test_mode`` high the ``reset_sync`` output follows its reset port
-directly. What a reset of one domain does and when the ports respond again is
+directly.
+
+The internal reset asserts asynchronously, so it can reach a distant unit just
+after a clock edge at which a nearer unit already took it. A free-running
+flip-flop then takes it one edge later, because the internal reset stays low
+until the second edge after the release. A flip-flop behind a clock gate might
+see no further edge, since its enable comes from control state that has just
+been cleared. Therefore no flip-flop behind a clock gate has a reset or depends
+on the internal reset. Such flip-flops hold data only (path metrics, decisions,
+pilot and combiner operands, buffer read data), and each unit loads them before
+it reads them. The project's ``gated-reset`` check holds the RTL to this rule. What a reset of one domain does and when the ports respond again is
 part of the interface description (section Resets).
 
 The configuration moves in three sets. The shadow set in the ring domain takes
@@ -771,7 +797,11 @@ The first ``clk`` edge of a reset clears ``configured``, marks the pending set
 invalid and clears the active set to zero, also marked invalid. No
 ``sf_start`` is accepted until a copy lands. If a host apply has happened since
 the last ring reset and the handshake is idle, the ring side sees the flag low
-after two ``ring_clk`` edges and raises a request at the third. The request passes two ``clk`` stages, but the copy also waits for the
+after two ``ring_clk`` edges and raises a request at the third. This re-apply
+sends the transfer register as the last host apply left it and does not reload
+it from the shadow set, because the host may have written part of a new set
+there without applying it. After both resets no host apply has happened, so
+nothing is applied and the block stays unconfigured. The request passes two ``clk`` stages, but the copy also waits for the
 internal reset, which is released at the second ``clk`` edge after ``rst_n``
 rises. The set is therefore pending at the third ``clk`` edge after the later of
 the request and the release:
@@ -784,7 +814,9 @@ the request and the release:
 
 An ``sf_start`` taken at the edge at which the set becomes pending is accepted.
 An apply that is in flight when the reset falls either completes after the
-release or is replaced by the re-apply, within the same bound.
+release or is sent again by the re-apply with the same values, within the same
+bound. A host apply that arrives while the re-apply is in flight is remembered
+and follows it when the handshake is idle.
 
 Apply against a ring reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
