@@ -183,8 +183,8 @@ has a directed test or check.
      - Already handled. The verdict takes one result at a time and only when
        the queue has a word for each word the result queues. The engine keeps
        its result until then, and no round starts before every engine is idle.
-     - ``backpressure`` run (two passes per round, ``dci_ready`` held low) and
-       the verdict unit bench
+     - ``backpressure`` run (a subframe of six level-1 grants, three rounds of
+       two passes, ``dci_ready`` held low) and the verdict unit bench
    * - R16
      - The asynchronous reset reaches ``subframe_control`` before an edge and
        a distant engine after it. The engine's gate enable drops at that edge,
@@ -207,9 +207,10 @@ has a directed test or check.
        queue word is free, ahead of every result of the new subframe. Queued
        and presented words still leave, and untaken results of the abandoned
        subframe are dropped.
-     - ``early`` run (abort with words waiting, ``dci_ready`` low) and the
-       verdict unit bench (queue empty, queue full, abort with the last
-       result, a second abort while the release waits)
+     - ``early`` run (abort with five words waiting and ``dci_ready`` low, and
+       abort with ``dci_ready`` high after the first word) and the verdict unit
+       bench (queue empty, queue full, abort with the last result, a second
+       abort while the release waits)
    * - R18
      - After a ``clk`` reset the automatic re-apply is in flight when the
        host's apply for set B arrives. An apply taken only when idle is lost,

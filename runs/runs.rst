@@ -62,3 +62,12 @@ this folder under the run's number.
      - 0
      - 49,675.1 um2 die, 70,313 placed cells
      - every check passed; verdict FAIL only on three stale pending rows, since removed
+   * - 06
+     - routed GDS, whole sign-off (commit b671b99)
+     - +85.4 ps
+     - 0
+     - +2.2 ps
+     - 3 tracks at global route, 35 after its repair; detailed route clean
+     - 0
+     - 49,675.1 um2 die, 69,173 placed cells
+     - SIGNOFF PASS, own checks passed
