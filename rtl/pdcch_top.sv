@@ -34,6 +34,13 @@ module pdcch_top #(
   output logic [8:0]   scan_out
 );
 
+  // CONFIGURATION CHECK
+  // Only the two-engine lockstep pair is built: the survivor word, the scheduler's round masks
+  // and the verdict's result ports assume it.
+  if (NUM_ENGINES != 2) begin : g_engine_count_check
+    $fatal(1, "pdcch_top: NUM_ENGINES must be 2, got %0d", NUM_ENGINES);
+  end
+
   // RESETS
   logic rst_n_sync;
   logic ring_rst_n_sync;
@@ -163,12 +170,13 @@ module pdcch_top #(
 
   // PILOT TABLE
   sram_256x128 u_pilot_table (
-    .clk   (clk),
-    .ce    (pt_ce),
-    .we    (pt_we),
-    .addr  (pt_addr),
-    .wdata (pt_wdata),
-    .rdata (pt_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pt_ce),
+    .we      (pt_we),
+    .addr    (pt_addr),
+    .wdata   (pt_wdata),
+    .rdata   (pt_rdata)
   );
 
   // LLR STORE
@@ -195,40 +203,25 @@ module pdcch_top #(
   assign llr_addr = llr_decoder_owns ? dec_llr_addr : fe_llr_addr;
 
   sram_256x128 u_llr_store (
-    .clk   (clk),
-    .ce    (llr_ce),
-    .we    (llr_we),
-    .addr  (llr_addr),
-    .wdata (fe_llr_wdata),
-    .rdata (llr_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (llr_ce),
+    .we      (llr_we),
+    .addr    (llr_addr),
+    .wdata   (fe_llr_wdata),
+    .rdata   (llr_rdata)
   );
 
   // SURVIVOR MEMORY
   sram_256x128 u_survivor (
-    .clk   (clk),
-    .ce    (survivor_ce),
-    .we    (survivor_we),
-    .addr  (survivor_addr),
-    .wdata (survivor_wdata),
-    .rdata (survivor_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (survivor_ce),
+    .we      (survivor_we),
+    .addr    (survivor_addr),
+    .wdata   (survivor_wdata),
+    .rdata   (survivor_rdata)
   );
-
-  if (NUM_ENGINES == 3) begin : g_third_engine
-    logic        survivor_third_ce;
-    logic        survivor_third_we;
-    logic [7:0]  survivor_third_addr;
-    logic [63:0] survivor_third_wdata;
-    logic [63:0] survivor_third_rdata;
-
-    sram_256x64 u_survivor_third (
-      .clk   (clk),
-      .ce    (survivor_third_ce),
-      .we    (survivor_third_we),
-      .addr  (survivor_third_addr),
-      .wdata (survivor_third_wdata),
-      .rdata (survivor_third_rdata)
-    );
-  end
 
   // FRONT END
   logic [3:0]   symbol_done;

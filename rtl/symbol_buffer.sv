@@ -159,12 +159,13 @@ module symbol_buffer (
   end
 
   sram_256x128 u_bank [5:0] (
-    .clk   (clk),
-    .ce    (bank_ce),
-    .we    (bank_we),
-    .addr  (bank_addr_bus),
-    .wdata (bank_wdata_bus),
-    .rdata (bank_rdata_bus)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce),
+    .we      (bank_we),
+    .addr    (bank_addr_bus),
+    .wdata   (bank_wdata_bus),
+    .rdata   (bank_rdata_bus)
   );
 
   // READ RETURN
