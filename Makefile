@@ -18,8 +18,10 @@ help:
 	@echo "make signoff   full build to GDS, then sign-off and the project's own checks"
 
 # SIGN-OFF FUNCTION CHECKS
+FUNCTION_JOBS ?= 6
+
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(FUNCTION_JOBS)
 
 # EQUIVALENCE OF THE PLACED NETLIST
 # Scan is held off and its outputs are left out, since the RTL has no chains.
@@ -31,10 +33,14 @@ early: place-global
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_scan_stitch.def --out build/signoff/early -j 4
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := model-test cases-check function sim units latency gated-reset synth place-global equivalence-placed early floorplan-check
+# Three lanes run side by side, each writing its own build folders: the sign-off function checks,
+# the flow through global placement with the checks on its netlist and DEF, and the own benches.
+CI_LANE_FUNCTION := function
+CI_LANE_FLOW := synth place-global equivalence-placed early floorplan-check
+CI_LANE_BENCH := model-test cases-check sim units latency gated-reset
 
 ci:
-	@bash checks/run_steps.sh $(CI_STEPS)
+	@bash checks/run_steps.sh "$(CI_LANE_FUNCTION)" "$(CI_LANE_FLOW)" "$(CI_LANE_BENCH)"
 
 # FULL BUILD AND SIGN-OFF
 # The own checks run even when the sign-off command fails, and either failure fails the target.

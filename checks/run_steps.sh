@@ -1,19 +1,40 @@
 #!/usr/bin/env bash
-# Run make targets in order, keep going past failures, and end with the pass/fail count.
+# Run lanes of make targets side by side. Each argument is one lane, a space-separated list of
+# targets run in order; a lane keeps going past a failed step. Ends with the pass/fail count.
 set -u
 mkdir -p build/ci
-passed=0
-failed=0
-for step in "$@"; do
-    start=$(date +%s)
-    if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $step ($(( $(date +%s) - start )) s)"
-    else
-        failed=$((failed + 1))
-        echo "FAIL $step ($(( $(date +%s) - start )) s), last lines of build/ci/$step.log:"
-        tail -n 25 "build/ci/$step.log" | sed 's/^/    /'
-    fi
+rm -f build/ci/results.txt
+start_all=$(date +%s)
+
+run_lane() {
+    local step start status
+    for step in $1; do
+        start=$(date +%s)
+        if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
+            status=PASS
+        else
+            status=FAIL
+        fi
+        echo "$status $step ($(( $(date +%s) - start )) s, ended at $(( $(date +%s) - start_all )) s)" | tee -a build/ci/results.txt
+        if [ "$status" = FAIL ]; then
+            tail -n 25 "build/ci/$step.log" | sed "s/^/    $step: /"
+        fi
+    done
+}
+
+lanes=()
+for lane in "$@"; do
+    run_lane "$lane" &
+    lanes+=($!)
 done
-echo "$passed passed, $failed failed"
+wait "${lanes[@]}"
+
+expected=$(echo "$@" | wc -w)
+passed=$(grep -c '^PASS ' build/ci/results.txt)
+failed=$(grep -c '^FAIL ' build/ci/results.txt)
+if [ $((passed + failed)) -ne "$expected" ]; then
+    echo "$((expected - passed - failed)) steps gave no result"
+    failed=$((expected - passed))
+fi
+echo "$passed passed, $failed failed in $(( $(date +%s) - start_all )) s"
 [ "$failed" -eq 0 ]
