@@ -125,9 +125,10 @@ ordinary use, medium that it would fail in a corner case or lose a margin.
      - The third engine runs its own sequencer (15 pair rounds and 14 single
        rounds, about 3,900 cycles), and the subframe starts with a level-1
        candidate.
-     - Not exercised. Run 01 kept ``NUM_ENGINES`` at 2, so the third engine
-       is not built. With two engines the decoder unit bench measures 5,565
-       cycles for 44 decodes at 64 bits.
+     - Not exercised. Run 01 kept ``NUM_ENGINES`` at 2, and the top now stops
+       elaboration on any other value, so the third engine is not built and the
+       finding is left for a three-engine derivative. With two engines the
+       decoder unit bench measures 5,565 cycles for 44 decodes at 64 bits.
    * - R13
      - The compared sums differ by up to 42c for a clip of c, not 36c, so clips
        of 13 and 14 would pass the plan's test and choose wrong survivors.
@@ -239,7 +240,9 @@ The fixes stand in the design as reviewed, with these outcomes.
 * R12. Two engines decode 44 candidates at 64 bits in 5,565 cycles against the
   6,000 allowed (decoder unit bench), and a third engine would add about
   17,000 cells to a block already above its planned size (run 01). The third
-  engine and its sequencer are therefore not built.
+  engine and its sequencer are therefore not built, and the unfinished
+  third-engine memory was removed from the top, which now accepts only two
+  engines.
 * R13. The decoder inputs are clipped to 12, and the assertion in ``acs_unit``
   checks every trellis step in every run of the testbench.
 * The latency bound holds with 8,401 cycles in the ``worst`` run, and the

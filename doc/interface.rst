@@ -281,7 +281,7 @@ last grant of a subframe carries the last-grant flag, and the others have
 it clear. A subframe with no grant sends no word. ``dci_ready`` may depend
 combinationally on ``dci_valid`` and ``dci_data``, because both come straight
 from registers and no loop can form. While ``dci_ready`` is low the queue of
-``NUM_ENGINES + 1`` words fills and decoding stalls, which delays the verdict but
+three words fills and decoding stalls, which delays the verdict but
 changes no result. The verdict latency bound assumes ``dci_ready`` high.
 
 DCI word

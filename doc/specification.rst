@@ -117,9 +117,10 @@ combiner, LLR store, descrambling pass, de-rate-matchers, engines and verdict.
        the pending set active and starts the units with ``sf_go``. It keeps the
        subframe open until the verdict, and a new ``sf_start`` before then
        abandons the subframe.
-   * - ``sram_256x128``, ``sram_256x64``, ``clock_gate``, ``sync_cell``,
-       ``reset_sync``
-     - Wrappers, one per macro or kit cell kind.
+   * - ``sram_256x128``, ``clock_gate``, ``sync_cell``, ``reset_sync``
+     - Wrappers, one per macro or kit cell kind. ``sram_256x64`` is not
+       instantiated by the two-engine top. The engine unit bench uses it for one
+       engine's half of the survivor word.
 
 The plan estimated 49,000 cells with two engines. Run 01 synthesized the block
 to 60,333 cells, and the groups came out as follows.
@@ -150,10 +151,12 @@ up to the block's count. Most of the excess is in the de-rate-matchers, at
 buffer and its load multiplexers, and in the symbol buffer's 774 read capture
 flops, which the plan did not count (run 01).
 
-``NUM_ENGINES`` stays at 2. The block is already 23% above the planned size,
-and a third engine would add about 17,000 cells. The third engine is not built,
-so its budgets below are the plan's and finding R12 of the design review is not
-exercised.
+``NUM_ENGINES`` is 2, and ``pdcch_top`` stops elaboration on any other value,
+because the shared survivor word, the scheduler's round masks and the verdict's
+result ports are written for the lockstep pair. The block is already 23% above
+the planned size, and a third engine would add about 17,000 cells. The
+three-engine configuration is not built: its 4,000-cycle budget below is the
+plan's, and finding R12 of the design review is left for that derivative.
 
 The front end
 (buffer to descrambler) and the decoder (scheduler to verdict) are joined only
@@ -599,9 +602,7 @@ Memories
 --------
 
 All macros are ``fakeram_256x128`` (16.72 x 84 um, pins on one long edge, M4),
-reached through the ``sram_256x128`` wrapper. A third engine would add one
-``fakeram_256x64`` behind ``sram_256x64``, which the RTL instantiates only with
-``NUM_ENGINES = 3``.
+reached through the ``sram_256x128`` wrapper.
 
 .. list-table::
    :header-rows: 1
@@ -619,13 +620,17 @@ reached through the ``sram_256x128`` wrapper. A third engine would add one
    * - ``u_survivor``
      - One word per trellis step, ``{engine 1, engine 0}`` decisions of 64 bits
        each, up to 80 words
-   * - ``u_survivor_third``
-     - Third engine decisions, only with ``NUM_ENGINES = 3`` (not built)
 
 The macros are single-port with one write enable and no bit mask, so a
 partial write is a read-modify-write. The wrapper registers the macro output,
 and data read at edge ``t`` is on the wrapper's ``rdata`` after edge ``t + 2``.
 No logic sits between a macro output and that capture register.
+
+The wrapper gates the macro clock with ``ce``, so a macro sees a clock edge
+only in a cycle with an access, and gates the capture register with the
+registered read flag. Both gates are open while ``scan_en`` is high. The macro
+view charges its read or write energy on every clock edge, whether or not
+``ce`` is high, so the gate removes the idle edges from the block's power.
 
 The Liberty views of the macros are typical only. Sign-off derates them by 10%,
 so we count a macro clock-to-output of 240 ps at all corners and 50 ps of hold
