@@ -21,7 +21,7 @@ CORNER_PIN_REACH = 10.0
 MACRO = "fakeram_256x128"
 SETTINGS = ["tech_lef", "cell_lefs", "macro_lefs", "utilization", "aspect_ratio", "keepout_limit",
             "bank_channel", "signal_layers", "short_arm_density_limit", "scan_clk_chains",
-            "scan_ring_chain", "power_net", "ground_net"]
+            "scan_ring_chain", "power_net", "ground_net", "frozen_netlist_area"]
 
 failures = []
 
@@ -411,9 +411,13 @@ def main():
             master = masters.get(match.group(1))
             if master is not None:
                 start += master.width * master.height
+        # The L was sized at the freeze, so a later netlist may fill it less but not more.
         starting = start / l_area
+        frozen = float(settings["frozen_netlist_area"]) / l_area
         rounding = UTILIZATION * 2 * row_height / height + 1e-4
-        check("starting utilization", abs(starting - UTILIZATION) <= rounding,
+        check("starting utilization at the freeze", abs(frozen - UTILIZATION) <= rounding,
+              "%.2f%% (%.1f um2 with macros)" % (100 * frozen, float(settings["frozen_netlist_area"])))
+        check("starting utilization now", starting <= UTILIZATION + rounding,
               "%.2f%% from the netlist (%.1f um2 with macros)" % (100 * starting, start))
 
     # NOTCH

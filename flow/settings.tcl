@@ -28,6 +28,7 @@ set die_height 181.980
 set notch_width 90.990                 ;# northeast corner, W/3 x H/2
 set notch_height 90.990
 set utilization 0.52                   ;# at the freeze
+set frozen_netlist_area 21542.0       ;# cells and macros of the first full synthesis, um2
 set aspect_ratio 1.5                   ;# bounding box W / H
 set core_margin 0.54                   ;# two rows, 10 sites
 set macro_master fakeram_256x128
