@@ -16,6 +16,7 @@ include checks/checks.mk
 help:
 	@echo "make ci        checks run by continuous integration"
 	@echo "make signoff   full build to GDS, then sign-off and the project's own checks"
+	@echo "make handoff   hand-off set from the last layout into build/handoff"
 
 # SIGN-OFF FUNCTION CHECKS
 FUNCTION_JOBS ?= 6
@@ -37,7 +38,7 @@ early: place-global
 # the flow through global placement with the checks on its netlist and DEF, and the own benches.
 CI_LANE_FUNCTION := function
 CI_LANE_FLOW := synth place-global equivalence-placed early floorplan-check
-CI_LANE_BENCH := model-test cases-check sim units latency gated-reset
+CI_LANE_BENCH := model-test cases-check sim units latency gated-reset liberty-budgets
 
 ci:
 	@bash checks/run_steps.sh "$(CI_LANE_FUNCTION)" "$(CI_LANE_FLOW)" "$(CI_LANE_BENCH)"

@@ -147,3 +147,20 @@ own-checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# LIBERTY ARCS AGAINST PORT BUDGETS
+# The committed views are read, so the check needs no layout. The functional constraints hold
+# scan_en and test_mode low by case analysis, so neither has an arc in the views. Table points
+# up to 80 ps of transition at the clock and data pins are read, and the margins hold for
+# transitions within that bound only.
+BUDGET_VIEWS ?= views
+BUDGET_SLEW_PS ?= 80
+
+.PHONY: liberty-budgets
+
+liberty-budgets:
+	@$(PYTHON) checks/liberty_budgets.py --view ss=$(BUDGET_VIEWS)/pdcch_top_ss.lib \
+	    --view ff=$(BUDGET_VIEWS)/pdcch_top_ff.lib --limits signoff/pdcch.limits.toml --mode func \
+	    --slew $(BUDGET_SLEW_PS) --untimed scan_en,test_mode
+
+OWN_CHECKS += liberty-budgets

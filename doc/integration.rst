@@ -3,124 +3,311 @@ Hummingbird-PDCCH integration notes
 
 Hummingbird-PDCCH is delivered as a hard block, ``pdcch_top``, with an L-shaped
 outline and nine SRAM macros inside. The modem places four instances, one per
-downlink component carrier. Each instance takes the FFT output of its carrier,
-the subframe timing and the configuration ring, and returns DCI grants and a
-sleep request for its receive front end.
+downlink component carrier. Each instance takes the FFT output and subframe
+timing of its carrier, shares the configuration ring with the other three, and
+returns DCI grants and a sleep request for its receive front end.
 
-The ports, registers and ring protocol are specified in the interface
-description. Sizes, budgets and the floorplan are derived in the specification.
+These notes are for the engineer who places the four instances. Ports,
+registers and the ring protocol are specified in the interface description.
+Figures name the run they come from. Run 06 is the last sign-off run, on the
+layout of commit b671b99, and "run 06 layout" marks figures that we read from
+the hand-off reports and views of that layout.
 
 
-Hand-off views
---------------
+Hand-off set
+------------
 
-``make layout`` builds the views from a clean checkout, through synthesis and
-the layout flow, into ``build/flow/`` and ``build/flow/views/``. No run record
-gives figures from them yet. Timing, power and IR drop will come from the
-sign-off runs, which are recorded with the other runs.
+``make handoff`` builds the whole set from the final database that
+``make layout`` leaves, into ``build/handoff/``. It needs about a minute on four
+threads once the layout is done (run 06 layout).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 55 25
+   :widths: 32 68
 
-   * - View
+   * - File
      - Content
-     - File under ``build/flow/``
-   * - Routed GDS
-     - Full layout with the kit's cells merged. The kit has no GDS for the SRAM
-       macros, so they stand as empty cells (black boxes) named after the macro.
-     - ``final.gds``
-   * - Abstract LEF
-     - Bounding box, pins, and obstructions over the two rectangles of the L on
-       every layer, with the notch left free
-     - ``views/pdcch_top.lef``
-   * - Liberty
-     - Timing model at SS (0.63 V, 100 C) and at FF, in the ``func`` mode. Each
-       corner is written in a session of its own, because with both corners
-       loaded the FF view takes the SS clock-to-output and would hide hold
-       problems at the next level.
-     - ``views/pdcch_top_ss.lib``, ``views/pdcch_top_ff.lib``
-   * - Final netlist
-     - Verilog after scan stitching and repair, without tap and filler cells,
-       for chip-level simulation and timing
-     - ``views/pdcch_top.v``
-   * - SPEF
-     - Parasitics of the routed block. The kit has one set of extraction rules,
-       so the two corners' files are the same.
-     - ``views/pdcch_top_ss.spef``, ``views/pdcch_top_ff.spef``
-   * - SDC
-     - The ``func`` mode as the flow ends, without the ``set_driving_cell``
-       lines, because the chip's own drivers take their place. The ``shift``
-       mode stays with the project's constraints.
-     - ``views/pdcch_top.sdc``
-   * - Timing reports
-     - Setup at SS and hold at SS and FF from the final stage, with the
-       ``acs_loop`` group on its own
-     - ``reports/``
+   * - ``pdcch_top.gds``
+     - Routed layout with the kit's cells merged. The SRAMs are empty cells
+       named after the macro, because the kit has no layout for them.
+   * - ``pdcch_top.lef``
+     - Abstract with the L-shaped obstructions, the signal pins and the supply
+       pins on M8 and M9
+   * - ``pdcch_top_ss.lib``, ``pdcch_top_ff.lib``
+     - Timing views of the ``func`` mode at SS (0.63 V, 100 C) and FF (0.77 V,
+       0 C), each written in a session of its own
+   * - ``pdcch_top.v``
+     - Final netlist without fillers and taps, for chip-level timing and
+       simulation
+   * - ``pdcch_top_physical.v``
+     - Final netlist with fillers, taps and supply connections, for LVS
+   * - ``pdcch_top_ss.spef``, ``pdcch_top_ff.spef``
+     - Parasitics. The kit has one set of extraction rules, so both are the
+       same.
+   * - ``pdcch_top_func.sdc``, ``pdcch_top_shift.sdc``
+     - Constraints of each mode as sign-off reads them, with the clock tree
+       built
+   * - ``pdcch_top_scan_chains.txt``
+     - Order and polarity of every flop in the nine scan chains
+   * - ``reports/``
+     - Timing for each mode at SS and FF: setup and hold by path group, clock
+       latency and skew, the worst ``clk``, ``ring_clk`` and ``acs_loop``
+       paths, and every port against its budget. The TT report gives leakage.
+       ``pins.rpt`` and ``macros.rpt`` list the signal pins by edge and the
+       macros with their orientation.
+   * - ``MANIFEST.sha256``
+     - Checksums of the files above
 
-The SRAM Liberty is typical only and is derated by 10% at all corners. Figures
-that rest on it are estimates.
+The abstract and both timing views are also committed under ``views/``.
+Sign-off holds them equal to the ones just built, and the first line of each
+names the script that wrote it. The views carry no clock uncertainty and were
+written without the driving cells of the block's constraints, so the chip adds
+its own uncertainty and drivers.
+
+The reports time the flow's own extraction. On run 06 layout they read the
+setup slack of ``clk`` at SS as +64.9 ps, where sign-off's extraction gives
++85.4 ps (run 06). Sign-off's figures are the ones in the results below.
 
 
-Outline and pins
-----------------
+Outline and keep-out
+--------------------
 
-The outline is an L whose bounding box has a width of 1.5 times its height, with
-the northeast third of the width and half of the height cut out. The bounding
-box is 272.970 x 181.980 um (49,675.1 um2), the notch 90.99 x 90.99 um, and the
-L 41,395.9 um2 (run 02). The outline is frozen with the RTL at commit 9a65b7b.
-The plan had estimated a bounding box of 258.7 x 172.5 um from a smaller cell
-area (specification, section Floorplan).
+The outline is an L. The northeast corner of the bounding box is cut out and
+reserved for the front end's power sequencer. The block puts nothing in the
+notch on any layer, and the abstract leaves it free.
 
-The notch is reserved for the front end's power sequencer. The block puts
-nothing in it on any layer, and the abstract LEF leaves it free. Outside the
-notch the block uses M1 to M9, so chip-level routing cannot cross it.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
 
-The edge of each port group is listed in the specification, section Floorplan.
-The subframe timing pins and ``sleep_req`` sit on the two edges that face the
-notch, so the power sequencer reaches them with short wires. Pin coordinates
-come with the abstract LEF.
+   * - Item
+     - Figure (run 02, frozen with the RTL)
+   * - Bounding box
+     - 272.970 x 181.980 um (49,675.1 um2)
+   * - Notch, northeast
+     - 90.990 x 90.990 um, from (181.980, 90.990) to the box corner
+   * - Tall arm (west) and short arm (southeast)
+     - 181.980 x 181.980 um and 90.990 x 90.990 um
+   * - L area
+     - 41,395.9 um2
+
+The abstract obstructs M1 to M9, the device layers and the pad layer over both
+rectangles of the L. The chip therefore routes nothing over the
+block, and its wires pass around the L or through the notch. The supply pins
+are the only shapes that the chip grid may touch.
+
+
+Pins
+----
+
+Signal pins sit on the die edge, on M4 where they enter from the west or east
+and on M5 where they enter from the south or north. Positions are along the
+edge from the block origin (run 06 layout). The exact shapes are in the
+abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 10 20
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``fft_*`` (143)
+     - West, below the bank row
+     - M4
+     - y = 75.2 to 95.4
+   * - ``sf_start``, ``sf_number``
+     - East edge of the tall arm, facing the notch
+     - M4
+     - y = 107.5 to 165.5
+   * - ``sleep_req``
+     - North edge of the short arm, facing the notch
+     - M5
+     - x = 227.5
+   * - ``clk``, ``rst_n``
+     - South, beside the inside corner
+     - M5
+     - x = 184.0 to 184.1
+   * - ``dci_*`` (82)
+     - South, under the short arm
+     - M5
+     - x = 187.4 to 209.9
+   * - ``ring_*`` (22, with ``ring_clk``)
+     - South, west half
+     - M5
+     - x = 109.6 to 114.8
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - South, west half
+     - M5
+     - x = 2.0 to 126.0
+   * - ``VDD``, ``VSS``
+     - Straps over the L
+     - M8, M9
+     - see section Power
+
+
+Macros
+------
+
+All nine macros are ``fakeram_256x128`` (16.72 x 84 um, pins on one long edge
+on M4). Origins are lower-left corners in the block (run 06 layout). R0 leaves
+the pins on the west edge of the macro and MY mirrors them to the east, so the
+banks face each other in pairs and the south macros face east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+   * - ``u_symbol_buffer.u_bank[0]``
+     - (0.540, 97.440)
+     - MY
+   * - ``u_symbol_buffer.u_bank[3]``
+     - (31.300, 97.440)
+     - R0
+   * - ``u_symbol_buffer.u_bank[1]``
+     - (48.020, 97.440)
+     - MY
+   * - ``u_symbol_buffer.u_bank[4]``
+     - (78.780, 97.440)
+     - R0
+   * - ``u_symbol_buffer.u_bank[2]``
+     - (95.500, 97.440)
+     - MY
+   * - ``u_symbol_buffer.u_bank[5]``
+     - (126.260, 97.440)
+     - R0
+   * - ``u_pilot_table``
+     - (39.660, 0.576)
+     - MY
+   * - ``u_llr_store``
+     - (128.020, 0.576)
+     - MY
+   * - ``u_survivor``
+     - (165.260, 0.576)
+     - MY
+
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - Supply rails along the rows, and signals on M2
+   * - M3 to M7
+     - Signals, with clocks on M4 to M7
+   * - M5
+     - Supply straps over the macros' M4 supply pins
+   * - M7
+     - Supply straps 0.544 um wide every 10.8 um, which carry the rails up to M8
+   * - M8
+     - Horizontal supply straps 1.6 um wide, 21.6 um apart for each net
+   * - M9
+     - Vertical supply straps 1.6 um wide, 21.6 um apart for each net
+
+The M7 straps stand at half the pitch of M8 because rails between the macros
+reached a strap only every 21.6 um at first, and the static drop was 3.46%
+(run 04). At 10.8 um every rail beside a macro reaches a strap within 11 um,
+and the drop fell to 1.69% (run 05). M8 and M9 carry no signal.
 
 
 Clocks
 ------
 
-``clk`` runs at 983.04 MHz, 32 times the 30.72 Msps sample rate, and all ports
-except the ring and the resets are synchronous to it. ``ring_clk`` runs at
-125 MHz and needs no phase or frequency relation to ``clk``. In the ``shift``
-mode both clocks run at 100 MHz.
+``clk`` runs at 983.04 MHz (1017.25 ps) and every port except the ring, the
+resets and chain 8 of the scan is synchronous to it. ``ring_clk`` runs at
+125 MHz (8 ns) and needs no phase or frequency relation to ``clk``. In the
+``shift`` mode both run at 100 MHz. Both clocks must run while a reset is
+asserted.
 
 Port budgets count from the mean clock arrival at the block's port registers.
-Chip-level timing must therefore use the block's Liberty, which carries the
-clock tree latency. No run record gives the latency yet.
+The timing views carry the insertion delay, so chip-level timing closes the
+ports against them and needs no latency figure of its own.
 
-The chip must keep to the drive and load that sign-off assumes. Inputs are
-driven at least as strongly as ``BUFx2_ASAP7_75t_R``, and outputs are loaded
-with no more than 5 fF.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - ``clk``
+     - ``ring_clk``
+   * - Mean arrival at the registers, SS / FF (run 06 layout)
+     - 310.4 / 186.0 ps
+     - 98.3 / 59.7 ps
+   * - Insertion in the timing views at SS, no input slew, shortest to longest
+       (run 06 layout)
+     - 274.9 to 312.6 ps
+     - 80.6 to 87.2 ps
+   * - Insertion in the timing views at FF, no input slew (run 06 layout)
+     - 167.8 to 190.4 ps
+     - 50.2 to 55.3 ps
+   * - Register skew / latency, sign-off (run 06)
+     - 24.0 / 312.3 ps
+     -
+   * - Spread of the port registers, sign-off (run 06)
+     - 15.7 ps
+     -
+   * - Minimum period in the SS view (run 06 layout)
+     - 952.4 ps
+     - 535.9 ps
 
 
-Reset sequencing
-----------------
+Resets
+------
 
-Both resets assert asynchronously and are released inside the block in step
-with their clock. Both clocks must run while a reset is active.
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain.
+Both assert asynchronously and are released through a two-stage reset
+synchronizer in their own domain. Outputs take their reset values at the first
+edge after the reset port falls. After the port rises, the internal reset is
+released at the second edge and inputs are first taken at the third.
 
-#. Assert ``rst_n`` and ``ring_rst_n`` with both clocks running.
+We bring the modem up as follows.
+
+#. Assert ``rst_n`` and ``ring_rst_n`` of all four instances with both clocks
+   running.
 #. Release them in any order.
 #. Write the registers of each instance through the ring and apply them.
 #. Start subframes. The first ``sf_start`` taken after the apply uses the new
    configuration.
 
-A reset of one domain alone has the effects listed in the interface
-description, section Resets. For integration two of them matter.
+Each domain may also be reset alone while the other runs. The full list of
+effects is in the interface description, section Resets.
 
-* After ``rst_n`` alone the instance re-applies its configuration by itself.
-  The set is pending again at the first edge that takes ``sf_start`` after a
-  long reset, and about 28 ns after ``rst_n`` falls at the latest after a short
-  one (interface description, section Release timing). An ``sf_start`` before
-  then is ignored, and that subframe is lost.
-* After ``ring_rst_n`` alone the host must write and apply that instance again.
-  Until then the instance decodes with its old configuration.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - ``rst_n`` alone
+     - ``ring_rst_n`` alone
+   * - Configuration
+     - Shadow set kept. The instance re-applies the set of the last host apply
+       by itself, if the host has applied one since the last ring reset.
+     - Shadow set back to defaults. Decoding goes on with the active set until
+       the host writes and applies again.
+   * - Subframe
+     - Abandoned, grants dropped, ``sleep_req`` and ``dci_valid`` low
+     - Not affected
+   * - ``sf_start``
+     - Ignored until the re-applied set is pending, at the third ``clk`` edge
+       after the release, or at most 28 ns after ``rst_n`` falls for a short
+       pulse (interface description, section Release timing)
+     - Not affected
+   * - Ring
+     - Forwards frames
+     - Forwards nothing, so the instances behind it see the chain cut
+
+We recommend resetting the ring domains of all four instances together. A host
+that resets one alone must resend any frame that comes back short or not at
+all.
 
 
 Configuration ring
@@ -128,8 +315,9 @@ Configuration ring
 
 The four instances form one daisy chain. The host drives ``ring_in_*`` of
 instance 0, each instance drives ``ring_in_*`` of the next, and instance 3
-returns to the host. Each instance delays a byte by one ``ring_clk`` cycle, so
-a frame comes back four cycles after it left, plus the host's registers.
+returns to the host. Each instance delays a byte by one ``ring_clk`` cycle.
+The host addresses the instance ``n`` places down the chain with a hop count of
+``n``.
 
 .. list-table::
    :header-rows: 1
@@ -138,116 +326,235 @@ a frame comes back four cycles after it left, plus the host's registers.
    * - Hop count sent
      - Executed by
      - Header on return
-   * - 0
-     - Instance 0
-     - Done set, hop count 0
-   * - 1
-     - Instance 1
-     - Done set, hop count 0
-   * - 2
-     - Instance 2
-     - Done set, hop count 0
-   * - 3
-     - Instance 3
+   * - 0 to 3
+     - Instance 0 to 3
      - Done set, hop count 0
    * - ``n`` of 4 or more
      - None
      - Done clear, hop count ``n - 4``
 
-The ring ports are registered on both sides, so the timing between neighbours
-is closed at chip level with the block's Liberty. To keep hold between
-neighbours, the ``ring_clk`` skew between two instances must stay below the
-shortest clock-to-output of ``ring_out_*``. The FF Liberty view carries it, and
-no run record gives it yet.
+After the apply frame, the host must leave the shadow set of that instance
+unchanged for 8 ``ring_clk`` cycles from the edge that takes byte 2 of the
+frame, or until ``CONTROL[0]`` reads 0. While the ``clk`` domain of that
+instance is in reset only the second rule holds (interface description,
+section Apply handshake).
 
-An instance in ring reset forwards nothing, which interrupts the chain for all
-instances behind it. We recommend resetting the ring domains of the four
-instances together. A host that resets one alone must resend any frame that
-comes back short or not at all.
-
-
-DCI port
---------
-
-The grant consumer must present ``dci_ready`` at the pin within 510 ps of the
-``clk`` edge, counted from the mean clock arrival at the block's port registers.
-Inside the block ``dci_ready`` runs combinationally into the load enable of the
-DCI output register, and it gets the 477 ps derived in the specification,
-section Timing plan. A ``dci_ready`` that depends combinationally on
-``dci_valid`` creates no loop, but the budgets leave no room for that path, so
-it must be timed at chip level against the block's Liberty. Driving
-``dci_ready`` from a register avoids the question.
+The ring ports are registered at both ends, so hold between neighbours sets
+the ``ring_clk`` skew that the chip may allow. At FF the earliest clock-to-output
+of ``ring_out_*`` is 102.8 ps and the largest hold requirement of the ring
+inputs is 42.6 ps (timing views, run 06 layout), so the next instance's
+``ring_clk`` may arrive at most about 60 ps after its neighbour's, less the
+chip's hold uncertainty. Wire between the instances adds to that.
 
 
-Sleep request
--------------
+Ports
+-----
 
-``sleep_req`` is a registered level with the 460 ps output budget of the
-interface description, section Ports. It rises within 4 cycles of the last CRC
-result of a subframe with no grant, and at most 13,000 cycles after the last
-control RE (specification, section Cycle budgets), early enough for the front
-end to power down during the fourth symbol. The measured figures are in section
-Results.
-
-The request only says that the rest of the current subframe can be skipped. It
-falls at the second edge after the edge that takes the next accepted
-``sf_start``, so the power sequencer must wake the front end for the next
-subframe by its own timing.
-
-
-Scan
-----
+The budgets are the external delays of the interface description, section
+Ports. The Liberty figure is the worst of the group in the timing views: setup
+before, or clock-to-output after, the clock edge at the block's clock pin, at
+transitions up to 80 ps and a 5 fF load. The margin is what
+``make liberty-budgets`` finds. It gives the block the period less the budget
+and the 30 ps setup uncertainty, and refers the Liberty figure to the port
+registers by the end of the views' insertion range that costs the port. The
+hold slack is the block's own timing at FF in the ``func`` mode, from the
+hand-off port reports. All figures are from run 06 layout. The margins hold
+while the chip keeps the transitions at the block's pins within 80 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 26 10 11 11 11 11 10 10
 
-   * - Port
-     - Use
-   * - ``scan_en``
-     - High during shift. It is also the test enable of the clock gates.
-   * - ``test_mode``
-     - High during test, so that the reset ports drive the internal resets
-       directly.
-   * - ``scan_in[8:0]``, ``scan_out[8:0]``
-     - Nine chains, eight in the ``clk`` domain and one in the ``ring_clk``
-       domain
-   * - ``clk``, ``ring_clk``
-     - 100 MHz during shift
+   * - Ports
+     - Budget (ps)
+     - Liberty SS (ps)
+     - Liberty FF (ps)
+     - Margin SS (ps)
+     - Margin FF (ps)
+     - Hold FF (ps)
+     - Hold FF at
+   * - ``fft_*``, setup
+     - 405
+     - -82.5
+     - -60.0
+     - 334.6
+     - 441.4
+     - 7.7
+     - ``fft_symbol[1]``
+   * - ``sf_*``, setup
+     - 460
+     - -105.2
+     - -72.4
+     - 302.3
+     - 398.8
+     - 18.4
+     - ``sf_number[3]``
+   * - ``dci_ready``, setup
+     - 510
+     - 15.3
+     - -1.3
+     - 131.8
+     - 277.6
+     - 22.6
+     - ``dci_ready``
+   * - ``dci_valid``, ``dci_data``, clock-to-output
+     - 510
+     - 438.5
+     - 251.5
+     - 313.7
+     - 393.6
+     - 21.9
+     - ``dci_data[52]``
+   * - ``sleep_req``, clock-to-output
+     - 460
+     - 469.0
+     - 267.7
+     - 333.1
+     - 427.4
+     - 50.0
+     - ``sleep_req``
+   * - ``ring_in_*``, ``ring_rst_n``, setup
+     - 3,200
+     - 463.4
+     - 243.1
+     - 4,201.7
+     - 4,460.9
+     - 12.2
+     - ``ring_rst_n``
+   * - ``ring_out_*``, clock-to-output
+     - 3,200
+     - 222.9
+     - 123.8
+     - 4,627.7
+     - 4,696.3
+     - 49.8
+     - ``ring_out_data[7]``
+   * - ``scan_in[7:0]``, setup
+     - 406.9
+     - -126.3
+     - -82.8
+     - 376.5
+     - 462.3
+     - 2.7
+     - ``scan_in[2]``
+   * - ``scan_out[7:0]``, clock-to-output
+     - 406.9
+     - 471.7
+     - 270.4
+     - 383.5
+     - 477.8
+     - 21.0
+     - ``scan_out[4]``
 
-Capture runs with ``scan_en`` low, and only the shift mode is timed for test.
-The chains are stitched by location after placement, so their order is read
-from the final netlist. Run 02 stitched eight ``clk`` chains of 1,525 flops on
-``scan_in[7:0]`` and one ``ring_clk`` chain of 127 flops on ``scan_in[8]``.
+Chain 8 (``scan_in[8]``, ``scan_out[8]``) has 40% of the ``ring_clk`` period,
+3,200 ps. ``rst_n`` has no budget and is bounded to one ``clk`` period from the
+port to its synchronizer. ``scan_en`` and ``test_mode`` are held low in the
+``func`` mode and have no arc in the views.
+
+``dci_ready`` runs combinationally into the load enable of the DCI output
+register, so the consumer must present it at the pin within 510 ps of the
+``clk`` edge. A ``dci_ready`` that depends on ``dci_valid`` forms no loop, but
+that path must be timed at chip level against the views. The chip must also
+keep to sign-off's drive and load: inputs driven at least as strongly as
+``BUFx2_ASAP7_75t_R`` and outputs loaded with no more than 5 fF.
+
+
+Test
+----
+
+The block has nine scan chains, stitched by location after placement. Chains 0
+to 7 hold the ``clk`` flops and chain 8 the ``ring_clk`` flops. Only the four
+flops of the two reset synchronizers are on no chain. The chains invert,
+because the scan flop has only an inverted output, so the pattern tools must
+take the polarity of each flop from ``pdcch_top_scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Chain
+     - Clock
+     - Ports
+     - Flops (run 06 layout)
+   * - 0 to 6
+     - ``clk``
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 1,525 each
+   * - 7
+     - ``clk``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 1,526
+   * - 8
+     - ``ring_clk``
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 127
+
+The chains hold 12,328 flops in all. They shift at 100 MHz on both clocks, and
+all nine shifted correctly in the project's own scan check (run 06).
+
+* ``scan_en`` is high during shift. It also opens every clock gate, so that the
+  gated flops shift.
+* ``test_mode`` is high for the whole test. The reset ports then drive the
+  internal resets directly, past the synchronizers.
+* Capture runs with ``scan_en`` low. Only the ``shift`` mode is timed for test.
+* In functional use both are held low.
+
+The worst hold slack of the block is on ``scan_in[2]`` to the first flop of its
+chain, +2.2 ps at FF (run 06), so the chip's scan path into that port must
+bring its own hold margin.
 
 
 Power
 -----
 
-The block has one supply pair. Its grid runs on the M1 and M2 rails, M7 straps,
-M5 straps over the macros, and M8 and M9 straps over the whole L, and the chip
-grid connects to the M8 and M9 straps. IR analysis assumes 2.5 mW per SRAM.
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. The chip
+grid joins it at the M8 and M9 straps, which are the supply pins of the
+abstract.
 
-The block holds its static drop to the specification's limit in section
-Results. The drops of the block and of the chip grid add, so the chip must keep
-its drop at the block's straps within what the rail budget leaves after the
-block's share. The power of the block comes from the sustained workload run of
-the testbench. Neither figure is measured yet.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Power per instance, workload at TT
+     - 61.1 mW, 47.5 mW of it in the SRAMs (run 06)
+   * - Four instances
+     - 244.5 mW (run 06)
+   * - Leakage at TT
+     - 1.26 mW, 1.16 mW of it in the SRAMs (run 06 layout)
+   * - Leakage at SS
+     - 2.01 mW, 1.16 mW of it in the SRAMs (run 06 layout)
+   * - Static IR drop on ``VDD``
+     - 1.57% of the 3% limit (run 06)
+   * - Left for the chip grid up to the block's pins
+     - 1.43%, 10.0 mV at 0.7 V
+   * - Supply pins on M9
+     - 12 ``VDD`` and 13 ``VSS`` straps, 1.6 um wide, 21.6 um apart for each
+       net and 10.8 um between neighbours. The first ``VSS`` strap is centred
+       at x = 5.94 um and the first ``VDD`` strap at x = 16.74 um.
+   * - Supply pins on M8
+     - 10 ``VDD`` and 9 ``VSS`` straps, 1.6 um wide, on the same pitch in y
+
+Sign-off feeds the block at its M9 straps, so the 1.57% is the block's own drop
+below them. The chip's drop to those straps adds to it and must stay within
+what is left. The chip's M9 straps must land on the block's, on the same pitch
+and offset.
 
 
-What the integrator provides
-----------------------------
+Caveats
+-------
 
-* ``clk`` at 983.04 MHz and ``ring_clk`` at 125 MHz, both running during reset.
-* ``rst_n`` and ``ring_rst_n`` for each instance.
-* A ring host at the head and tail of the chain.
-* An FFT stream that keeps the rules of the interface description, section FFT
-  port.
-* ``sf_start`` and ``sf_number`` for each subframe.
-* ``dci_ready`` within 510 ps of the clock edge.
-* The power sequencer in the notch, with its own wake-up timing.
-* Power to the M8 and M9 straps, with the chip drop within its share.
-* ``scan_en`` and ``test_mode`` low in functional use.
+* The SRAM views are typical only and have no layout. The GDS holds empty cells
+  for them, sign-off derates their timing by 10% at every corner, and their
+  power is counted as 2.5 mW each plus their Liberty. Timing, power, leakage
+  and IR figures that touch them are estimates, and their leakage is the
+  typical view's at every corner.
+* In run 06 the DRC deck ran on 107 of the die's 532 windows, and 91,292
+  markers in 17 rules that the kit's stock blocks also break were not judged.
+* The worst hold slack (+2.2 ps at FF, run 06) leaves little room for a
+  chip-level timing that reads a block's hold a few picoseconds worse than the
+  block alone.
 
 
 Results
@@ -255,33 +562,29 @@ Results
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 40 25 35
 
    * - Figure
      - Specification's limit
-     - Measured
-   * - Setup slack, ``func``, SS
+     - Measured (run 06)
+   * - Setup slack, ``func`` / ``shift``, SS
      - 0 ps or more
-     - +71.9 ps placed with ideal clocks (run 02). Routed figure not yet
-       recorded.
-   * - Hold slack, SS and FF
+     - +85.4 / +853.5 ps
+   * - Hold slack, worst of SS and FF
      - 0 ps or more
-     - Not yet recorded
+     - +2.2 ps (FF)
+   * - Static IR drop, ``VDD``
+     - 3% at most
+     - 1.57%
    * - SLVT share of instances
      - 28% at most
-     - 1.93% placed (run 02)
-   * - Static IR drop per rail
-     - 3% at most
-     - Not yet measured
+     - 3.91%
    * - Verdict after the last control RE
      - 13,000 cycles at most
-     - 8,401 cycles (run ``worst``)
+     - 8,401 cycles
    * - Sleep request after the last CRC result
      - 4 cycles at most
-     - 2 cycles (verdict unit bench)
-   * - Synthesized cells
-     - 147,000 at most
-     - 60,333 (run 01)
-   * - Power
+     - 2 cycles
+   * - Synthesized / placed cells
      -
-     - Not yet measured
+     - 60,391 / 69,173

@@ -111,3 +111,52 @@ $(VIEWS_DIR)/pdcch_top_%.lib: $(FLOW_FINAL) $(VIEWS_DIR)/pdcch_top.sdc flow/view
 
 $(VIEWS_DIR)/pdcch_top.lef: $(VIEWS_DIR)/pdcch_top_ss.lib
 	@test -s $@
+
+# HAND-OFF SET
+# make handoff gathers what the chip team takes from a finished layout into one folder. Timing
+# is reported for each mode and corner in a session of its own. The SS session of each mode also
+# writes the mode's constraints, and the func one the netlist with physical cells and supplies.
+# The TT session is there for the leakage figure.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SESSIONS := func_ss func_ff shift_ss shift_ff func_tt
+HANDOFF_SUMMARIES := $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_DIR)/reports/$(session)_summary.rpt)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,pdcch_top.lef pdcch_top_ss.lib pdcch_top_ff.lib pdcch_top.v \
+    pdcch_top_ss.spef pdcch_top_ff.spef)
+HANDOFF_SDC := $(HANDOFF_DIR)/pdcch_top_func.sdc $(HANDOFF_DIR)/pdcch_top_shift.sdc
+HANDOFF_FILES := $(HANDOFF_DIR)/pdcch_top.gds $(HANDOFF_VIEWS) $(HANDOFF_DIR)/pdcch_top_physical.v $(HANDOFF_SDC) \
+    $(HANDOFF_DIR)/pdcch_top_scan_chains.txt
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_FILES) $(HANDOFF_SUMMARIES)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > MANIFEST.sha256
+	@for session in $(HANDOFF_SESSIONS); do \
+	    echo "--- $$session"; sed -n '/^SETUP/,/^mean/p' $(HANDOFF_DIR)/reports/$${session}_summary.rpt | grep -v '^mean'; \
+	done
+
+$(HANDOFF_DIR)/pdcch_top.gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Chain order and the polarity of each flop, as the stitching stage wrote them
+$(HANDOFF_DIR)/pdcch_top_scan_chains.txt: $(FLOW_FINAL)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_BUILD)/reports/scan_chains.txt $@
+
+$(HANDOFF_VIEWS): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_SUMMARIES): $(HANDOFF_DIR)/reports/%_summary.rpt: $(FLOW_FINAL) flow/handoff.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@echo "hand-off session $*"
+	$(FLOW_ENV) FLOW_HANDOFF=$(HANDOFF_DIR) FLOW_HANDOFF_MODE=$(firstword $(subst _, ,$*)) \
+	    FLOW_HANDOFF_CORNER=$(lastword $(subst _, ,$*)) $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$*.log 2>&1 \
+	    || { grep -E '^(ERROR|\[ERROR)|^Error' $(HANDOFF_DIR)/logs/$*.log | head -n 20; tail -n 5 $(HANDOFF_DIR)/logs/$*.log; exit 1; }
+	@test -s $@
+
+$(HANDOFF_SDC): $(HANDOFF_DIR)/pdcch_top_%.sdc: $(HANDOFF_DIR)/reports/%_ss_summary.rpt
+	@test -s $@
+
+$(HANDOFF_DIR)/pdcch_top_physical.v: $(HANDOFF_DIR)/reports/func_ss_summary.rpt
+	@test -s $@

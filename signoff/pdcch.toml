@@ -44,3 +44,16 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets assert asynchronously and are released through their own reset_sync; in test_mode the synchronizer passes its reset pin, so the shift mode is left out"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/pdcch_top.lef"
+built = "build/flow/views/pdcch_top.lef"
+
+[[rebuilt]]
+committed = "views/pdcch_top_ss.lib"
+built = "build/flow/views/pdcch_top_ss.lib"
+
+[[rebuilt]]
+committed = "views/pdcch_top_ff.lib"
+built = "build/flow/views/pdcch_top_ff.lib"
