@@ -45,8 +45,11 @@ ci:
 
 # FULL BUILD AND SIGN-OFF
 # The own checks run even when the sign-off command fails, and either failure fails the target.
-signoff: layout
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
+
+signoff: layout handoff
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 8 || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
