@@ -4,6 +4,7 @@ module candidate_scheduler #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          sf_go,
   input  logic [3:0]                    sf_num,
   input  logic [15:0]                   cfg_rnti,
@@ -55,6 +56,8 @@ module candidate_scheduler #(
   logic [16:0] hash_y;
   logic [16:0] hash_sum;
   logic [3:0]  sf_value;
+  logic        hash_step;
+  logic        hash_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,14 +89,33 @@ module candidate_scheduler #(
       hash_busy  <= 1'b0;
       hash_ready <= 1'b0;
     end else if (hash_load) begin
-      hash_busy   <= 1'b1;
-      hash_ready  <= 1'b0;
+      hash_busy  <= 1'b1;
+      hash_ready <= 1'b0;
+    end else if (hash_busy && hash_add && hash_bit == 4'd0 && hash_rounds == 5'd1) begin
+      hash_busy  <= 1'b0;
+      hash_ready <= 1'b1;
+    end
+  end
+
+  // The hash registers have no reset and may step during one. hash_load sets each of them
+  // before it is read, except the complement, which the first doubling cycle sets.
+  assign hash_step = ~sf_go & (hash_load | hash_busy);
+
+  clock_gate u_hash_gate (
+    .clk         (clk),
+    .enable      (hash_step),
+    .test_enable (scan_en),
+    .gclk        (hash_clk)
+  );
+
+  always_ff @(posedge hash_clk) begin
+    if (hash_load) begin
       hash_y      <= {1'b0, cfg_rnti};
       hash_sum    <= '0;
       hash_bit    <= 4'd15;
       hash_add    <= 1'b0;
       hash_rounds <= 5'(sf_value) + 5'd1;
-    end else if (hash_busy) begin
+    end else begin
       hash_add <= ~hash_add;
       if (!hash_add) begin
         hash_sum          <= (doubled >= 18'(HASH_PRIME)) ? 17'(doubled - 18'(HASH_PRIME)) : doubled[16:0];
@@ -104,10 +126,6 @@ module candidate_scheduler #(
           hash_y      <= product;
           hash_sum    <= '0;
           hash_rounds <= hash_rounds - 5'd1;
-          if (hash_rounds == 5'd1) begin
-            hash_busy  <= 1'b0;
-            hash_ready <= 1'b1;
-          end
         end else begin
           hash_sum <= product;
         end
@@ -142,7 +160,11 @@ module candidate_scheduler #(
   // A level whose spread is 0 has no candidate, so its remainder is never used.
   logic            divide_busy;
   logic            divide_ready;
+  logic            divide_begin;
+  logic            divide_step;
+  logic            divide_clk;
   logic [4:0]      divide_bit;
+  logic            dividend_bit;
   logic [3:0][6:0] spread;
   logic [3:0][6:0] remainder;
 
@@ -152,25 +174,43 @@ module candidate_scheduler #(
     end
   end
 
+  assign divide_begin = fe_seen & hash_ready & ~divide_busy & ~divide_ready & (n_cce != 7'd0);
+  assign divide_step  = ~sf_go & (divide_begin | divide_busy);
+
   always_ff @(posedge clk) begin
     if (!rst_n || sf_go) begin
       divide_busy  <= 1'b0;
       divide_ready <= 1'b0;
-    end else if (fe_seen && hash_ready && !divide_busy && !divide_ready && n_cce != 7'd0) begin
+    end else if (divide_begin) begin
       divide_busy <= 1'b1;
-      divide_bit  <= 5'd16;
-      remainder   <= '0;
-    end else if (divide_busy) begin
+    end else if (divide_busy && divide_bit == 5'd0) begin
+      divide_busy  <= 1'b0;
+      divide_ready <= 1'b1;
+    end
+  end
+
+  // divide_bit counts 16 down to 0 while the division runs, so the bound only gives a
+  // defined value to the idle cycles, whose bit is never used.
+  assign dividend_bit = (divide_bit <= 5'd16) ? hash_y[divide_bit] : 1'b0;
+
+  clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (divide_step),
+    .test_enable (scan_en),
+    .gclk        (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
+    if (divide_begin) begin
+      divide_bit <= 5'd16;
+      remainder  <= '0;
+    end else begin
       for (int level = 0; level < 4; level++) begin
         logic [7:0] partial;
-        partial = {remainder[level], hash_y[divide_bit]};
+        partial = {remainder[level], dividend_bit};
         remainder[level] <= (partial >= 8'(spread[level])) ? 7'(partial - 8'(spread[level])) : partial[6:0];
       end
       divide_bit <= divide_bit - 5'd1;
-      if (divide_bit == 5'd0) begin
-        divide_busy  <= 1'b0;
-        divide_ready <= 1'b1;
-      end
     end
   end
 
@@ -220,6 +260,9 @@ module candidate_scheduler #(
   logic       walk_group_end;
   logic [2:0] next_group;
   logic [6:0] next_index;
+  logic       walk_begin;
+  logic       walk_step;
+  logic       walk_clk;
 
   logic [2:0] queue_count;
   logic       queue_push;
@@ -249,20 +292,38 @@ module candidate_scheduler #(
   assign next_group     = (walk_group == 3'd5) ? 3'd0 : walk_group + 3'd1;
   assign next_index     = group_common(next_group) ? 7'd0 : remainder[group_level(next_group)];
 
+  assign walk_begin = divide_ready & ~walk_busy & ~walk_done;
+  assign walk_step  = ~sf_go & (walk_begin | (walk_busy & ~walk_stall));
+
   always_ff @(posedge clk) begin
     if (!rst_n || sf_go) begin
       walk_busy <= 1'b0;
       walk_done <= 1'b0;
-    end else if (divide_ready && !walk_busy && !walk_done) begin
-      walk_busy  <= 1'b1;
-      walk_size  <= 1'b0;
-      walk_group <= 3'd0;
+    end else if (walk_begin) begin
+      walk_busy <= 1'b1;
+    end else if (walk_busy && !walk_stall && walk_group_end && walk_group == 3'd5 && walk_size) begin
+      walk_busy <= 1'b0;
+      walk_done <= 1'b1;
+    end
+  end
+
+  clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_step),
+    .test_enable (scan_en),
+    .gclk        (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    if (walk_begin) begin
+      walk_size   <= 1'b0;
+      walk_group  <= 3'd0;
       walk_m      <= 3'd0;
       walk_index  <= remainder[0];
       walk_level  <= group_level(3'd0);
       walk_spread <= spread[0];
       walk_limit  <= group_limit(3'd0);
-    end else if (walk_busy && !walk_stall) begin
+    end else begin
       if (walk_group_end) begin
         walk_group  <= next_group;
         walk_m      <= 3'd0;
@@ -272,10 +333,6 @@ module candidate_scheduler #(
         walk_limit  <= group_limit(next_group);
         if (walk_group == 3'd5) begin
           walk_size <= 1'b1;
-          if (walk_size) begin
-            walk_busy <= 1'b0;
-            walk_done <= 1'b1;
-          end
         end
       end else begin
         walk_m     <= walk_m + 3'd1;
@@ -292,6 +349,7 @@ module candidate_scheduler #(
   logic [10:0]                  head_entry;
   logic [10:0]                  next_entry;
   logic [1:0]                   queue_pop;
+  logic                         queue_clk;
 
   assign head_entry = queue_entry[queue_head];
   assign next_entry = queue_entry[queue_head + 2'd1];
@@ -308,10 +366,15 @@ module candidate_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_entry[queue_tail] <= {walk_index << walk_level, walk_level, walk_size, walk_space};
-    end
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_push),
+    .test_enable (scan_en),
+    .gclk        (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_entry[queue_tail] <= {walk_index << walk_level, walk_level, walk_size, walk_space};
   end
 
   // ROUND ISSUE
@@ -324,6 +387,8 @@ module candidate_scheduler #(
   logic                            issue;
   logic                            issue_pair;
   logic                            launch;
+  logic                            issue_clk;
+  logic                            launch_clk;
 
   assign issue      = fe_seen & ~round_pending & (&fill_empty) & ~(|fill_start)
                     & ((queue_count >= 3'd3) | (walk_done & (queue_count != 3'd0)));
@@ -349,24 +414,34 @@ module candidate_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      fill_cce[0]   <= head_entry[10:4];
-      fill_level[0] <= head_entry[3:2];
-      fill_cce[1]   <= next_entry[10:4];
-      fill_level[1] <= next_entry[3:2];
-      fill_k        <= (head_entry[1] ? cfg_size_b : cfg_size_a) + 7'd16;
-      round_mask    <= issue_pair ? NUM_ENGINES'(2'b11) : NUM_ENGINES'(2'b01);
-      round_tag[0]  <= {head_entry, walk_done & (queue_count == 3'd1)};
-      round_tag[1]  <= {next_entry, walk_done & (queue_count == 3'd2)};
-    end
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gclk        (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    fill_cce[0]   <= head_entry[10:4];
+    fill_level[0] <= head_entry[3:2];
+    fill_cce[1]   <= next_entry[10:4];
+    fill_level[1] <= next_entry[3:2];
+    fill_k        <= (head_entry[1] ? cfg_size_b : cfg_size_a) + 7'd16;
+    round_mask    <= issue_pair ? NUM_ENGINES'(2'b11) : NUM_ENGINES'(2'b01);
+    round_tag[0]  <= {head_entry, walk_done & (queue_count == 3'd1)};
+    round_tag[1]  <= {next_entry, walk_done & (queue_count == 3'd2)};
   end
 
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      decode_k   <= fill_k;
-      decode_tag <= round_tag;
-    end
+  clock_gate u_launch_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gclk        (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
+    decode_k   <= fill_k;
+    decode_tag <= round_tag;
   end
 
   // BUSY

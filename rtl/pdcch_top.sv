@@ -437,6 +437,7 @@ module pdcch_top #(
   ) u_candidate_scheduler (
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .scan_en        (scan_en),
     .sf_go          (sf_go),
     .sf_num         (sf_num),
     .cfg_rnti       (cfg_rnti),
@@ -523,6 +524,7 @@ module pdcch_top #(
   ) u_verdict (
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .scan_en        (scan_en),
     .sf_go          (sf_go),
     .sf_num         (sf_num),
     .result_valid   (result_valid),

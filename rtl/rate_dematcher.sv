@@ -105,6 +105,7 @@ module rate_dematcher (
   logic [1:0]         queue_count;
   logic               word_pop;
   logic [2:0]         outstanding;
+  logic               word_clk;
 
   assign outstanding = 3'(queue_count) + 3'(in_flight[0]) + 3'(in_flight[1]) + 3'(in_flight[2]);
   assign llr_request = (state == FILL) & (fetch_left != 5'd0) & (outstanding < 3'd2);
@@ -140,10 +141,15 @@ module rate_dematcher (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_flight[2]) begin
-      word_queue[queue_head ^ queue_count[0]] <= llr_rdata;
-    end
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (in_flight[2]),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_queue[queue_head ^ queue_count[0]] <= llr_rdata;
   end
 
   // CHUNK SPLIT
@@ -164,6 +170,9 @@ module rate_dematcher (
   logic        chunk_take;
   logic        chunk_whole;
   logic [3:0]  lane_count;
+  logic        fill_begin;
+  logic        chunk_step;
+  logic        chunk_clk;
 
   assign chunk       = word_queue[queue_head][32*chunk_select +: 32];
   assign lanes_left  = 4'd8 - 4'(lane_start);
@@ -183,14 +192,24 @@ module rate_dematcher (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == EMPTY && fill_start) begin
+  assign fill_begin = (state == EMPTY) & fill_start;
+  assign chunk_step = fill_begin | chunk_take;
+
+  clock_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      (chunk_step),
+    .test_enable (scan_en),
+    .gclk        (chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk) begin
+    if (fill_begin) begin
       chunk_select <= fill_cce[1:0];
       chunks_left  <= 7'd9 << fill_level;
       position     <= '0;
       stream       <= '0;
       lane_start   <= '0;
-    end else if (chunk_take) begin
+    end else begin
       if (chunk_whole) begin
         chunk_select <= chunk_select + 2'd1;
         chunks_left  <= chunks_left - 7'd1;
@@ -280,9 +299,11 @@ module rate_dematcher (
     end
   end
 
+  // A slot outside the chunk can point one group past the last, at the end of stream 2 or
+  // before the first load of position. It is never written back, and the bound reads it as 0.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 8; slot++) begin
-      write_old[slot] <= soft_buffer[slot_group[slot]][slot];
+      write_old[slot] <= (slot_group[slot] < 5'(GROUPS)) ? soft_buffer[slot_group[slot]][slot] : '0;
     end
     write_group <= slot_group;
     write_value <= slot_value;
@@ -401,6 +422,7 @@ module rate_dematcher (
   // SOFT VALUES
   logic [8*GROUPS-1:0][5:0] cell_flat;
   logic [79:0][5:0]          stream_cell [3];
+  logic [2:0][5:0]           rank_value;
 
   assign cell_flat = soft_buffer;
 
@@ -418,10 +440,18 @@ module rate_dematcher (
     return value[4:0];
   endfunction
 
+  // A read of bit i < K has a rank below K, at most 80. Only cycles without a read, such as
+  // those before the first candidate, can pass the end, and they read 0 there.
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      rank_value[s] = (select_rank < 7'd80) ? stream_cell[s][select_rank] : '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    soft_x0 <= clip(stream_cell[0][select_rank]);
-    soft_x1 <= clip(stream_cell[1][select_rank]);
-    soft_x2 <= clip(stream_cell[2][select_rank]);
+    soft_x0 <= clip(rank_value[0]);
+    soft_x1 <= clip(rank_value[1]);
+    soft_x2 <= clip(rank_value[2]);
   end
 
   always_ff @(posedge clk) begin

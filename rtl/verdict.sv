@@ -4,6 +4,7 @@ module verdict #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          sf_go,
   input  logic [3:0]                    sf_num,
 
@@ -80,6 +81,11 @@ module verdict #(
   logic [INDEX_BITS-1:0]  queue_tail_next;
   logic                   output_load;
   logic                   queue_pop;
+  logic                   held_load;
+  logic                   queue_load;
+  logic                   held_clk;
+  logic                   queue_clk;
+  logic                   output_clk;
 
   always_comb begin
     pushes      = 2'd0;
@@ -134,10 +140,17 @@ module verdict #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && taken_pass) begin
-      held_word <= taken_word;
-    end
+  assign held_load = accept & taken_pass;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_word <= taken_word;
   end
 
   // SLEEP AND DONE
@@ -185,11 +198,18 @@ module verdict #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_now && pushes != 2'd0) begin
-      queue_word[queue_tail] <= push_first;
-    end
-    if (push_now && pushes == 2'd2) begin
+  assign queue_load = push_now & (pushes != 2'd0);
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_load),
+    .test_enable (scan_en),
+    .gclk        (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_word[queue_tail] <= push_first;
+    if (pushes == 2'd2) begin
       queue_word[queue_tail_next] <= push_second;
     end
   end
@@ -203,10 +223,19 @@ module verdict #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      dci_data <= queue_word[queue_head];
-    end
+  // The clock reaches this gate ahead of the flip-flops behind it, so the dci_ready path to
+  // its enable has less time than it had to their load enables.
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (queue_pop),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
+  );
+
+  // The head index only ever takes the values 0 to DEPTH - 1, so the bound gives a defined
+  // value to an index the counter never reaches.
+  always_ff @(posedge output_clk) begin
+    dci_data <= (queue_head <= INDEX_BITS'(DEPTH - 1)) ? queue_word[queue_head] : '0;
   end
 
   // SLEEP LATENCY

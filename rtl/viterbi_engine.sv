@@ -41,6 +41,8 @@ module viterbi_engine (
 
   state_t     state;
   logic [6:0] k_last;                   // K - 1
+  logic       decode_begin;
+  logic       start_clk;
 
   // An engine whose result is taken counts as idle at once, so the next round can start on
   // the following edge.
@@ -76,11 +78,18 @@ module viterbi_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && start) begin
-      k_last     <= start_k - 7'd1;
-      result_tag <= start_tag;
-    end
+  assign decode_begin = (state == IDLE) & start;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (decode_begin),
+    .test_enable (scan_en),
+    .gclk        (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    k_last     <= start_k - 7'd1;
+    result_tag <= start_tag;
   end
 
   // SOFT VALUE REQUESTS
@@ -277,10 +286,20 @@ module viterbi_engine (
   logic [15:0] remainder;
   logic [15:0] remainder_next;
   logic [15:0] weight;
+  logic        check_step;
+  logic        check_clk;
 
   assign remainder_next = remainder ^ (decoded_bit ? weight : 16'h0000);
+  assign check_step     = final_step | trace_word;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (check_step),
+    .test_enable (scan_en),
+    .gclk        (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
     if (final_step) begin
       trace_index    <= k_last;
       parity_left    <= 5'd16;
@@ -288,7 +307,7 @@ module viterbi_engine (
       remainder      <= '0;
       weight         <= 16'h1021;
       result_payload <= '0;
-    end else if (trace_word) begin
+    end else begin
       trace_index <= trace_index - 7'd1;
       if (parity_left != 5'd0) begin
         parity_left <= parity_left - 5'd1;
