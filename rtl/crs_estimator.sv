@@ -121,12 +121,20 @@ module crs_estimator (
   logic [31:0] scramble;
   logic [3:0]  pilot_count;
   logic        pilot_valid;
+  logic        count_clk;
 
   assign pilot_valid  = returning[READ_LATENCY-1];
   assign gold_advance = (state == WAIT && gold_ready && symbol0_done) ||
                         (pilot_valid && pilot_count == 4'd15);
 
-  always_ff @(posedge clk) begin
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (state == WAIT || pilot_valid || write_valid),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (state == WAIT) begin
       scramble    <= gold_word;
       pilot_count <= 4'd0;
@@ -149,9 +157,23 @@ module crs_estimator (
     .gclk        (data_clk)
   );
 
+  // Offsets 6 and 7 never occur, because offset_port0 is reloaded with cell_id mod 6 every
+  // cycle. They read as zero so that the select is defined for every code.
+  function automatic logic [63:0] pilot_field(input logic [383:0] data, input logic [2:0] offset);
+    case (offset)
+      3'd0:    return data[63:0];
+      3'd1:    return data[127:64];
+      3'd2:    return data[191:128];
+      3'd3:    return data[255:192];
+      3'd4:    return data[319:256];
+      3'd5:    return data[383:320];
+      default: return 64'd0;
+    endcase
+  endfunction
+
   always_ff @(posedge data_clk) begin
-    pilot_port0 <= buf_rdata[64 * offset_port0 +: 64];
-    pilot_port1 <= buf_rdata[64 * offset_port1 +: 64];
+    pilot_port0 <= pilot_field(buf_rdata, offset_port0);
+    pilot_port1 <= pilot_field(buf_rdata, offset_port1);
     pilot_bits  <= scramble[1:0];
   end
 
@@ -163,7 +185,7 @@ module crs_estimator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (state == WAIT) begin
       write_count <= 8'd0;
     end else if (write_valid) begin
@@ -199,12 +221,24 @@ module crs_estimator (
 
   always_ff @(posedge clk) begin
     if (write_valid) begin
-      pt_addr  <= write_count;
-      pt_wdata <= {descramble(pilot_port1[63:32], pilot_bits), descramble(pilot_port1[31:0], pilot_bits),
-                   descramble(pilot_port0[63:32], pilot_bits), descramble(pilot_port0[31:0], pilot_bits)};
+      pt_addr <= write_count;
     end else if (comb_pt_ce) begin
       pt_addr <= comb_pt_addr;
     end
+  end
+
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    pt_wdata <= {descramble(pilot_port1[63:32], pilot_bits), descramble(pilot_port1[31:0], pilot_bits),
+                 descramble(pilot_port0[63:32], pilot_bits), descramble(pilot_port0[31:0], pilot_bits)};
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module gold_sequence (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        sf_go,
   input  logic [3:0]  sf_num,
   input  logic [8:0]  cfg_cell_id,
@@ -108,12 +109,6 @@ module gold_sequence (
   assign cell_odd     = {cfg_cell_id, 1'b1};
   assign seed_product = seed_factor * cell_odd;
 
-  always_ff @(posedge clk) begin
-    if (state == FACTOR) begin
-      seed_factor <= (mode == MODE_CRS) ? 8'(14 * sf_num + 8) : 8'(sf_num + 1);
-    end
-  end
-
   // CRS OFFSET
   // The CRS uses c(2m') from m' = 110 - N_RB on, so 220 - 2 N_RB bits are skipped.
   logic [2:0] crs_skip_words;
@@ -155,13 +150,29 @@ module gold_sequence (
 
   assign gold_ready = (state == READY);
 
-  always_ff @(posedge clk) begin
+  // SEED
+  logic seed_clk;
+
+  clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (start || state == FACTOR || state == SEED),
+    .test_enable (scan_en),
+    .gclk        (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
     if (start) begin
       mode <= crs_start ? MODE_CRS : (pcfich_start ? MODE_PCFICH : MODE_PDCCH);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seed_clk) begin
+    if (state == FACTOR) begin
+      seed_factor <= (mode == MODE_CRS) ? 8'(14 * sf_num + 8) : 8'(sf_num + 1);
+    end
+  end
+
+  always_ff @(posedge seed_clk) begin
     if (state == SEED) begin
       case (mode)
         MODE_CRS:    c_init <= {seed_product, cell_odd};
@@ -172,7 +183,17 @@ module gold_sequence (
   end
 
   // REGISTERS
-  always_ff @(posedge clk) begin
+  logic lfsr_clk;
+
+  clock_gate u_lfsr_gate (
+    .clk         (clk),
+    .enable      (state == JUMP || (state == SKIP && (skip_words != 0 || skip_pairs != 0)) ||
+                  (state == READY && advance)),
+    .test_enable (scan_en),
+    .gclk        (lfsr_clk)
+  );
+
+  always_ff @(posedge lfsr_clk) begin
     case (state)
       JUMP: begin
         x1 <= X1_JUMPED;

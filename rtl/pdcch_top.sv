@@ -278,6 +278,7 @@ module pdcch_top #(
   gold_sequence u_gold_sequence (
     .clk           (clk),
     .rst_n         (rst_n_sync),
+    .scan_en       (scan_en),
     .sf_go         (sf_go),
     .sf_num        (sf_num),
     .cfg_cell_id   (cfg_cell_id),
@@ -349,6 +350,7 @@ module pdcch_top #(
   reg_deinterleaver u_reg_deinterleaver (
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .scan_en        (scan_en),
     .sf_go          (sf_go),
     .cfg_cell_id    (cfg_cell_id),
     .cfg_bw         (cfg_bw),

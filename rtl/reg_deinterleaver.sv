@@ -2,6 +2,7 @@
 module reg_deinterleaver (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         sf_go,
   input  logic [8:0]   cfg_cell_id,
   input  logic [2:0]   cfg_bw,
@@ -122,6 +123,7 @@ module reg_deinterleaver (
   serial_remainder u_remainder (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .start     (divide_start),
     .dividend  (cfg_cell_id),
     .divisor   (divisor),
@@ -136,6 +138,7 @@ module reg_deinterleaver (
   logic [4:0]  quad_nulls;             // N_D
   logic [31:0] null_column;
   logic [8:0]  cell_shift;             // cell_id mod M_quad
+  logic        setup_clk;
 
   assign extra_symbols = (cfg_bw == 3'd0) ? fe_cfi : fe_cfi - 2'd1;
 
@@ -150,7 +153,15 @@ module reg_deinterleaver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Setup results of the subframe
+  clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (state == SIZE || divide_done),
+    .test_enable (scan_en),
+    .gclk        (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
     if (state == SIZE) begin
       quad_rows  <= 5'((fe_m_quad + 10'd31) >> 5);
       quad_nulls <= 5'(10'd0 - fe_m_quad);
@@ -163,7 +174,7 @@ module reg_deinterleaver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setup_clk) begin
     if (state == QUAD_DIVIDE && divide_done) begin
       cell_shift <= remainder;
     end
@@ -210,7 +221,7 @@ module reg_deinterleaver (
   endfunction
 
   // Bases are (cell_id + floor(i n0 / 3)) mod n0; a walk starts at position -base mod n0.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setup_clk) begin
     if (state == PHICH_DIVIDE && divide_done) begin
       logic [8:0] base [3];
       base[0] = remainder;
@@ -245,28 +256,41 @@ module reg_deinterleaver (
   logic [31:0] held_llr [2];
   logic        next_entry;
 
+  // Pipeline clock, stage A to the read-modify-write
+  logic        stage_a_load;
+  logic        pipe_clk;
+  walk_t       walk_origin;
+  walk_t       walk_stepped;
+  logic        walk_needed;
+
+  assign stage_a_load = reg_valid && state == READY;
+
   always_ff @(posedge clk) begin
     if (!rst_n || sf_go) begin
       stage_a_valid <= 1'b0;
     end else begin
-      stage_a_valid <= reg_valid && state == READY;
+      stage_a_valid <= stage_a_load;
     end
+  end
+
+  always_comb begin
+    walk_origin  = (reg_symbol != 2'd0 && reg_index == 9'd0) ? walk_start : walk;
+    walk_stepped = walk_step(walk_origin, pcfich_reg, phich_groups, other_regs);
+    walk_needed  = (reg_symbol == 2'd0) || (walk_origin.x != 8'((2 * reg_index) / 3 + 1));
   end
 
   always_ff @(posedge clk) begin
     if (state != READY) begin
       walk <= walk_start;
     end else if (reg_valid) begin
-      walk_t origin;
-      walk_t stepped;
-      logic  step_needed;
-      origin      = (reg_symbol != 2'd0 && reg_index == 9'd0) ? walk_start : walk;
-      stepped     = walk_step(origin, pcfich_reg, phich_groups, other_regs);
-      step_needed = (reg_symbol == 2'd0) || (origin.x != 8'((2 * reg_index) / 3 + 1));
+      walk <= walk_needed ? walk_stepped : walk_origin;
+    end
+  end
 
-      walk              <= step_needed ? stepped : origin;
+  always_ff @(posedge pipe_clk) begin
+    if (stage_a_load) begin
       stage_a_available <= (reg_symbol == 2'd0) ? walk.available :
-                           (step_needed ? stepped.available : origin.available);
+                           (walk_needed ? walk_stepped.available : walk_origin.available);
       stage_a_reserved  <= (reg_symbol == 2'd0) && walk_reserved(walk, pcfich_reg, phich_groups);
       stage_a_last      <= reg_last;
       stage_a_symbol    <= reg_symbol;
@@ -280,7 +304,7 @@ module reg_deinterleaver (
   always_ff @(posedge clk) begin
     if (!rst_n || sf_go) begin
       next_entry <= 1'b0;
-    end else if (reg_valid && state == READY) begin
+    end else if (stage_a_load) begin
       next_entry <= ~next_entry;
     end
   end
@@ -307,7 +331,7 @@ module reg_deinterleaver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     logic [9:0]  per_symbol;
     logic [10:0] wrapped;
 
@@ -367,7 +391,7 @@ module reg_deinterleaver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (stage_c_valid) begin
       search_bit      <= 3'd4;
       search_step     <= 5'd0;
@@ -415,7 +439,7 @@ module reg_deinterleaver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (search_done) begin
       logic [4:0] row;
       logic [9:0] quad;
@@ -447,6 +471,14 @@ module reg_deinterleaver (
   assign rmw_read  = quad_valid && !quad_reserved;
   assign rmw_write = rmw_wait[2];
 
+  clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (stage_a_load || stage_a_valid || stage_b_valid || stage_c_valid || search_busy ||
+                  search_done || quad_valid || rmw_write),
+    .test_enable (scan_en),
+    .gclk        (pipe_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n || sf_go) begin
       rmw_wait  <= 3'b000;
@@ -457,7 +489,7 @@ module reg_deinterleaver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (quad_valid) begin
       rmw_word  <= quad_word;
       rmw_slot  <= quad_slot;
@@ -495,14 +527,24 @@ module reg_deinterleaver (
     if (rmw_read) begin
       fe_llr_addr <= quad_word;
     end else if (rmw_write) begin
-      fe_llr_addr  <= rmw_word;
-      fe_llr_wdata <= merged;
+      fe_llr_addr <= rmw_word;
     end else if (desc_llr_ce) begin
       fe_llr_addr <= desc_llr_addr;
-      if (desc_llr_we) begin
-        fe_llr_wdata <= desc_llr_wdata;
-      end
     end
+  end
+
+  // Write data of the REG path and of the descrambling pass
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (!rmw_read && (rmw_write || (desc_llr_ce && desc_llr_we))),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    fe_llr_wdata <= rmw_write ? merged : desc_llr_wdata;
   end
 
   always_ff @(posedge clk) begin
@@ -515,7 +557,7 @@ module reg_deinterleaver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rmw_write) begin
       forward_word <= rmw_word;
     end

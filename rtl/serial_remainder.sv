@@ -5,6 +5,7 @@ module serial_remainder #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      start,
   input  logic [8:0]                dividend,
   input  logic [DIVISOR_BITS-1:0]   divisor,     // nonzero
@@ -32,12 +33,21 @@ module serial_remainder #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (start || count != 0),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (start) begin
       remainder    <= '0;
       shift        <= dividend;
       held_divisor <= divisor;
-    end else if (count != 0) begin
+    end else begin
       if (32'(trial) >= 32'(held_divisor)) begin
         remainder <= REMAINDER_BITS'(32'(trial) - 32'(held_divisor));
       end else begin

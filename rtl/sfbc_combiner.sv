@@ -48,8 +48,6 @@ module sfbc_combiner (
   localparam int LLR_OUT     = 17;     // 17 to 20, one LLR a cycle
   localparam int DEPTH       = 21;
 
-  localparam logic [11:0] WEIGHT [6] = '{12'd0, 12'd683, 12'd1365, 12'd2048, 12'd2731, 12'd3413};
-
   // CONFIGURATION
   logic [7:0] last_pilot;              // 2 N_RB - 1
   logic [8:0] symbol0_regs;            // 2 N_RB
@@ -119,6 +117,7 @@ module sfbc_combiner (
   ) u_cell_remainder (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .start     (divide_start),
     .dividend  ({1'b0, cfg_cell_id[8:1]}),
     .divisor   (symbol0_regs[7:1]),
@@ -129,13 +128,20 @@ module sfbc_combiner (
   assign cell_remainder = {half_remainder, cfg_cell_id[0]};
   assign divide_start   = sf_go;
 
-  always_ff @(posedge clk) begin
-    if (divide_done) begin
-      for (int i = 0; i < 4; i++) begin
-        logic [8:0] sum;
-        sum = {1'b0, cell_remainder} + {1'b0, half_rb[i]};
-        pcfich_reg[8 * i +: 8] <= (sum >= symbol0_regs) ? 8'(sum - symbol0_regs) : sum[7:0];
-      end
+  logic pcfich_clk;
+
+  clock_gate u_pcfich_gate (
+    .clk         (clk),
+    .enable      (divide_done),
+    .test_enable (scan_en),
+    .gclk        (pcfich_clk)
+  );
+
+  always_ff @(posedge pcfich_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      logic [8:0] sum;
+      sum = {1'b0, cell_remainder} + {1'b0, half_rb[i]};
+      pcfich_reg[8 * i +: 8] <= (sum >= symbol0_regs) ? 8'(sum - symbol0_regs) : sum[7:0];
     end
   end
 
@@ -170,6 +176,24 @@ module sfbc_combiner (
   assign issue       = (issue_wait == 2'd0) &&
                        (state == PCFICH || (state == SYMBOL && symbol_done[symbol]));
 
+  // CLOCK GATES
+  logic sequence_clk;
+  logic descriptor_clk;
+
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (state == WAIT_GOLD || state == WAIT_CFI || issue),
+    .test_enable (scan_en),
+    .gclk        (sequence_clk)
+  );
+
+  clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (issue || token[3] || token[7] || token[11] || token[15]),
+    .test_enable (scan_en),
+    .gclk        (descriptor_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -201,7 +225,7 @@ module sfbc_combiner (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (state == WAIT_GOLD || state == WAIT_CFI) begin
       pair_index    <= 1'b0;
       pcfich_count  <= 2'd0;
@@ -311,7 +335,7 @@ module sfbc_combiner (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge descriptor_clk) begin
     if (issue) begin
       tag[0].pcfich     <= (state == PCFICH);
       tag[0].last       <= (state == SYMBOL) && pair_last && symbol == last_symbol;
@@ -415,6 +439,20 @@ module sfbc_combiner (
     end
   end
 
+  // Phases 6 and 7 never occur, because d = t mod 6. They weigh zero so that the table is
+  // defined for every code.
+  function automatic logic [11:0] weight(input logic [2:0] phase);
+    case (phase)
+      3'd0:    return 12'd0;
+      3'd1:    return 12'd683;
+      3'd2:    return 12'd1365;
+      3'd3:    return 12'd2048;
+      3'd4:    return 12'd2731;
+      3'd5:    return 12'd3413;
+      default: return 12'd0;
+    endcase
+  endfunction
+
   logic [1:0]         interp_step;
   logic signed [15:0] interp_product [2];  // (difference x weight) >>> 12, low 16 bits
   logic signed [15:0] interp_base    [2];
@@ -429,7 +467,7 @@ module sfbc_combiner (
     for (int j = 0; j < 2; j++) begin
       logic signed [29:0] product_full;
       product_full      = interp_diff[2 * interp_step + j] *
-                          signed'({1'b0, WEIGHT[interp_phase[interp_step[1]]]});
+                          signed'({1'b0, weight(interp_phase[interp_step[1]])});
       interp_product[j] <= product_full[27:12];
       interp_base[j]    <= interp_low[2 * interp_step + j];
     end
@@ -445,10 +483,24 @@ module sfbc_combiner (
   // RE DATA
   logic [63:0] re_data [2];            // RE a, RE b: antenna 0 in [31:0], antenna 1 in [63:32]
 
+  // RE positions 6 and 7 never occur, since data_offset stays below 6 and word_residue
+  // below 3. They read as zero so that the select is defined for every code.
+  function automatic logic [63:0] re_field(input logic [383:0] data, input logic [2:0] position);
+    case (position)
+      3'd0:    return data[63:0];
+      3'd1:    return data[127:64];
+      3'd2:    return data[191:128];
+      3'd3:    return data[255:192];
+      3'd4:    return data[319:256];
+      3'd5:    return data[383:320];
+      default: return 64'd0;
+    endcase
+  endfunction
+
   always_ff @(posedge data_clk) begin
     if (token[RE_LOAD]) begin
-      re_data[0] <= buf_rdata[64 * re_a[2] +: 64];
-      re_data[1] <= buf_rdata[64 * re_b[2] +: 64];
+      re_data[0] <= re_field(buf_rdata, re_a[2]);
+      re_data[1] <= re_field(buf_rdata, re_b[2]);
     end
   end
 
@@ -589,7 +641,7 @@ module sfbc_combiner (
   logic signed [8:0] correlation [3];
   logic              correlated;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (state == WAIT_GOLD) begin
       pcfich_scramble <= gold_word;
     end

@@ -96,28 +96,42 @@ module symbol_buffer (
   logic [127:0] channel_data [3];
   logic [127:0] bank_rdata   [6];
   logic [5:0]   bank_read;
+  logic [5:0]   bank_write;
+  logic [2:0]   channel_take;
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
-      bank_read[k] = (k < 3) ? (est_rd_en || (comb_rd_en[k % 3] && !comb_rd_odd))
-                             : (comb_rd_en[k % 3] && comb_rd_odd);
+      bank_read[k]  = (k < 3) ? (est_rd_en || (comb_rd_en[k % 3] && !comb_rd_odd))
+                              : (comb_rd_en[k % 3] && comb_rd_odd);
+      bank_write[k] = take && take_channel == 2'(k % 3) && port_symbol[0] == (k >= 3);
+    end
+    for (int j = 0; j < 3; j++) begin
+      channel_take[j] = take && take_channel == 2'(j);
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_ce <= 6'd0;
+      bank_we <= 6'd0;
+    end else begin
+      bank_ce <= bank_write | bank_read;
+      bank_we <= bank_write;
+    end
+  end
+
+  logic address_clk;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (take || bank_read != 6'd0),
+    .test_enable (scan_en),
+    .gclk        (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     for (int k = 0; k < 6; k++) begin
-      logic write_here;
-      write_here = take && take_channel == 2'(k % 3) && port_symbol[0] == (k >= 3);
-
-      if (!rst_n) begin
-        bank_ce[k] <= 1'b0;
-        bank_we[k] <= 1'b0;
-      end else begin
-        bank_ce[k] <= write_here | bank_read[k];
-        bank_we[k] <= write_here;
-      end
-
-      if (write_here) begin
+      if (bank_write[k]) begin
         bank_addr[k] <= take_addr;
       end else if (bank_read[k]) begin
         bank_addr[k] <= est_rd_en ? est_rd_addr : comb_rd_addr;
@@ -125,19 +139,30 @@ module symbol_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 3; j++) begin
-      if (take && take_channel == 2'(j)) begin
-        channel_data[j] <= port_data;
-      end
+  logic [2:0] channel_clk;
+
+  clock_gate u_channel_gate [2:0] (
+    .clk         (clk),
+    .enable      (channel_take),
+    .test_enable (scan_en),
+    .gclk        (channel_clk)
+  );
+
+  for (genvar j = 0; j < 3; j++) begin : g_channel
+    logic [127:0] data;
+
+    always_ff @(posedge channel_clk[j]) begin
+      data <= port_data;
     end
+
+    assign channel_data[j] = data;
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int k = 0; k < 6; k++) begin
-        if (take && take_channel == 2'(k % 3) && port_symbol[0] == (k >= 3) && bank_read[k]) begin
+        if (bank_write[k] && bank_read[k]) begin
           $error("symbol_buffer: read of bank %0d lost to a write", k);
         end
       end
