@@ -9,6 +9,8 @@ import time
 from pathlib import Path
 
 GATE_CELL = "ICGx1_ASAP7_75t_L"
+GATE_TEST_ENABLE = "SE"
+SCAN_ENABLE = "scan_en"
 GATE_OUTPUT = "GCLK"
 RESET_MARK = "gated_reset_source"
 
@@ -311,6 +313,17 @@ def check(netlist, reset_ports):
                                   + " <- ".join([pin] + path[::-1]))
                     break
 
+    # TEST ENABLES
+    # Every gate must open in scan shift, so its test enable is the scan enable port itself.
+    if SCAN_ENABLE not in netlist.ports:
+        raise InputError(f"scan enable port {SCAN_ENABLE} missing from the top")
+    scan_bits = netlist.ports[SCAN_ENABLE]["bits"]
+    for gate in gates:
+        test_enable = netlist.cells[gate]["connections"].get(GATE_TEST_ENABLE)
+        if test_enable != scan_bits:
+            source = netlist.name(test_enable[0]) if test_enable and isinstance(test_enable[0], int) else test_enable
+            errors.append(f"ERROR {gate} pin {GATE_TEST_ENABLE} is {source}, not the port {SCAN_ENABLE}")
+
     for gate in gates:
         line = f"  {gate}: {bits_per_gate[gate]} flop bits"
         if macros_per_gate[gate]:
@@ -358,7 +371,7 @@ def main():
     if len(errors) > 20:
         print(f"... {len(errors) - 20} more")
     if errors:
-        print(f"FAIL gated-reset ({len(errors)} of {total} gated flop bits, {seconds:.0f} s)")
+        print(f"FAIL gated-reset ({len(errors)} errors, {total} gated flop bits, {seconds:.0f} s)")
         return 1
     print(f"PASS gated-reset ({total} gated flop bits behind {gates} clock gates, {seconds:.0f} s)")
     return 0
