@@ -637,6 +637,410 @@ so we count a macro clock-to-output of 240 ps at all corners and 50 ps of hold
 on its inputs. The hold buffers this takes are part of the cell count.
 
 
+Clock gating
+------------
+
+The block is idle for most of each subframe, so every data register group
+that one condition loads sits behind a clock gate of its own. A gate is a
+``clock_gate`` (``ICGx1_ASAP7_75t_L``) whose enable is exactly the load
+condition of the registers behind it, or the union of their conditions where
+a group shares a gate, so that no register loads at a different edge than it
+would with an enable. Every test enable is ``scan_en``, so all gates are open
+in scan shift. A register stays on the free-running clock when it holds
+control state that must see a reset (section Clocks and resets), when it loads
+in every active cycle, or when its group has fewer than about 16 bits, where
+the gate and its clock branch cost about what they save.
+
+The table lists every register group with its bits and its clock. Bits are for
+one instance, and ``rate_dematcher`` and ``viterbi_engine`` are built twice.
+The ``gated-reset`` check counts 58 gates with 10,102 of the 12,332 flip-flop
+bits behind them (commit 40c92fc), against 7 gates and 6,111 bits before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 8 26
+
+   * - Module
+     - Registers
+     - Bits
+     - Clock
+   * - ``symbol_buffer``
+     - ``port_data``, ``port_symbol``, ``port_word``
+     - 142
+     - free-running, port register, loads every cycle
+   * -
+     - ``port_valid``
+     - 1
+     - free-running, control state, needs reset
+   * -
+     - ``word_count``, ``symbol_done``
+     - 44
+     - free-running, control state, needs reset
+   * -
+     - ``bank_ce``, ``bank_we``
+     - 12
+     - free-running, macro controls, need reset
+   * -
+     - ``bank_addr[0..5]``
+     - 48
+     - ``u_address_gate``
+   * -
+     - ``g_channel[j].data`` (channel write data)
+     - 3 x 128
+     - ``u_channel_gate[j]``
+   * -
+     - ``read_pending``
+     - 3
+     - free-running, control state, needs reset
+   * -
+     - ``read_odd``
+     - 3
+     - free-running, loads every cycle, too small
+   * -
+     - ``buf_rdata``
+     - 384
+     - ``u_read_gate``
+   * - ``crs_estimator``
+     - ``state``, ``est_rd_en``, ``returning``, ``write_valid``, ``pt_ce``, ``pt_we``
+     - 12
+     - free-running, control state, needs reset
+   * -
+     - ``offset_port0``
+     - 3
+     - free-running, loads every cycle, too small
+   * -
+     - ``read_addr``, ``est_rd_addr``
+     - 16
+     - free-running, load every cycle
+   * -
+     - ``pt_addr``
+     - 8
+     - free-running, too small, also loads for the combiner's table reads
+   * -
+     - ``scramble``, ``pilot_count``, ``write_count``
+     - 44
+     - ``u_count_gate``
+   * -
+     - ``pilot_port0``, ``pilot_port1``, ``pilot_bits``
+     - 130
+     - ``u_data_gate``
+   * -
+     - ``pt_wdata``
+     - 128
+     - ``u_write_gate``
+   * - ``gold_sequence``
+     - ``state``
+     - 3
+     - free-running, control state, needs reset
+   * -
+     - ``mode``, ``seed_factor``, ``c_init``
+     - 38
+     - ``u_seed_gate``
+   * -
+     - ``x1``, ``x2``, ``skip_words``, ``skip_pairs``
+     - 69
+     - ``u_lfsr_gate``
+   * - ``sfbc_combiner``
+     - ``state``, ``issue_wait``, ``token``, ``comb_pt_ce``, ``comb_rd_en``, ``reg_valid``
+     - 32
+     - free-running, control state, needs reset
+   * -
+     - ``pcfich_bit``, ``pcfich_phase``, ``correlation``, ``correlated``
+     - 35
+     - free-running, PCFICH correlator, needs reset
+   * -
+     - ``cfi_valid``, ``fe_cfi``, ``last_symbol``
+     - 5
+     - free-running, control state, needs reset
+   * -
+     - ``cell_offset``
+     - 3
+     - free-running, loads every cycle, too small
+   * -
+     - ``comb_pt_addr``, ``comb_rd_addr``, ``comb_rd_odd``
+     - 17
+     - free-running, load every cycle
+   * -
+     - ``u_cell_remainder.count``, ``u_cell_remainder.done``
+     - 5
+     - free-running, control state, needs reset
+   * -
+     - ``u_cell_remainder.remainder``, ``.shift``, ``.held_divisor``
+     - 23
+     - ``u_cell_remainder.u_data_gate``
+   * -
+     - ``pcfich_reg``
+     - 32
+     - ``u_pcfich_gate``
+   * -
+     - ``pair_index``, ``pcfich_count``, ``reg_count``, ``symbol``, ``word_quotient``, ``word_residue``, ``pcfich_scramble``
+     - 56
+     - ``u_sequence_gate``
+   * -
+     - ``tag[0..4]``, ``fetch[0..1]``, ``pilot_addr``, ``re_a[0..2]``, ``re_b[0..2]``
+     - 156
+     - ``u_descriptor_gate``
+   * -
+     - ``interp_*``, ``channel_next``, ``re_data``, ``operand_*``, ``product``, ``product_step``, ``partial_sum``, ``total``, ``rounded``, ``rounded_negative``, ``llr``, ``llr_tag``, ``reg_llr``, ``reg_symbol``, ``reg_index``, ``reg_last``
+     - 1,309
+     - ``u_data_gate``
+   * - ``reg_deinterleaver``
+     - ``state``, ``fe_m_quad``, ``fe_n_cce``
+     - 20
+     - free-running, control state, needs reset
+   * -
+     - ``stage_a_valid``, ``next_entry``, ``stage_b_valid``, ``stage_c_valid``, ``search_busy``, ``search_done``, ``quad_valid``, ``rmw_wait``, ``last_done``, ``forward_valid``
+     - 12
+     - free-running, pipeline control, needs reset
+   * -
+     - ``fe_llr_ce``, ``fe_llr_we``
+     - 2
+     - free-running, store controls, need reset
+   * -
+     - ``u_remainder.count``, ``u_remainder.done``
+     - 5
+     - free-running, control state, needs reset
+   * -
+     - ``bandwidth``
+     - 6
+     - free-running, loads every cycle, too small
+   * -
+     - ``walk``
+     - 40
+     - free-running, loads every cycle outside ``READY``
+   * -
+     - ``fe_llr_addr``
+     - 8
+     - free-running, too small, loads on every store request
+   * -
+     - ``u_remainder.remainder``, ``.shift``, ``.held_divisor``
+     - 28
+     - ``u_remainder.u_data_gate``
+   * -
+     - ``quad_rows``, ``quad_nulls``, ``cell_shift``, ``start_position``
+     - 43
+     - ``u_setup_gate``
+   * -
+     - ``stage_a_*``, ``held_llr``, ``stage_b_*``, ``stage_c_*``, ``search_*`` data, ``quad_*`` data, ``rmw_word``, ``rmw_slot``, ``rmw_entry``, ``rmw_last``, ``forward_word``
+     - 171
+     - ``u_pipe_gate``
+   * -
+     - ``fe_llr_wdata``
+     - 128
+     - ``u_write_gate``
+   * - ``llr_descrambler``
+     - ``state``, ``returning``, ``fe_done``, ``fe_busy``
+     - 9
+     - free-running, control state, needs reset
+   * -
+     - ``read_word``, ``read_turn``
+     - 9
+     - free-running, load every cycle
+   * -
+     - ``data_word``
+     - 8
+     - free-running, loads every cycle outside the pass
+   * - ``candidate_scheduler``
+     - ``hash_y``, ``hash_sum``, ``hash_y_complement``, ``hash_bit``, ``hash_add``, ``hash_rounds``
+     - 61
+     - ``u_hash_gate``
+   * -
+     - ``remainder``, ``divide_bit``
+     - 33
+     - ``u_divide_gate``
+   * -
+     - ``walk_size``, ``walk_group``, ``walk_m``, ``walk_index``, ``walk_level``, ``walk_spread``, ``walk_limit``
+     - 30
+     - ``u_walk_gate``
+   * -
+     - ``queue_entry``
+     - 44
+     - ``u_queue_gate``
+   * -
+     - ``fill_cce``, ``fill_level``, ``fill_k``, ``round_mask``, ``round_tag``
+     - 51
+     - ``u_issue_gate``
+   * -
+     - ``decode_k``, ``decode_tag``
+     - 31
+     - ``u_launch_gate``
+   * -
+     - ``hash_load``, ``hash_busy``, ``hash_ready``, ``fe_seen``, ``schedule_empty``, ``divide_busy``, ``divide_ready``, ``walk_busy``, ``walk_done``, ``queue_head``, ``queue_tail``, ``queue_count``, ``fill_start``, ``round_pending``, ``decode_start``, ``dec_busy``, ``port_turn``, ``dec_llr_ce``
+     - 24
+     - free-running, control state with reset
+   * -
+     - ``sf_value``, ``n_cce``
+     - 4 + 7
+     - free-running, too small
+   * -
+     - ``dec_llr_addr``
+     - 8
+     - free-running, loads every cycle
+   * - ``verdict``
+     - ``held_word``
+     - 79
+     - ``u_held_gate``
+   * -
+     - ``queue_word``
+     - 240
+     - ``u_queue_gate``
+   * -
+     - ``dci_data``
+     - 80
+     - ``u_output_gate``
+   * -
+     - ``held_valid``, ``held_release``, ``sleep_req``, ``verdict_done``, ``queue_count``, ``queue_head``, ``queue_tail``, ``dci_valid``
+     - 11
+     - free-running, control state with reset
+   * -
+     - ``sf_value``
+     - 4
+     - free-running, too small
+   * - ``rate_dematcher``
+     - ``soft_buffer``
+     - 1,440
+     - ``u_buffer_gate``
+   * -
+     - ``word_queue``
+     - 256
+     - ``u_word_gate``
+   * -
+     - ``chunk_select``, ``chunks_left``, ``position``, ``stream``, ``lane_start``
+     - 22
+     - ``u_chunk_gate``
+   * -
+     - ``state``, ``in_flight``, ``queue_head``, ``queue_count``, ``clearing``, ``rotate_valid``, ``rotate_last``, ``slot_last``, ``write_active``, ``write_last``, ``address_valid``, ``address_last``, ``rank_valid``, ``rank_last``, ``select_valid``, ``select_last``, ``soft_valid``
+     - 28
+     - free-running, control state with reset
+   * -
+     - ``k_bits``, ``rows``, ``dummies``
+     - 14
+     - free-running, too small
+   * -
+     - ``fetch_address``, ``fetch_left``
+     - 13
+     - free-running, too small
+   * -
+     - ``null_column``
+     - 32
+     - free-running, loads every cycle
+   * -
+     - ``rotate_chunk``, ``rotate_position``, ``rotate_lane_start``, ``rotate_count``
+     - 47
+     - free-running, loads every cycle
+   * -
+     - ``slot_active``, ``slot_group``, ``slot_value``
+     - 80
+     - free-running, loads every cycle
+   * -
+     - ``write_old``, ``write_group``, ``write_value``
+     - 120
+     - free-running, loads every cycle
+   * -
+     - ``address_column``, ``address_row``, ``rank_nulls``, ``rank_base``, ``select_rank``
+     - 26
+     - free-running, loads every cycle
+   * -
+     - ``soft_x0``, ``soft_x1``, ``soft_x2``
+     - 15
+     - free-running, loads every cycle
+   * - ``viterbi_engine``
+     - ``pm`` (64 ``acs_unit`` instances of 10 bits), ``decision_reg``
+     - 640 + 64
+     - ``u_array_gate``
+   * -
+     - ``trace_index``, ``parity_left``, ``parity``, ``remainder``, ``weight``, ``result_payload``
+     - 124
+     - ``u_check_gate``
+   * -
+     - ``k_last``, ``result_tag``
+     - 19
+     - ``u_start_gate``
+   * -
+     - ``state``, ``soft_read``, ``soft_index``, ``read_pass``, ``bm_valid``, ``step_index``, ``step_pass``, ``pm_clear``, ``search_delay``, ``trace_reading``, ``trace_address``, ``survivor_ce``, ``survivor_we``, ``read_delay``, ``result_valid``
+     - 38
+     - free-running, control state with reset
+   * -
+     - ``bm``
+     - 56
+     - free-running, loads every cycle
+   * -
+     - ``survivor_addr``
+     - 8
+     - free-running, loads every cycle
+   * -
+     - ``trace_state``, ``result_pass``
+     - 6 + 1
+     - free-running, too small
+   * - ``best_state``
+     - ``first_metric``, ``first_index``
+     - 192
+     - free-running, loads every cycle
+   * -
+     - ``second_metric``, ``second_index``
+     - 56
+     - free-running, loads every cycle
+   * - ``subframe_control``
+     - ``sf_start_port``, ``sf_go``, ``sf_num``, ``sf_open``
+     - 7
+     - free-running, control state with reset
+   * -
+     - ``sf_number_port``
+     - 4
+     - free-running, loads every cycle
+   * - ``config_ring``
+     - ``cell_id``, ``bandwidth``, ``phich_ng``, ``rnti``, ``dci_size_a``, ``dci_size_b``, ``llr_shift`` (shadow set)
+     - 49
+     - ``ring_clk``, control state with reset values
+   * -
+     - ``frame_open``, ``byte_count``, ``apply_waiting``, ``applied``, ``ring_out_valid``, ``ring_out_first``, ``ring_out_data``
+     - 15
+     - ``ring_clk``, control state with reset
+   * -
+     - ``addressed``, ``write_frame``, ``address``
+     - 9
+     - ``ring_clk``, too small
+   * - ``config_sync``
+     - ``transfer``
+     - 49
+     - ``ring_clk``, control state whose load reads the ring reset
+   * -
+     - ``pending``
+     - 49
+     - free-running, control state whose load reads the reset
+   * -
+     - ``active``
+     - 49
+     - free-running, control state with reset
+   * -
+     - ``req`` (``ring_clk``), ``ack``, ``configured``, ``pending_valid``, ``active_valid``
+     - 5
+     - free-running, control state with reset
+   * -
+     - ``sync_cell`` stages of ``u_ack_sync``, ``u_configured_sync`` (``ring_clk``) and ``u_req_sync``
+     - 6
+     - free-running, synchronizers
+   * - ``sram_256x128`` (each of 9)
+     - ``rdata`` (capture register)
+     - 128
+     - ``u_capture_gate``
+   * -
+     - ``read_taken``
+     - 1
+     - free-running, too small
+   * -
+     - macro clock pin
+     - 
+     - ``u_macro_gate``
+   * - ``pdcch_top``
+     - ``llr_decoder_owns``
+     - 1
+     - free-running, control state with reset
+   * - ``reset_sync`` (each of 2)
+     - ``first_stage``, ``second_stage``
+     - 2
+     - free-running, reset synchronizer
+
 Cycle budgets
 -------------
 
@@ -773,10 +1177,12 @@ flip-flop then takes it one edge later, because the internal reset stays low
 until the second edge after the release. A flip-flop behind a clock gate might
 see no further edge, since its enable comes from control state that has just
 been cleared. Therefore no flip-flop behind a clock gate has a reset or depends
-on the internal reset. Such flip-flops hold data only (path metrics, decisions,
-pilot and combiner operands, buffer read data), and each unit loads them before
-it reads them. The project's ``gated-reset`` check holds the RTL to this rule. What a reset of one domain does and when the ports respond again is
-part of the interface description (section Resets).
+on the internal reset. Such flip-flops hold data and sequencer counts that are
+set before they are read (section Clock gating), and each unit loads them
+before it reads them. The project's ``gated-reset`` check holds the RTL to this
+rule, and holds every gate's test enable to ``scan_en``. What a reset of one
+domain does and when the ports respond again is part of the interface
+description (section Resets).
 
 The configuration moves in three sets. The shadow set in the ring domain takes
 register writes. An apply loads the unreset transfer register from the shadow
@@ -852,9 +1258,8 @@ The block has full scan and clock gating throughout.
 * In the ``shift`` mode both clocks run at 10 ns (100 MHz) with ``scan_en``
   high.
 * ``clock_gate`` wraps ``ICGx1_ASAP7_75t_L`` with its test enable on
-  ``scan_en``. Gates sit on each engine, on the de-rate-matchers, the combiner
-  and the estimator, and on the buffer read path. Each gate is enabled by its
-  own unit's valid signals.
+  ``scan_en``. The section Clock gating lists every gate and the registers
+  behind it.
 * With ``test_mode`` high the reset ports drive the internal resets directly.
 
 
