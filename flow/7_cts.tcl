@@ -32,85 +32,16 @@ without_fence {
 puts "input ports buffered: [llength $buffered] ($buffered)"
 detailed_placement
 
-# MACRO CLOCK PINS
-# The builder would give the SRAMs a tree of their own, clocked well ahead of the registers that
-# capture their outputs. Their clock pins come off the net while the tree is built and are then
-# hung on the nearest leaf of the register tree, whose driver is upsized for the 25 fF pin.
-set macro_clocks {}
-foreach inst [block_macros] {
-    set iterm [$inst findITerm $macro_clock_pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        stage_error "macro [$inst getName] has no clock"
-        continue
-    }
-    dict set macro_clocks $inst [[$iterm getNet] getName]
-    $iterm disconnect
-}
-stop_on_errors "macro clock pins"
-
 # CLOCK TREE
-# Buffers only, so that every net of the tree carries the clock upright and a macro may join
-# any leaf.
+# SRAM clock pins and the registers that capture their read data stand behind clock gates. The
+# builder balances the branches behind gates against the rest of the tree, so the macros stay
+# on the nets that synthesis gave them. Buffers only, so that every net of the tree carries the
+# clock upright.
 without_fence {
     clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -no_inverters \
         -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew \
         -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 }
-
-# Leaf nets of a tree drive register clock pins. The walk stops at clock gates, since a macro
-# behind one would lose its clock whenever the gate closes.
-proc tree_leaves {root} {
-    set leaves {}
-    set frontier [list $root]
-    while {[llength $frontier]} {
-        set next {}
-        foreach net $frontier {
-            set registers 0
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set master [[$iterm getInst] getMaster]
-                if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-                if {[$master isSequential]} {
-                    incr registers
-                    continue
-                }
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-                }
-            }
-            if {$registers && [$net getFirstOutput] ne "NULL"} { lappend leaves $net }
-        }
-        set frontier $next
-    }
-    return $leaves
-}
-
-# MACROS ON THE REGISTER TREE
-set report [open $build_dir/reports/macro_clocks.txt w]
-dict for {inst root_name} $macro_clocks {
-    set leaves [tree_leaves [$block findNet $root_name]]
-    if {![llength $leaves]} {
-        stage_error "clock $root_name has no leaf for [$inst getName]"
-        continue
-    }
-    set pin [$inst findITerm $macro_clock_pin]
-    lassign [centre [$pin getBBox]] x y
-    set best {}
-    set best_distance 1e30
-    foreach leaf $leaves {
-        lassign [centre [[$leaf getFirstOutput] getBBox]] u v
-        set distance [expr {abs($u - $x) + abs($v - $y)}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    $pin connect $best
-    [[$best getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster $macro_leaf_buffer]
-    puts $report [format "%s %s %.1f um" [$inst getName] [$best getName] [micron $best_distance]]
-}
-close $report
-stop_on_errors "macro clocks"
 
 # CONSTRAINTS ON THE TREE
 # Port budgets count from the mean register arrival, so the constraints are read again.
@@ -135,6 +66,7 @@ check_placement -verbose -report_file_name $build_dir/reports/7_cts_placement.rp
 estimate_parasitics -placement
 
 report_corners 7_cts
+report_macro_clocks 7_cts
 if {[slvt_share] > $slvt_limit} { stage_error [format "SLVT share %.2f%% is over the cap" [expr {100.0 * [slvt_share]}]] }
 
 finish_stage 7_cts

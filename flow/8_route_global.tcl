@@ -35,6 +35,7 @@ check_placement -verbose -report_file_name $build_dir/reports/8_route_global_pla
 run_hook FLOW_HOOK_ROUTE_GLOBAL
 estimate_parasitics -global_routing
 report_corners 8_route_global
+report_macro_clocks 8_route_global
 if {[slvt_share] > $slvt_limit} { stage_error [format "SLVT share %.2f%% is over the cap" [expr {100.0 * [slvt_share]}]] }
 
 finish_stage 8_route_global

@@ -73,6 +73,68 @@ proc report_corners {stage} {
     puts [join [lsearch -all -inline -regexp $lines {^(setup|hold)_}] \n]
 }
 
+proc offset_from {values reference} {
+    if {![llength $values]} { return - }
+    format %+.1f [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values] - $reference}]
+}
+
+# SRAM clock arrivals against the register mean, with their launch and capture registers and
+# the hold at their inputs
+proc report_macro_clocks {stage} {
+    global build_dir
+    set clock_pins [dict create]
+    set arrivals [dict create]
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        set cell [$pin instance]
+        dict set clock_pins [get_full_name $cell] $pin
+        if {[get_property $cell is_macro]} continue
+        foreach clock [get_property $pin clocks] {
+            dict lappend arrivals [get_name $clock] [get_property $pin arrival_max_rise]
+        }
+    }
+    set report $build_dir/reports/${stage}_macro_clocks.txt
+    set channel [open $report w]
+    puts $channel [format "%-36s %8s %8s %8s %8s %8s  %s" macro clock_ps offset launch capture slew "hold ss/ff/shift_ss/shift_ff"]
+    foreach inst [block_macros] {
+        set name [string map {\\ {}} [$inst getName]]
+        set cell [get_cells $name]
+        set clock_pin [expr {[dict exists $clock_pins $name] ? [dict get $clock_pins $name] : ""}]
+        if {$clock_pin eq "" || ![llength [get_property $clock_pin clocks]]} {
+            stage_error "macro $name has no clock"
+            continue
+        }
+        set clock [get_name [lindex [get_property $clock_pin clocks] 0]]
+        set registers [dict get $arrivals $clock]
+        set register_mean [expr {[tcl::mathop::+ 0.0 {*}$registers] / [llength $registers]}]
+        set arrival [get_property $clock_pin arrival_max_rise]
+        set inputs [lmap pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {$pin eq $clock_pin} continue
+            set pin
+        }]
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        set launch {}
+        foreach pin [get_fanin -to $inputs -startpoints_only] {
+            set owner [get_full_name [$pin instance]]
+            if {[dict exists $clock_pins $owner]} { lappend launch [get_property [dict get $clock_pins $owner] arrival_max_rise] }
+        }
+        set capture {}
+        foreach pin [get_fanout -from $outputs -endpoints_only] {
+            set owner [get_full_name [$pin instance]]
+            if {[dict exists $clock_pins $owner]} { lappend capture [get_property [dict get $clock_pins $owner] arrival_max_rise] }
+        }
+        set hold [lmap scene {ss ff shift_ss shift_ff} {
+            format %.1f [get_property [find_timing_paths -path_delay min -to $inputs -scenes $scene -group_path_count 1] slack]
+        }]
+        puts $channel [format "%-36s %8.1f %+8.1f %8s %8s %8.1f  %s" $name $arrival [expr {$arrival - $register_mean}] \
+            [offset_from $launch $register_mean] [offset_from $capture $register_mean] \
+            [get_property $clock_pin slew_max_rise] [join $hold /]]
+    }
+    close $channel
+    set channel [open $report]
+    puts [read -nonewline $channel]
+    close $channel
+}
+
 # Signal nets on the pins of the given instances.
 proc nets_of {insts} {
     set nets {}

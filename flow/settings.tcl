@@ -109,8 +109,6 @@ set cts_max_sink_slew 50               ;# ps at SS, under the 60 ps clock pin li
 set cts_cluster_size 20
 set cts_cluster_diameter 30            ;# um
 set clock_wire_layer M5
-set macro_clock_pin clk
-set macro_leaf_buffer BUFx16f_ASAP7_75t_L  ;# a fakeram clock pin is 25 fF
 set port_buffer BUFx4_ASAP7_75t_L
 set hold_margin 8
 
@@ -127,6 +125,10 @@ set physical_cells [concat $tap_cell $filler_cells]
 
 # ECO
 set eco_rounds 2
+set eco_hold_margin 10                 ;# ps, the hold margin and 2 ps for sign-off's own extraction
+set eco_hold_buffer BUFx2_ASAP7_75t_L
+set eco_hold_setup_reserve 40          ;# ps, about twice that buffer's delay at SS
+set eco_hold_passes 4
 
 # FINAL AND VIEWS
 set lyt_file $platform_dir/KLayout/asap7.lyt
