@@ -35,9 +35,10 @@ early: place-global
 
 # CONTINUOUS INTEGRATION
 # Three lanes run side by side, each writing its own build folders: the sign-off function checks,
-# the flow through global placement with the checks on its netlist and DEF, and the own benches.
+# the flow through global placement with the checks on its netlist and DEF (those three side by
+# side), and the own benches.
 CI_LANE_FUNCTION := function
-CI_LANE_FLOW := synth place-global equivalence-placed early floorplan-check
+CI_LANE_FLOW := synth place-global equivalence-placed+early+floorplan-check
 CI_LANE_BENCH := model-test cases-check sim units latency gated-reset liberty-budgets
 
 ci:
