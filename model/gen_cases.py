@@ -174,6 +174,15 @@ def marginal_specs():
         specs.append(subframe(n_rb, cfi, ng, (53 * index + 7) % 504, 0x4321 + 977 * index, (3 * index) % 10,
                               sizes=(52, 53), llr_shift=20, order="shuffled", seed=1200 + index, lossy=True,
                               grants=marginal_grants([(index % 2, "ue", 1), (1 - index % 2, "ue", 1)] * 3)))
+
+    # Weak input at 6 RB and CFI 3, where all four control symbols carry REGs. With LLR_SHIFT 8
+    # the samples are about 25 LSB and the LLRs keep their usual scale, so a wrong low-order bit
+    # of any FFT word part can turn a pass of these 52 and 53-bit grants into a fail.
+    for index in range(4):
+        specs.append(subframe(6, 3, index, (71 * index + 23) % 504, 0x5A00 + 613 * index, (7 * index + 1) % 10,
+                              sizes=(52, 53), llr_shift=8, order=("shuffled", "natural", "ascending")[index % 3],
+                              seed=1300 + index, lossy=True,
+                              grants=marginal_grants([(index % 2, "ue", 1), (1 - index % 2, "ue", 1)] * 3)))
     return specs
 
 
