@@ -71,3 +71,12 @@ this folder under the run's number.
      - 0
      - 49,675.1 um2 die, 69,173 placed cells
      - SIGNOFF PASS, own checks passed
+   * - 07
+     - routed GDS, whole sign-off (layout from a clean checkout of 8138a72, run from fd950c6)
+     - +70.7 ps
+     - 0
+     - +9.6 ps (FF), +25.6 ps (SS)
+     - 1 track at global route, 31 after its repair; detailed route clean
+     - 0
+     - 49,675.1 um2 die, 66,662 placed cells
+     - SIGNOFF PASS with the die-area goal, own checks passed; 32.6 mW
