@@ -1413,7 +1413,7 @@ Ports).
 
 The ports are registered at the edge of the block, with the port registers
 placed near their pins. The one exception is ``dci_ready``, which must reach the
-load enable of the DCI output register in the same cycle. A registered ready
+enable of the DCI output register's clock gate in the same cycle. A registered ready
 would reload the output register at the edge that transfers a word without
 knowing it was taken, and so send the word twice or lose it. The path gets what
 the external budget and the uncertainty leave:
@@ -1422,8 +1422,16 @@ the external budget and the uncertainty leave:
 
    1017 - 510 - 30 = 477 ps, less 5% OCV
 
-It covers the input buffer, the enable logic, and the fanout to the 81
-flip-flops of the output register and to the read side of the grant queue.
+It covers the input buffer, the enable logic, and the fanout to the output
+register's clock gate and to the read side of the grant queue. The gate takes
+its clock ahead of the flip-flops behind it, so the path has a little less
+than this.
+
+Hold is repaired to 8 ps on estimated wires after the clock tree and again
+after global routing. The routed block is then extracted, and the ECO stage
+repairs every scene under 10 ps at SS and FF in both modes, since sign-off's
+extraction read a routed path 0.3 ps slower than the flow's. Run 07 ended at
++25.6 ps at SS and +9.6 ps at FF.
 
 The ACS loop sets the frequency. It runs from a path metric register through the
 add, the modulo compare and the select, and back through the perfect shuffle.
