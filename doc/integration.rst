@@ -9,9 +9,13 @@ returns DCI grants and a sleep request for its receive front end.
 
 These notes are for the engineer who places the four instances. Ports,
 registers and the ring protocol are specified in the interface description.
-Figures name the run they come from. Run 06 is the last sign-off run, on the
-layout of commit b671b99, and "run 06 layout" marks figures that we read from
-the hand-off reports and views of that layout.
+Figures name the run they come from. Run 07 is the last sign-off run, on the
+layout of commit 8138a72, and "run 07 layout" marks figures that we read from
+the hand-off reports and views of that layout. Since run 06 the block gates
+the clocks of its SRAMs and of most registers (58 gates over 10,102 of the
+12,332 register bits), and the last stage of the layout repairs hold on the
+extracted wires. Power on the workload fell from 61.1 to 32.6 mW, and the worst
+hold slack rose from +2.2 to +9.6 ps.
 
 
 Hand-off set
@@ -19,7 +23,7 @@ Hand-off set
 
 ``make handoff`` builds the whole set from the final database that
 ``make layout`` leaves, into ``build/handoff/``. It needs about a minute on four
-threads once the layout is done (run 06 layout).
+threads once the layout is done (run 07 layout).
 
 .. list-table::
    :header-rows: 1
@@ -64,9 +68,9 @@ names the script that wrote it. The views carry no clock uncertainty and were
 written without the driving cells of the block's constraints, so the chip adds
 its own uncertainty and drivers.
 
-The reports time the flow's own extraction. On run 06 layout they read the
-setup slack of ``clk`` at SS as +64.9 ps, where sign-off's extraction gives
-+85.4 ps (run 06). Sign-off's figures are the ones in the results below.
+The reports time the flow's own extraction. On run 07 layout they read the
+setup slack of ``clk`` at SS as +60.3 ps, where sign-off's extraction gives
++70.7 ps (run 07). Sign-off's figures are the ones in the results below.
 
 
 Outline and keep-out
@@ -102,8 +106,11 @@ Pins
 
 Signal pins sit on the die edge, on M4 where they enter from the west or east
 and on M5 where they enter from the south or north. Positions are along the
-edge from the block origin (run 06 layout). The exact shapes are in the
-abstract.
+edge from the block origin (run 07 layout). The exact shapes are in the
+abstract. The floorplan stage places the pins of each group anywhere in the
+group's region, so positions can change from one layout to the next. Those of
+``fft_*``, ``dci_*``, ``ring_*`` and the test ports moved between run 06 and
+run 07, and the chip must take them from the abstract of the block it places.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +123,7 @@ abstract.
    * - ``fft_*`` (143)
      - West, below the bank row
      - M4
-     - y = 75.2 to 95.4
+     - y = 2.0 to 95.4
    * - ``sf_start``, ``sf_number``
      - East edge of the tall arm, facing the notch
      - M4
@@ -132,11 +139,11 @@ abstract.
    * - ``dci_*`` (82)
      - South, under the short arm
      - M5
-     - x = 187.4 to 209.9
+     - x = 195.0 to 230.5
    * - ``ring_*`` (22, with ``ring_clk``)
      - South, west half
      - M5
-     - x = 109.6 to 114.8
+     - x = 90.9 to 116.1
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - South, west half
      - M5
@@ -151,7 +158,7 @@ Macros
 ------
 
 All nine macros are ``fakeram_256x128`` (16.72 x 84 um, pins on one long edge
-on M4). Origins are lower-left corners in the block (run 06 layout). R0 leaves
+on M4). Origins are lower-left corners in the block (run 07 layout). R0 leaves
 the pins on the west edge of the macro and MY mirrors them to the east, so the
 banks face each other in pairs and the south macros face east.
 
@@ -239,25 +246,25 @@ ports against them and needs no latency figure of its own.
    * - Figure
      - ``clk``
      - ``ring_clk``
-   * - Mean arrival at the registers, SS / FF (run 06 layout)
-     - 310.4 / 186.0 ps
-     - 98.3 / 59.7 ps
+   * - Mean arrival at the registers, SS / FF (run 07 layout)
+     - 295.8 / 180.5 ps
+     - 69.5 / 39.7 ps
    * - Insertion in the timing views at SS, no input slew, shortest to longest
-       (run 06 layout)
-     - 274.9 to 312.6 ps
-     - 80.6 to 87.2 ps
-   * - Insertion in the timing views at FF, no input slew (run 06 layout)
-     - 167.8 to 190.4 ps
-     - 50.2 to 55.3 ps
-   * - Register skew / latency, sign-off (run 06)
-     - 24.0 / 312.3 ps
+       (run 07 layout)
+     - 255.9 to 294.2 ps
+     - 48.6 to 52.6 ps
+   * - Insertion in the timing views at FF, no input slew (run 07 layout)
+     - 162.2 to 180.1 ps
+     - 29.9 to 32.4 ps
+   * - Register skew / latency, sign-off (run 07)
+     - 25.3 / 296.7 ps
      -
-   * - Spread of the port registers, sign-off (run 06)
-     - 15.7 ps
+   * - Spread of the port registers, sign-off (run 07)
+     - 11.7 ps
      -
-   * - Minimum period in the SS view (run 06 layout)
-     - 952.4 ps
-     - 535.9 ps
+   * - Minimum period in the SS view (run 07 layout)
+     - 956.9 ps
+     - 666.8 ps
 
 
 Resets
@@ -341,9 +348,9 @@ section Apply handshake).
 
 The ring ports are registered at both ends, so hold between neighbours sets
 the ``ring_clk`` skew that the chip may allow. At FF the earliest clock-to-output
-of ``ring_out_*`` is 102.8 ps and the largest hold requirement of the ring
-inputs is 42.6 ps (timing views, run 06 layout), so the next instance's
-``ring_clk`` may arrive at most about 60 ps after its neighbour's, less the
+of ``ring_out_*`` is 77.2 ps and the largest hold requirement of the ring
+inputs is 24.8 ps (timing views, run 07 layout), so the next instance's
+``ring_clk`` may arrive at most about 52 ps after its neighbour's, less the
 chip's hold uncertainty. Wire between the instances adds to that.
 
 
@@ -358,7 +365,7 @@ transitions up to 80 ps and a 5 fF load. The margin is what
 and the 30 ps setup uncertainty, and refers the Liberty figure to the port
 registers by the end of the views' insertion range that costs the port. The
 hold slack is the block's own timing at FF in the ``func`` mode, from the
-hand-off port reports. All figures are from run 06 layout. The margins hold
+hand-off port reports. All figures are from run 07 layout. The margins hold
 while the chip keeps the transitions at the block's pins within 80 ps.
 
 .. list-table::
@@ -375,76 +382,76 @@ while the chip keeps the transitions at the block's pins within 80 ps.
      - Hold FF at
    * - ``fft_*``, setup
      - 405
-     - -82.5
-     - -60.0
-     - 334.6
-     - 441.4
-     - 7.7
-     - ``fft_symbol[1]``
+     - -50.0
+     - -48.7
+     - 320.5
+     - 440.7
+     - 17.4
+     - ``fft_data[12]``
    * - ``sf_*``, setup
      - 460
-     - -105.2
-     - -72.4
-     - 302.3
-     - 398.8
-     - 18.4
-     - ``sf_number[3]``
+     - -85.3
+     - -62.2
+     - 300.8
+     - 399.1
+     - 20.2
+     - ``sf_number[0]``
    * - ``dci_ready``, setup
      - 510
-     - 15.3
-     - -1.3
-     - 131.8
-     - 277.6
-     - 22.6
+     - 82.9
+     - 22.9
+     - 82.6
+     - 264.1
+     - 25.8
      - ``dci_ready``
    * - ``dci_valid``, ``dci_data``, clock-to-output
      - 510
-     - 438.5
-     - 251.5
-     - 313.7
-     - 393.6
-     - 21.9
-     - ``dci_data[52]``
+     - 435.7
+     - 251.6
+     - 297.5
+     - 387.8
+     - 27.7
+     - ``dci_data[65]``
    * - ``sleep_req``, clock-to-output
      - 460
-     - 469.0
-     - 267.7
-     - 333.1
-     - 427.4
+     - 431.6
+     - 252.5
+     - 351.6
+     - 436.9
      - 50.0
      - ``sleep_req``
    * - ``ring_in_*``, ``ring_rst_n``, setup
      - 3,200
-     - 463.4
-     - 243.1
-     - 4,201.7
-     - 4,460.9
-     - 12.2
-     - ``ring_rst_n``
+     - 505.5
+     - 269.8
+     - 4,194.4
+     - 4,457.4
+     - 11.2
+     - ``ring_in_data[7]``
    * - ``ring_out_*``, clock-to-output
      - 3,200
-     - 222.9
-     - 123.8
-     - 4,627.7
-     - 4,696.3
-     - 49.8
-     - ``ring_out_data[7]``
+     - 176.2
+     - 94.7
+     - 4,642.5
+     - 4,705.2
+     - 34.3
+     - ``ring_out_first``
    * - ``scan_in[7:0]``, setup
      - 406.9
-     - -126.3
-     - -82.8
-     - 376.5
-     - 462.3
-     - 2.7
-     - ``scan_in[2]``
+     - -90.0
+     - -65.6
+     - 358.6
+     - 455.6
+     - 22.6
+     - ``scan_in[4]``
    * - ``scan_out[7:0]``, clock-to-output
      - 406.9
-     - 471.7
-     - 270.4
-     - 383.5
-     - 477.8
-     - 21.0
-     - ``scan_out[4]``
+     - 462.5
+     - 267.8
+     - 373.8
+     - 474.7
+     - 31.3
+     - ``scan_out[3]``
 
 Chain 8 (``scan_in[8]``, ``scan_out[8]``) has 40% of the ``ring_clk`` period,
 3,200 ps. ``rst_n`` has no budget and is bounded to one ``clk`` period from the
@@ -475,7 +482,7 @@ take the polarity of each flop from ``pdcch_top_scan_chains.txt``.
    * - Chain
      - Clock
      - Ports
-     - Flops (run 06 layout)
+     - Flops (run 07 layout)
    * - 0 to 6
      - ``clk``
      - ``scan_in[n]``, ``scan_out[n]``
@@ -490,7 +497,7 @@ take the polarity of each flop from ``pdcch_top_scan_chains.txt``.
      - 127
 
 The chains hold 12,328 flops in all. They shift at 100 MHz on both clocks, and
-all nine shifted correctly in the project's own scan check (run 06).
+all nine shifted correctly in the project's own scan check (run 07).
 
 * ``scan_en`` is high during shift. It also opens every clock gate, so that the
   gated flops shift.
@@ -499,9 +506,10 @@ all nine shifted correctly in the project's own scan check (run 06).
 * Capture runs with ``scan_en`` low. Only the ``shift`` mode is timed for test.
 * In functional use both are held low.
 
-The worst hold slack of the block is on ``scan_in[2]`` to the first flop of its
-chain, +2.2 ps at FF (run 06), so the chip's scan path into that port must
-bring its own hold margin.
+The worst hold slack of the block is +9.6 ps at FF in both modes (run 07). It
+lies inside chain 2, from ``u_reg_deinterleaver.start_position[2][4]`` to the
+next flop, ``u_config_sync.active[36]``. At the scan ports the least is
++17.4 ps at FF, from ``scan_in[8]`` to the first flop of chain 8 (run 07).
 
 
 Power
@@ -518,17 +526,19 @@ abstract.
    * - Figure
      - Value
    * - Power per instance, workload at TT
-     - 61.1 mW, 47.5 mW of it in the SRAMs (run 06)
+     - 32.6 mW, 24.4 mW of it in the SRAMs (run 07)
    * - Four instances
-     - 244.5 mW (run 06)
+     - 130.4 mW (run 07)
    * - Leakage at TT
-     - 1.26 mW, 1.16 mW of it in the SRAMs (run 06 layout)
+     - 1.25 mW, 1.16 mW of it in the SRAMs (run 07 layout)
    * - Leakage at SS
-     - 2.01 mW, 1.16 mW of it in the SRAMs (run 06 layout)
+     - 1.96 mW, 1.16 mW of it in the SRAMs (run 07 layout)
    * - Static IR drop on ``VDD``
-     - 1.57% of the 3% limit (run 06)
+     - 1.76% of the 3% limit, 12.3 mV (run 07)
    * - Left for the chip grid up to the block's pins
-     - 1.43%, 10.0 mV at 0.7 V
+     - 1.24%, 8.7 mV at 0.7 V
+   * - Static IR drop on ``VSS``
+     - 1.06% of the 3% limit (run 07)
    * - Supply pins on M9
      - 12 ``VDD`` and 13 ``VSS`` straps, 1.6 um wide, 21.6 um apart for each
        net and 10.8 um between neighbours. The first ``VSS`` strap is centred
@@ -536,7 +546,7 @@ abstract.
    * - Supply pins on M8
      - 10 ``VDD`` and 9 ``VSS`` straps, 1.6 um wide, on the same pitch in y
 
-Sign-off feeds the block at its M9 straps, so the 1.57% is the block's own drop
+Sign-off feeds the block at its M9 straps, so the 1.76% is the block's own drop
 below them. The chip's drop to those straps adds to it and must stay within
 what is left. The chip's M9 straps must land on the block's, on the same pitch
 and offset.
@@ -550,11 +560,12 @@ Caveats
   power is counted as 2.5 mW each plus their Liberty. Timing, power, leakage
   and IR figures that touch them are estimates, and their leakage is the
   typical view's at every corner.
-* In run 06 the DRC deck ran on 107 of the die's 532 windows, and 91,292
-  markers in 17 rules that the kit's stock blocks also break were not judged.
-* The worst hold slack (+2.2 ps at FF, run 06) leaves little room for a
-  chip-level timing that reads a block's hold a few picoseconds worse than the
-  block alone.
+* In run 07 the DRC deck ran on 107 of the die's 532 windows, and 94,749
+  markers in 15 rules that the kit's stock blocks also break were not judged.
+* The worst hold slack (+9.6 ps at FF, run 07) is above the flow's 8 ps
+  margin, but a chip-level timing that reads the block's hold about 10 ps
+  worse than the block alone leaves none. The ring inputs are the closest
+  ports, at +11.0 ps (``ring_in_data[7]``, run 07).
 
 
 Results
@@ -566,25 +577,25 @@ Results
 
    * - Figure
      - Specification's limit
-     - Measured (run 06)
+     - Measured (run 07)
    * - Setup slack, ``func`` / ``shift``, SS
      - 0 ps or more
-     - +85.4 / +853.5 ps
+     - +70.7 / +872.4 ps
    * - Hold slack, worst of SS and FF
      - 0 ps or more
-     - +2.2 ps (FF)
+     - +9.6 ps (FF)
    * - Static IR drop, ``VDD``
      - 3% at most
-     - 1.57%
+     - 1.76%
    * - SLVT share of instances
      - 28% at most
-     - 3.91%
+     - 1.47%
    * - Verdict after the last control RE
      - 13,000 cycles at most
      - 8,401 cycles
    * - Sleep request after the last CRC result
      - 4 cycles at most
-     - 2 cycles
+     - 2 cycles (verdict unit bench, ``make latency`` in run 07's own checks)
    * - Synthesized / placed cells
      -
-     - 60,391 / 69,173
+     - 56,789 / 66,662
