@@ -80,3 +80,12 @@ this folder under the run's number.
      - 0
      - 49,675.1 um2 die, 66,662 placed cells
      - SIGNOFF PASS with the die-area goal, own checks passed; 32.6 mW
+   * - 08
+     - release run (``--release``) on run 07's build, checkout at 571c981
+     - +70.7 ps
+     - 0
+     - +9.6 ps (FF), +25.6 ps (SS)
+     - as run 07
+     - 0
+     - 49,675.1 um2 die, 66,662 placed cells
+     - SIGNOFF PASS, 30 checks with the record; release 1.0

@@ -19,9 +19,11 @@ L-shaped outline with nine 256x128 SRAM macros.
 ## Targets and measured results
 
 Every figure was measured on the layout that `make layout` built from a clean
-checkout of commit 8138a72, or on the RTL of the commit named. Later commits
-change only documents, run records, the committed views and the bench's
-`marginal` case. Runs are listed in [runs/runs.rst](runs/runs.rst).
+checkout of commit 8138a72, or on the RTL and benches of the release commit
+(tag `v1.0`). Later commits change only documents, run records, the committed
+views and the bench's `marginal` case. Run 07 signed the build off, and the
+release run 08 judged the same build again and gave the same figures. Runs are
+listed in [runs/runs.rst](runs/runs.rst).
 
 | target (the specification's) | bound | measured | run (commit) |
 |---|---|---|---|
@@ -34,9 +36,9 @@ change only documents, run records, the committed views and the bench's
 | starting utilization over the L | 52% at the freeze | 52.04% at the freeze (run 02); 51.59% with this netlist | `make floorplan-check` on 8138a72 |
 | SLVT share of instances | <= 28% | 1.47% | run 07 (fd950c6), `make slvt-share` |
 | static IR drop per rail, 2.5 mW per SRAM | <= 3% | VDD 1.76%, VSS 1.06% (estimate, typical-only SRAM views) | run 07 (fd950c6) |
-| verdict after the last control RE | <= 13,000 cycles | 8,401 cycles | bench run `worst`, `make latency` on 571c981 |
-| sleep request after the final CRC result | <= 4 cycles | 2 cycles | verdict unit bench, `make latency` on 571c981 |
-| 44 decodes with two engines | <= 6,000 cycles | 5,565 cycles | decoder unit bench, `make units` on 571c981 |
+| verdict after the last control RE | <= 13,000 cycles | 8,401 cycles | bench run `worst`, `make latency` on the release commit |
+| sleep request after the final CRC result | <= 4 cycles | 2 cycles | verdict unit bench, `make latency` on the release commit |
+| 44 decodes with two engines | <= 6,000 cycles | 5,565 cycles | decoder unit bench, `make units` on the release commit |
 | placed standard cells | about 49,000 (estimate) | 66,662 placed, 56,789 synthesized | run 07 (fd950c6) |
 | layers | signals M1 to M7, power M8 and M9 | 0 signal wire above M7 | run 07 (fd950c6) |
 | DRC and LVS | clean | 0 markers beyond stock blocks, LVS clean | run 07 (fd950c6) |
@@ -47,6 +49,19 @@ change only documents, run records, the committed views and the bench's
 
 Run 07's figures are in `runs/signoff.csv`, and its record, with the figures
 of run 06 beside them, is [runs/07_closure_signoff.rst](runs/07_closure_signoff.rst).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. From a clean checkout, `make signoff
+SIGNOFF_FLAGS=--record` rebuilt every result to GDS with the hand-off set and
+ran the whole sign-off (run 07, SIGNOFF PASS) and the project's own checks (8
+passed). `signoff run signoff/pdcch.toml --release` then ran on that build
+(run 08) and printed SIGNOFF PASS with 30 checks passed, the record against
+run 07 among them, and [signoff/pending](signoff/pending) empty. Its lines are
+in [runs/08_release.txt](runs/08_release.txt) and its record in
+[runs/08_release.rst](runs/08_release.rst). The hand-off set comes from `make
+handoff` (see the integration notes), and the abstract and timing views are
+committed under `views/`.
 
 ## Status
 
