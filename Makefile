@@ -10,6 +10,7 @@ include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 include checks/checks.mk
+include eco/eco.mk
 
 .PHONY: help ci function equivalence-placed early signoff
 
@@ -17,6 +18,7 @@ help:
 	@echo "make ci        checks run by continuous integration"
 	@echo "make signoff   full build to GDS, then sign-off and the project's own checks"
 	@echo "make handoff   hand-off set from the last layout into build/handoff"
+	@echo "make eco-signoff  the sleep-control ECO on the release 1.0 layout, and its sign-off"
 
 # SIGN-OFF FUNCTION CHECKS
 FUNCTION_JOBS ?= 6
@@ -40,12 +42,14 @@ early: place-global
 CI_LANE_FUNCTION := function
 CI_LANE_FLOW := synth place-global equivalence-placed+early+floorplan-check
 CI_LANE_BENCH := model-test cases-check sim units latency gated-reset liberty-budgets
+CI_LANE_ECO := eco-bench eco-units
 
 ci:
-	@bash checks/run_steps.sh "$(CI_LANE_FUNCTION)" "$(CI_LANE_FLOW)" "$(CI_LANE_BENCH)"
+	@bash checks/run_steps.sh "$(CI_LANE_FUNCTION)" "$(CI_LANE_FLOW)" "$(CI_LANE_BENCH)" "$(CI_LANE_ECO)"
 
 # FULL BUILD AND SIGN-OFF
-# The own checks run even when the sign-off command fails, and either failure fails the target.
+# Release 1.0 is built and signed off first, then the sleep-control ECO on its final database.
+# The own checks run even when the sign-off command fails, and any failure fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
@@ -53,4 +57,5 @@ signoff: layout handoff
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	exit $$status
