@@ -91,6 +91,7 @@ eco-signoff: eco-handoff eco-synth
 	status=0; \
 	cd $(ECO_TREE) && $(SIGNOFF) run $(ECO_CONFIG) -j 8 $(ECO_SIGNOFF_FLAGS) || status=1; \
 	cd $(CURDIR) && $(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	exit $$status
 
 # ECO VIEWS

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] .. flow corners.tcl]
 
-# The release database is read as it stands. Every cell in it keeps its place and master, and
-# only the nets that the new cells join are routed again.
+# The release database is read as it stands. Every cell in it keeps its place and master. The
+# wires of the nets that the new cells join are routed again, and the router may also move a few
+# wires next to them while it repairs spacing: the report lists every net whose wire changed.
 set start_odb $::env(ECO_START)
 set start_chains $::env(ECO_START_CHAINS)
 load_corner_stage $start_odb
@@ -67,8 +68,19 @@ proc extract_timing {} {
     read_spef $build_dir/eco.spef
 }
 
+proc summary {file} {
+    report_power -scene ss -digits 6 > $file.power.txt
+    set channel [open $file w]
+    foreach scene {ss ff shift_ss shift_ff} {
+        puts $channel [format "setup_%s_ps %.1f" $scene [worst_slack -max -scene $scene]]
+        puts $channel [format "hold_%s_ps %.1f" $scene [worst_slack -min -scene $scene]]
+    }
+    close $channel
+}
+
 extract_timing
 report_corners eco_before
+summary $build_dir/reports/eco_before_summary.txt
 set cells_start [logic_masters]
 set wires_start [routed_nets]
 
@@ -350,23 +362,41 @@ dict for {name state} $cells_end {
     if {[lindex $before 0] ne [lindex $state 0]} { incr resized }
     if {[lrange $before 1 end] ne [lrange $state 1 end]} { incr moved }
 }
-set rerouted 0
+# Nets whose wire changed, marked with the new cells they join
+set joined {}
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_start [$inst getName]]} continue
+    foreach net [nets_of [list $inst]] { dict set joined [$net getName] 1 }
+}
+set rerouted {}
 dict for {name length} $wires_end {
-    if {![dict exists $wires_start $name] || [dict get $wires_start $name] ne $length} { incr rerouted }
+    if {![dict exists $wires_start $name] || [dict get $wires_start $name] ne $length} {
+        lappend rerouted [format "%-40s %s" $name [expr {[dict exists $joined $name] ? "joins a new cell" : "moved by the router"}]]
+    }
 }
 set channel [open $build_dir/reports/eco_cells.txt w]
 puts $channel "cells_added [llength $added]"
 puts $channel "cells_moved $moved"
 puts $channel "cells_resized $resized"
-puts $channel "nets_rerouted $rerouted"
+puts $channel "nets_with_new_wire_length [llength $rerouted]"
 puts $channel "run_time_s [expr {[clock seconds] - $stage_start}]"
 puts $channel [join $added \n]
+puts $channel [join $rerouted \n]
 close $channel
-puts "ECO: [llength $added] cells added, $moved moved, $resized resized, $rerouted nets rerouted"
+puts "ECO: [llength $added] cells added, $moved moved, $resized resized, [llength $rerouted] nets with a new wire length"
 if {$moved} { stage_error "$moved existing cells moved" }
 
 report_corners eco
+summary $build_dir/reports/eco_summary.txt
 report_macro_clocks eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/eco_limits.rpt
+set channel [open $build_dir/reports/eco_new_nets.rpt w]
+foreach net [get_nets sleep_ctrl_*] {
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    puts $channel [format "%-28s %-36s slew %6.1f ps" [get_full_name $net] [get_full_name $driver] \
+        [expr {max([get_property $driver slew_max_rise], [get_property $driver slew_max_fall])}]]
+}
+close $channel
 report_checks -through [get_pins -of_objects [get_cells sleep_ctrl_*]] -path_delay max -corner ss -format full_clock \
     -fields {capacitance slew} > $build_dir/reports/eco_new_logic_setup.rpt
 foreach corner {ss ff} {
