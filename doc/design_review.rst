@@ -288,3 +288,113 @@ port under any legal input sequence.
      - One extra soft-value strobe reaches the idle engine after each reset
        and subframe start. The next decode start clears everything that it
        touched before it is read.
+
+
+Sleep-control ECO
+-----------------
+
+Release 1.1 adds ``SLEEP_CTRL`` as an ECO on the release 1.0 layout. The
+change was reviewed against the specification on the requirements, the
+patch, the ECO script and the reports of its trial layout, by a review that
+had no part in it: ordinary operation, applies and mode changes (each reset
+alone, both resets, the re-apply, scan), the hand-written gates against the
+nets they join, and the cost against the frozen layout. The review traced the
+function of every release net that the ECO script names, and ran its own
+benches on the changed RTL and, at zero delay, on the ECO's final netlist: an
+apply that clears the enable while ``sleep_req`` is high, applies within a
+subframe and behind a busy handshake, each reset alone, and the workload with
+the enable at 0 and at 1, which matched on every port cycle for cycle apart
+from ``sleep_req`` and the read of 0x0B. It found no fault in the RTL or in
+the ECO netlist. Its findings are in the benches, the records and the
+documents, and each is fixed in the patch, the ECO script or the documents of
+release 1.1. The review read a snapshot of the patch that predated the last
+bench commits, so E1 to E3 were found on benches that were still being
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - On the patched copy the verdict and decoder unit benches left the new
+       ``sleep_enable`` input unconnected, so ``sleep_req`` never rose (991
+       and 11 errors), and the ring node bench still read 0x0B as 0. The
+       latency check then found no sleep figure, so release 1.1 had no
+       measure of the 4-cycle bound.
+     - High
+     - The verdict bench drives the enable: the old checks hold it at 1, and
+       300 random subframes run with it at 0, one of them ending a request
+       by the ``sf_go`` that brings the enable to 0. The decoder bench ties it
+       to 1, and the ring node bench models ``SLEEP_CTRL``.
+     - ``make eco-units`` in CI and in ``make eco-signoff``, and ``make
+       latency`` on the patched copy (2 cycles)
+   * - E2
+     - No run of the top bench had the active enable at 0, so the gating, an
+       apply that clears it while ``sleep_req`` is high, an apply within a
+       subframe and the resets with the new bit were not tested by the
+       project.
+     - Medium
+     - Sign-off takes at most 12 runs, so the checks are phases of existing
+       runs. ``sleep`` runs the workload subframes with the enable at 1 and
+       at 0 and compares every DCI word's cycle, then applies that clear or
+       set the enable before the verdict, within a subframe and while the
+       request is high. ``resets`` resets each domain alone with the enable
+       at 0 and accesses 0x0B in the first ring cycle after. ``ring`` checks
+       the write rule. Every run now requires a request that is high at an
+       accepted ``sf_start`` to end at edge ``t + 2``.
+     - Bench runs ``sleep``, ``resets`` and ``ring`` (sign-off bench, CI)
+   * - E3
+     - The crossing's unit bench built ``config_sync`` 49 bits wide, so the
+       enable never crossed the handshake there.
+     - Low
+     - 50 bits, with ``SLEEP_CTRL`` in the random sets
+     - Control unit bench
+   * - E4
+     - The only equivalence result of the ECO was for a trial netlist whose
+       new cells had other names.
+     - Low
+     - The check is run on the final netlist of every ECO build.
+     - ``make eco-equivalence``
+   * - E5
+     - The specification did not say which chains the new flops join. Chain
+       2 grows to 1,527 flops and becomes the longest, so a pattern needs
+       one more shift cycle.
+     - Low
+     - Section Test gives the chains and the extra cycle. A pair keeps the
+       chain's polarity, so the pairs stay together.
+     - ``make scan-shift`` on the ECO layout
+   * - E6
+     - The interface description did not say whether a copy that lands at
+       the edge that takes ``sf_start`` is part of the new active set. It is.
+     - Low
+     - The set pending after that edge becomes active at the next edge.
+     - Bench run ``sleep`` (applies against the subframe start)
+   * - E7
+     - README and integration notes gave only release 1.0 figures, such as
+       ``sleep_req``'s clock-to-output of 431.6 ps at SS where release 1.1
+       has 434.6 ps, and no record of the ECO stage existed.
+     - Low
+     - Release 1.1 sections with their own figures, and the ECO's run record
+     - ``make liberty-budgets`` on the release 1.1 views, ECO sign-off record
+   * - E8
+     - The ECO script said that only the nets of the new cells are routed
+       again, but the router also moved the wires of 5 release nets that no
+       edit touched, while it repaired spacing.
+     - Low
+     - The comment says so, and the stage lists every net whose wire changed.
+       Sign-off counts 57 rerouted nets, against a goal of 60.
+     - ECO stage report, sign-off's frozen figures
+   * - E9
+     - The stage reported neither power nor ``shift`` setup nor the slews of
+       the new nets. The longest, ``sleep_ctrl_active`` (about 105 um from
+       ``active[49]`` to the sleep gate), has 194 ps of slew at SS, within the
+       library's 320 ps.
+     - Low
+     - The stage writes power, setup and hold of all four scenes before and
+       after, the limit violators and the slew of every new net.
+     - ECO stage reports
