@@ -67,7 +67,9 @@ eco-handoff: eco-layout
 	$(ECO_MAKE) handoff
 
 # SIGN-OFF OF THE ECO
-# Sign-off runs in the copy, whose design.json, RTL and benches are the changed ones.
+# Sign-off runs in the copy, whose design.json, RTL and benches are the changed ones. The locked
+# files are found only beside the project's own root, so the ECO configuration's lock check also
+# runs from there.
 eco-function: eco-tree
 	cd $(ECO_TREE) && $(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function \
 	    -j $(ECO_FUNCTION_JOBS)
@@ -89,6 +91,7 @@ eco-own-checks:
 
 eco-signoff: eco-handoff eco-synth
 	status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock --out build/signoff/eco-lock || status=1; \
 	cd $(ECO_TREE) && $(SIGNOFF) run $(ECO_CONFIG) -j 8 $(ECO_SIGNOFF_FLAGS) || status=1; \
 	cd $(CURDIR) && $(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
