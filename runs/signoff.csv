@@ -14,3 +14,18 @@ pdcch,setup_slack_ns,0.070715
 pdcch,synth_cells,56789
 pdcch,timed_endpoints,52115
 pdcch,wire_length_um,464314
+pdcch_eco,bench_double_pass_rounds,3
+pdcch_eco,bench_verdict_cycles,6272
+pdcch_eco,cell_area_um2,10502.2
+pdcch_eco,core_area_um2,49184.9
+pdcch_eco,die_area_um2,49675.1
+pdcch_eco,excepted_endpoints,218
+pdcch_eco,exceptions,10
+pdcch_eco,hold_slack_ns,0.009522
+pdcch_eco,max_delays_ns,1.01725
+pdcch_eco,period_ns,1.01725
+pdcch_eco,power_mw,32.5922
+pdcch_eco,setup_slack_ns,0.070715
+pdcch_eco,synth_cells,56920
+pdcch_eco,timed_endpoints,52131
+pdcch_eco,wire_length_um,464603
