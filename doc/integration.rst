@@ -9,6 +9,7 @@ returns DCI grants and a sleep request for its receive front end.
 
 These notes are for the engineer who places the four instances. Ports,
 registers and the ring protocol are specified in the interface description.
+They describe release 1.0, and the last section gives what release 1.1 changes.
 Figures name the run they come from. Run 07 is the last sign-off run, on the
 layout of commit 8138a72, and "run 07 layout" marks figures that we read from
 the hand-off reports and views of that layout. Since run 06 the block gates
@@ -599,3 +600,62 @@ Results
    * - Synthesized / placed cells
      -
      - 56,789 / 66,662
+
+
+Release 1.1: sleep control
+--------------------------
+
+Release 1.1 adds one configuration register, ``SLEEP_CTRL`` at address
+``0x0B``. Its bit 0 is the sleep enable, 1 after a ring reset. The measurement
+software writes it to 0 and applies the set to keep the front end awake through
+whole subframes, for example while neighbour cells are measured. The enable
+takes effect at the next accepted ``sf_start``, like every other field of the
+set. With it at 0, ``sleep_req`` stays low and every other port behaves exactly
+as with it at 1. The interface description gives the register, its resets and
+the rule for an apply that lands while ``sleep_req`` is high.
+
+The change was made as an ECO on the routed database of release 1.0, so the
+chip sees the same block with 21 more cells:
+
+* Pins, their order and shapes, the outline and the abstract are unchanged.
+  The LEF of release 1.1 equals that of release 1.0 byte for byte.
+* The Liberty views have the same pins and arcs. Most values differ by less
+  than 1 ps. The larger differences come from the new loads on the ring inputs
+  and on the sleep request's register: the setup and hold tables of
+  ``ring_in_data[0]`` move by up to 14.0 ps at SS (7.1 ps at FF), those of
+  ``ring_in_valid`` and ``ring_in_first`` by up to 11.0 ps (3.2 ps), and the
+  clock-to-output of ``sleep_req`` grows by about 2.5 ps at SS. Every port
+  stays within its budget (``make liberty-budgets`` on the release 1.1 views:
+  PASS, ``sleep_req`` margin 348.6 ps at SS).
+* Timing, power and IR drop are those of release 1.0 within a picosecond and
+  a few microwatts (run 10, the ECO's whole sign-off):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 30 30
+
+     * - Figure
+       - Release 1.0 (run 07)
+       - Release 1.1 (run 10)
+     * - Setup slack, ``func`` / ``shift``, SS
+       - +70.7 / +872.4 ps
+       - +70.7 / +871.7 ps
+     * - Hold slack, SS / FF, both modes
+       - +25.6 / +9.6 ps
+       - +25.6 / +9.5 ps
+     * - Power on the workload, TT
+       - 32.589 mW
+       - 32.592 mW
+     * - Static IR drop, ``VDD`` / ``VSS``
+       - 1.76% / 1.06%
+       - 1.76% / 1.06%
+     * - Placed cells
+       - 66,662
+       - 66,683
+* Scan: the four new flops sit in chains 2 (1,527 flops) and 8 (129 flops),
+  and both chains still pass data uninverted. ``pdcch_top_scan_chains.txt`` of
+  the release 1.1 hand-off set gives the new order.
+
+``make eco-handoff`` builds the hand-off set of release 1.1 into
+``build/eco/tree/build/handoff/``, in the same form as release 1.0's. The
+abstract and timing views of release 1.1 are committed under ``eco/views/``.
