@@ -142,7 +142,7 @@ that read the crossing constraints before the new registers existed
 read again once the cells are in).
 
 The project's equivalence check proved the ECO's final netlist equal to the
-changed RTL (``make eco-equivalence``, EQUIVALENT, 42 s), and sign-off's equiv
+changed RTL (``make eco-equivalence`` on the final netlist, EQUIVALENT, 48 s), and sign-off's equiv
 and rtl checks compared it with the resynthesized netlist and the changed RTL.
 In rtl, 1,049 of 38,366 compare points rest on random cycles, against 1,020
 of 38,354 for release 1.0, in the same de-rate-matcher and branch-metric
