@@ -658,4 +658,6 @@ chip sees the same block with 21 more cells:
 
 ``make eco-handoff`` builds the hand-off set of release 1.1 into
 ``build/eco/tree/build/handoff/``, in the same form as release 1.0's. The
-abstract and timing views of release 1.1 are committed under ``eco/views/``.
+abstract and timing views of release 1.1 are committed under ``eco/views/``,
+where ``make eco-views`` copies them from the patched copy's ``make views``,
+and the ECO's sign-off holds them equal to the ones just built.
