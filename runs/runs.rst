@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Slacks are at SS (0.63 V, 100 C) with 5%
 OCV and 30 ps setup uncertainty; hold is the worst of SS and FF. Records are in
-this folder under the run's number.
+this folder under the run's number. Runs 01 to 08 belong to release 1.0, runs 09
+to 11 to release 1.1, the sleep-control ECO on the final database of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +90,30 @@ this folder under the run's number.
      - 0
      - 49,675.1 um2 die, 66,662 placed cells
      - SIGNOFF PASS, 30 checks with the record; release 1.0
+   * - 09
+     - ECO stage on run 07's final database, and sign-off of the ECO without the function checks, DRC and LVS
+     - +70.7 ps
+     - 0
+     - +9.5 ps (FF), +25.6 ps (SS)
+     - incremental route of the new cells' nets
+     - not run
+     - 49,675.1 um2 die, 66,683 placed cells (21 added, 0 moved)
+     - 20 checks passed; trial of release 1.1's layout
+   * - 10
+     - whole sign-off of the ECO (``make eco-signoff ECO_SIGNOFF_FLAGS=--record``) on the same layout
+     - +70.7 ps
+     - 0
+     - +9.5 ps (FF), +25.6 ps (SS)
+     - as run 09
+     - 0
+     - 49,675.1 um2 die, 66,683 placed cells
+     - SIGNOFF PASS, 29 checks; own checks passed; figures recorded
+   * - 11
+     - release run: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of b0d624b, release 1.0 then the ECO
+     - +70.7 ps (both)
+     - 0
+     - +9.6 ps (1.0), +9.5 ps (ECO) at FF; +25.6 ps at SS
+     - as runs 07 and 09
+     - 0
+     - 49,675.1 um2 die, 66,662 (1.0) and 66,683 (ECO) placed cells
+     - SIGNOFF PASS for both configurations, 30 checks each with the record; release 1.1

@@ -9,7 +9,9 @@ a pair of tail-biting Viterbi engines. Grants addressed to the configured C-RNTI
 leave on an 80-bit valid/ready port; when none passes, the block asks the receive
 front end to sleep for the rest of the subframe. Configuration arrives on an 8-bit
 daisy-chained register ring. The modem carries four instances, one per component
-carrier.
+carrier. Release 1.1 adds a sleep enable to the configuration (`SLEEP_CTRL`, address
+0x0B), so that the modem's measurement software can keep the front end awake
+through whole subframes without losing grants.
 
 The block is hardened flat (top `pdcch_top`) in ASAP7 at 983.04 MHz in an
 L-shaped outline with nine 256x128 SRAM macros.
@@ -18,54 +20,73 @@ L-shaped outline with nine 256x128 SRAM macros.
 
 ## Targets and measured results
 
-Every figure was measured on the layout that `make layout` built from a clean
-checkout of commit 8138a72, or on the RTL and benches of the release commit
-(tag `v1.0`). Later commits change only documents, run records, the committed
-views and the bench's `marginal` case. Run 07 signed the build off, and the
-release run 08 judged the same build again and gave the same figures. Runs are
-listed in [runs/runs.rst](runs/runs.rst).
+Release 1.0's figures were measured on the layout that `make layout` built
+from a clean checkout of commit 8138a72 (run 07), or on the RTL and benches of
+release 1.0. Release 1.1's were measured on the ECO of that layout, built from
+a clean checkout of the release 1.1 commit (run 11), or on the patched RTL and
+benches. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
-| target (the specification's) | bound | measured | run (commit) |
+| target (the specification's) | bound | release 1.0 (run 07) | release 1.1 (run 11) |
 |---|---|---|---|
-| clock `clk` | 983.04 MHz (1017.25 ps) | signed off at 1017.25 ps in `func` | run 07 (fd950c6) |
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +70.7 ps (`func`), +872.4 ps (`shift`, 10 ns), TNS 0 | run 07 (fd950c6) |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +25.6 ps (SS), +9.6 ps (FF), both modes | run 07 (fd950c6) |
-| `acs_loop` path group | reported on its own | +176.7 ps at SS, routed, propagated clocks | run 07 (fd950c6), sign-off setup report |
-| port budgets (FFT 405, sf 460, DCI 510, sleep 460 ps; ring 3.2 ns) | met | all port paths met; port-register skew 11.7 ps; Liberty arcs within budget | run 07 (fd950c6), `make liberty-budgets` |
-| outline (die area goal) | 49,675.0 to 49,675.2 um2 | 49,675.1 um2 (272.970 x 181.980 um, L of 41,395.9 um2) | run 07 (fd950c6) |
-| starting utilization over the L | 52% at the freeze | 52.04% at the freeze (run 02); 51.59% with this netlist | `make floorplan-check` on 8138a72 |
-| SLVT share of instances | <= 28% | 1.47% | run 07 (fd950c6), `make slvt-share` |
-| static IR drop per rail, 2.5 mW per SRAM | <= 3% | VDD 1.76%, VSS 1.06% (estimate, typical-only SRAM views) | run 07 (fd950c6) |
-| verdict after the last control RE | <= 13,000 cycles | 8,401 cycles | bench run `worst`, `make latency` on the release commit |
-| sleep request after the final CRC result | <= 4 cycles | 2 cycles | verdict unit bench, `make latency` on the release commit |
-| 44 decodes with two engines | <= 6,000 cycles | 5,565 cycles | decoder unit bench, `make units` on the release commit |
-| placed standard cells | about 49,000 (estimate) | 66,662 placed, 56,789 synthesized | run 07 (fd950c6) |
-| layers | signals M1 to M7, power M8 and M9 | 0 signal wire above M7 | run 07 (fd950c6) |
-| DRC and LVS | clean | 0 markers beyond stock blocks, LVS clean | run 07 (fd950c6) |
-| coverage, lines and branches | >= 90% | 99.9% and 99.1% | run 07 (fd950c6) |
-| mutants, all and control | >= 85% and >= 70% | 96.7% (29 of 30) and 90% (18 of 20) | run 07 (fd950c6) |
-| full scan and clock gating | throughout | 9 chains, 12,328 flops; 58 clock gates over 10,102 of 12,332 register bits, the SRAM clocks included | run 07 (fd950c6), `make scan-shift`, `make gated-reset` |
-| power, workload at TT | not bounded | 32.6 mW, 24.4 mW of it in the SRAMs (estimate); run 06 had 61.1 and 47.5 mW | run 07 (fd950c6) |
+| clock `clk` | 983.04 MHz (1017.25 ps) | signed off at 1017.25 ps in `func` | the same |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +70.7 ps (`func`), +872.4 ps (`shift`, 10 ns), TNS 0 | +70.7 ps, +871.7 ps, TNS 0 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +25.6 ps (SS), +9.6 ps (FF), both modes | +25.6 ps, +9.5 ps |
+| `acs_loop` path group | reported on its own | +176.7 ps at SS, routed, propagated clocks | +176.7 ps |
+| port budgets (FFT 405, sf 460, DCI 510, sleep 460 ps; ring 3.2 ns) | met | all met; port-register skew 11.7 ps; Liberty arcs within budget (`make liberty-budgets`) | all met; 11.7 ps; within budget |
+| outline (die area goal) | 49,675.0 to 49,675.2 um2 | 49,675.1 um2 (272.970 x 181.980 um, L of 41,395.9 um2) | the same, frozen |
+| starting utilization over the L | 52% at the freeze | 52.04% at the freeze (run 02); 51.59% with the netlist of 1.0 | 51.33% with the resynthesized patched RTL |
+| SLVT share of instances | <= 28% | 1.47% (`make slvt-share`) | 1.47% |
+| static IR drop per rail, 2.5 mW per SRAM | <= 3% | VDD 1.76%, VSS 1.06% (estimate, typical-only SRAM views) | VDD 1.76%, VSS 1.06% (estimate) |
+| verdict after the last control RE | <= 13,000 cycles | 8,401 cycles (bench run `worst`, `make latency`) | 8,401 cycles |
+| sleep request after the final CRC result | <= 4 cycles | 2 cycles (verdict unit bench, `make latency`) | 2 cycles |
+| 44 decodes with two engines | <= 6,000 cycles | 5,565 cycles (decoder unit bench, `make units`) | 5,565 cycles |
+| placed standard cells | about 49,000 (estimate) | 66,662 placed, 56,789 synthesized | 66,683 placed (21 added by the ECO, none moved); 56,920 when the patched RTL is synthesized |
+| layers | signals M1 to M7, power M8 and M9 | 0 signal wire above M7 | the same |
+| DRC and LVS | clean | 0 markers beyond stock blocks, LVS clean | 0 markers beyond stock blocks, LVS clean |
+| coverage, lines and branches | >= 90% | 99.9% and 99.1% | 99.9% and 99.1% |
+| mutants, all and control | >= 85% and >= 70% | 96.7% (29 of 30) and 90% (18 of 20) | 96.7% (29 of 30) and 90% (18 of 20) |
+| full scan and clock gating | throughout | 9 chains, 12,328 flops; 58 clock gates over 10,102 of 12,332 register bits, the SRAM clocks included (`make scan-shift`, `make gated-reset`) | 9 chains, 12,332 flops; 58 gates over 10,102 of 12,336 bits |
+| power, workload at TT | not bounded | 32.6 mW, 24.4 mW of it in the SRAMs (estimate) | 32.6 mW, 24.4 mW in the SRAMs (estimate) |
 
-Run 07's figures are in `runs/signoff.csv`, and its record, with the figures
-of run 06 beside them, is [runs/07_closure_signoff.rst](runs/07_closure_signoff.rst).
+The figures of both releases are in `runs/signoff.csv`. Release 1.0's record
+is [runs/07_closure_signoff.rst](runs/07_closure_signoff.rst), and the ECO's
+is [runs/09_sleep_ctrl_eco.rst](runs/09_sleep_ctrl_eco.rst).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. From a clean checkout, `make signoff
-SIGNOFF_FLAGS=--record` rebuilt every result to GDS with the hand-off set and
-ran the whole sign-off (run 07, SIGNOFF PASS) and the project's own checks (8
-passed). `signoff run signoff/pdcch.toml --release` then ran on that build
-(run 08) and printed SIGNOFF PASS with 30 checks passed, the record against
-run 07 among them, and [signoff/pending](signoff/pending) empty. Its lines are
-in [runs/08_release.txt](runs/08_release.txt) and its record in
-[runs/08_release.rst](runs/08_release.rst). The hand-off set comes from `make
-handoff` (see the integration notes), and the abstract and timing views are
-committed under `views/`.
+| release | commit | content | sign-off |
+|---|---|---|---|
+| 1.0 | 045e895 | the block as frozen | run 07 (`make signoff` from a clean checkout, SIGNOFF PASS), run 08 (`--release`, SIGNOFF PASS) |
+| 1.1 | b0d624b | 1.0 with `SLEEP_CTRL`, made as an ECO on the final database of 1.0 | run 11 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS for both configurations) |
+
+Release 1.0 was signed off by run 07, in which `make signoff SIGNOFF_FLAGS=--record`
+rebuilt every result to GDS from a clean checkout and ran the whole sign-off and
+the project's own checks, and by run 08, which ran `--release` on the same build
+with [signoff/pending](signoff/pending) empty. Its records are
+[runs/07_closure_signoff.rst](runs/07_closure_signoff.rst) and
+[runs/08_release.rst](runs/08_release.rst).
+
+Release 1.1 keeps the RTL and scripts of 1.0, so `make` still rebuilds 1.0
+exactly: in run 11 the final DEF and netlist of 1.0, rebuilt from a clean
+checkout of b0d624b, equalled run 07's byte for byte. Commits after b0d624b
+change only documents and run records.
+
+The change to the RTL, model, benches and documents is the patch
+[eco/sleep_ctrl.patch](eco/sleep_ctrl.patch), which make applies to a copy of
+the project in `build/eco/tree`. The layout change is the stage
+[eco/sleep_ctrl.tcl](eco/sleep_ctrl.tcl) on the final database of 1.0: 21
+cells added in free sites, no cell moved, 57 nets rerouted. The ECO has its own
+sign-off configuration, [signoff/pdcch_eco.toml](signoff/pdcch_eco.toml), with
+the same limits, a frozen table that starts at the final DEF of 1.0, and goals
+on the cells added and moved and the nets rerouted. `make signoff` builds 1.0,
+signs it off, then builds the ECO and signs it off, and runs the own checks on
+both. The ECO's record is [runs/09_sleep_ctrl_eco.rst](runs/09_sleep_ctrl_eco.rst),
+the release run's [runs/11_release.rst](runs/11_release.rst), and its
+abstract and timing views are committed under `eco/views/`.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run 07 (`make signoff
+Release 1.0 is **signed off**: the whole sign-off run 07 (`make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout) printed SIGNOFF PASS, with 29
 checks passed, the die-area goal among them, and frozen, antenna, levels,
 faults and record not applicable. The project's own checks (`make
@@ -74,6 +95,15 @@ four-state outputs after reset (also in the R3 configurations), SLVT share,
 clock skew and insertion with the SRAM clock pins, the latency bounds, the
 floorplan and scan check, the gated-register reset check and the Liberty arcs
 against the port budgets. [signoff/pending](signoff/pending) lists no miss.
+
+Release 1.1 is **signed off** by run 11 (see the releases above): from a
+clean checkout of its commit, `make signoff SIGNOFF_FLAGS=--release` printed
+SIGNOFF PASS for release 1.0's configuration and for the ECO's, and the own
+checks passed on both layouts. The ECO's own checks are the same set, run in
+the patched copy on the ECO layout, with its unit benches and the proof of its
+final netlist against the changed RTL (`make eco-equivalence`). The ECO
+configuration runs in the patched copy, where the lock is out of reach, so
+its lock check runs from the project's root (`make eco-signoff` does both).
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -114,6 +144,13 @@ Open items and known weaknesses:
   mutants) gives for each why no port sequence shows it. One of them differs
   only when a register without reset powers up at zero.
 - The gated-reset check reads the RTL, not the netlist.
+- Release 1.1: sign-off takes at most 12 bench runs, so the sleep-enable tests
+  are phases of the `sleep`, `resets` and `ring` runs rather than runs of
+  their own. With the enable at 0 a subframe without a grant shows nothing at
+  the ports, so the bench waits out the 13,000-cycle bound there. The ECO's
+  hand-written gates rest on the equivalence proofs and the benches. Scan
+  capture through the new flops was not simulated, only compared with
+  `scan_en` held low.
 
 ## Layout of the repository
 
@@ -129,6 +166,7 @@ Open items and known weaknesses:
 | `signoff/` | sign-off configuration, the specification's locked limits, pending list |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
 | `views/` | committed abstract and timing views of the routed block, rebuilt by `make layout` and held equal by sign-off |
+| `eco/` | release 1.1: the sleep-control patch, its layout ECO stage, make targets, picture script and committed views |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
@@ -157,9 +195,13 @@ Open items and known weaknesses:
 | `make layout` | everything from the netlist to the routed GDS and hand-off views |
 | `make handoff` | the hand-off set (GDS, LEF, Liberty, netlists, SPEF, SDC, timing reports) from the last layout into `build/handoff/` |
 | `make liberty-budgets` | the committed timing views' port arcs against the port budgets |
-| `make signoff` | a full build from a clean checkout, the hand-off set, the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` renews the record) |
+| `make signoff` | a full build from a clean checkout, the hand-off set, the whole sign-off run and the project's own checks, for release 1.0 and then for the ECO (`SIGNOFF_FLAGS=--record` renews the record, `--release` applies the release bars) |
+| `make eco-layout` | the patched copy in `build/eco/tree` and the ECO stage on the final database of release 1.0, with GDS, views and a picture of the new cells |
+| `make eco-handoff` | the hand-off set of release 1.1 into `build/eco/tree/build/handoff/` |
+| `make eco-signoff` | the ECO's whole sign-off, own checks, unit benches and equivalence proof |
+| `make eco-bench` | the ECO configuration's `--only lock,design,bench` on the patched copy |
 
-`make ci` runs three lanes side by side, each with its own build folders and a
+`make ci` runs four lanes side by side, each with its own build folders and a
 pinned thread count. The first runs `signoff run --only
 lock,design,bench,coverage,mutants` (6 jobs). The second runs synthesis and the
 flow through global placement, which stops on an unconstrained endpoint, a
@@ -168,9 +210,11 @@ then, side by side, the equivalence check of that flow's netlist against the
 RTL, `signoff run --early` on the placed DEF and the floorplan and scan check.
 The third runs the model's self-tests and case check, the bench in Verilator,
 the unit benches, the latency bounds, the gated-register reset check and the
-Liberty arcs against the port budgets. It ends with a line `N passed, N
-failed`. A clean clone of commit 2d9c4ba with an empty HOME ran `bash .ci/run`
-in 12 min 30 s (13 passed, 0 failed), while a whole sign-off run shared the
+Liberty arcs against the port budgets. The fourth applies the release 1.1
+patch to a copy and runs the ECO configuration's `--only lock,design,bench`
+and the unit benches there. It ends with a line `N passed, N
+failed`. A clean clone of commit 1802928 with an empty HOME ran `bash .ci/run`
+in 11 min 53 s (15 passed, 0 failed), while a whole sign-off run shared the
 machine.
 
 `build/` should be a link to a folder outside the checkout (for example under
