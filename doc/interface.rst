@@ -667,3 +667,22 @@ Where requests meet
    * - ``rst_n`` with grants queued or presented
      - All are dropped, and ``dci_valid`` is low from the first edge after the
        reset falls.
+
+
+Three-engine derivative
+-----------------------
+
+The derivative ``pdcch3_top`` has the ports, registers, ring protocol, resets
+and timing of this description, with these differences:
+
+* The identification register (0x0A) reads 0x49, so that software can tell
+  the derivative from release 1.x, which reads 0x48.
+* The DCI queue holds four words instead of three.
+
+Grants leave in schedule order with three engines too. The candidate table
+fixes which unit decodes each candidate from the configuration and ``N_CCE``
+alone, and the verdict takes results in table order, which is schedule order.
+An engine that finishes ahead of its turn keeps its result, so ``dci_ready``,
+whether high, random or held low, can delay words but never reorder them. For
+the same subframe and configuration, both blocks send the same words in the
+same order.

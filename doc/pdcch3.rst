@@ -1,0 +1,189 @@
+Hummingbird-PDCCH three-engine derivative
+=========================================
+
+The derivative ``pdcch3`` (top module and hand-off block ``pdcch3_top``) is
+release 1.1 of Hummingbird-PDCCH with a third Viterbi engine, built for a modem
+that needs the shorter decode. It keeps every port, clock, mode, reset, pin
+edge and port budget of release 1.1, the sleep enable of ``SLEEP_CTRL``
+included, and its outputs are bit-exact against the same reference model. What
+it adds is the third engine with its own de-rate-matcher and its own survivor
+SRAM (``u_survivor_third``, a ``fakeram_256x64``), so that the 44 blind decodes
+of a subframe finish within 4,000 cycles, which the specification asks of three
+engines, instead of 6,000.
+
+This document states only what differs from the specification of release 1.1
+(Hummingbird-PDCCH specification) and its interface description, which hold
+for the derivative wherever this one is silent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Sign-off level
+     - ``pdcch3``
+   * - Top module, hand-off block name
+     - ``pdcch3_top``
+   * - ``NUM_ENGINES``
+     - 3
+   * - Identification register (0x0A)
+     - 0x49 (release 1.x reads 0x48)
+   * - Macros
+     - ten: the nine ``fakeram_256x128`` of release 1.1 and ``u_survivor_third``
+   * - DCI queue
+     - ``NUM_ENGINES + 1`` = 4 words
+
+
+Sources
+-------
+
+Release 1.1 is the RTL of release 1.0 with the sleep-control patch applied,
+which make builds as a copy of the project. The derivative is built from that
+copy. Its own folder holds only the modules that it changes, each as a whole
+file: the top, the candidate scheduler, the verdict and the configuration ring,
+whose identification register changes. Every other unit, the testbench and the
+cases are those of release 1.1. The derivative's design file lists the copy's
+unchanged units and its own four files, and passes the engine count and the top
+module to the testbench as defines.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Instance
+     - Function
+   * - ``g_engine[0..1]``
+     - The lockstep pair of release 1.x with its two de-rate-matchers and the
+       shared survivor SRAM ``u_survivor``
+   * - ``u_dematcher_third``
+     - De-rate-matcher of the third engine (``rate_dematcher``)
+   * - ``u_engine_third``
+     - Third Viterbi engine (``viterbi_engine``), decoding single candidates
+   * - ``u_survivor_third``
+     - ``sram_256x64`` around ``fakeram_256x64``, one word of 64 decisions per
+       trellis step of the third engine
+   * - ``u_candidate_scheduler``
+     - Builds the candidate table and runs one sequencer for the pair and one
+       for the third engine
+   * - ``u_verdict``
+     - Takes the three engines' results in table order
+
+The third engine's registers, its de-rate-matcher and its survivor SRAM clock
+sit behind clock gates of their own, as the pair's do. The engine and the
+de-rate-matcher gate their own registers by their own enables, and the SRAM
+wrapper gates the macro clock with its access enable.
+
+
+Candidate table
+---------------
+
+The schedule, the list of candidates in their order, is that of release 1.x
+(specification, section Candidates). At the start of decoding the scheduler
+cuts it into rounds and gives each round to one of two units, the pair or the
+third engine:
+
+* rounds alternate between the units, and the first round goes to the pair,
+* a pair round takes the next candidate of the schedule and, when the one after
+  it has the same DCI size, that one too, on engine 0 and engine 1 in schedule
+  order,
+* a round of the third engine takes the next candidate.
+
+The table depends only on the schedule, which depends only on the active
+configuration, the subframe number and ``N_CCE``. Stalls never change it. Table
+order equals schedule order, so the DCI words of a subframe leave in schedule
+order, exactly as with two engines.
+
+With 22 candidates of each size at 100 RB, the pair takes candidates 0 and 1,
+the third engine 2, the pair 3 and 4, and so on. Candidate 21 is the last of
+size ``A`` and candidate 22 has size ``B``, so the pair takes 21 alone and the
+third engine takes 22. The pair then runs 15 rounds and the third engine 15.
+
+Each unit runs its own sequencer. A unit's next round is issued to its
+de-rate-matchers once they are empty and every earlier round of the table has
+been issued, and it is launched once its de-rate-matchers are full and its
+engines idle. The units therefore run their rounds side by side, one round of
+each at a time, and a unit can be at most one round ahead of the other.
+
+LLR store port
+~~~~~~~~~~~~~~
+
+The three de-rate-matchers share the LLR store's read port in turn: cycle ``t``
+belongs to de-rate-matcher ``t mod 3`` (engine 0, engine 1, the third), counted
+from the clk-domain reset, whether or not that de-rate-matcher reads. Each gets
+one word of 32 LLRs every third cycle, 10.7 LLRs a cycle against the 8 that it
+takes. A level-8 fill (18 words) therefore needs 54 cycles of the port, within
+the traceback and hand-over of ``K + 20 = 100`` cycles at ``K = 80``.
+
+
+Verdict
+-------
+
+The verdict takes results in table order, one a cycle: the pair's round (engine
+0, then engine 1 when the round holds two candidates), then the third engine's
+round, and so on. The two engines of a pair round finish in the same cycle. An
+engine whose result is ready before its turn keeps it and starts nothing new,
+and so does an engine whose turn has come while the queue has no free word for
+each word that its result queues (two at most). The grant hold, the last-grant
+flag, the sleep request and the release of an abandoned subframe's held grant
+are those of release 1.1.
+
+Queue rule. The queue holds 4 words. A result is taken only when the queue has
+room for all that it queues, and until then the result stays in its engine,
+which stalls its unit. A unit's sequencer launches a round only when the unit's
+engines are idle, that is, when their last results have been taken. No engine
+therefore starts a candidate while a result of its own waits, and no passing
+result can overflow the queue, whatever ``dci_ready`` does. With ``dci_ready``
+held low a subframe stalls once the queue is full and a passing result waits,
+and failing results of the other unit are still taken up to that result, since
+they queue nothing.
+
+Because the table is fixed and results are taken in its order, a stall on
+``dci_ready`` delays the next candidate of a unit but never hands a candidate to
+the other unit. The order of DCI words is therefore the schedule order, with
+``dci_ready`` high, random or held low.
+
+Early subframe start
+~~~~~~~~~~~~~~~~~~~~
+
+An accepted ``sf_start`` restarts all three engines, all three de-rate-matchers
+and both sequencers, wherever each unit is in its round, and drops every result
+not yet taken. The held grant of the abandoned subframe leaves with the
+last-grant flag ahead of the new subframe's words, as in release 1.1.
+
+Resets
+~~~~~~
+
+A reset of either domain alone does what it does in release 1.1 (interface
+description, section Resets). A ``clk`` reset stops all three engines wherever
+they are, empties the queue and clears ``dci_valid``, and the LLR store port's
+turn starts again at engine 0. A ``ring_clk`` reset touches no engine.
+
+
+Cycle budgets
+-------------
+
+The worst case has both DCI sizes at 64 bits (``K = 80``) and 44 candidates.
+A round costs about ``3K + 13 = 253`` cycles, as measured in release 1.0, and
+the two units run their rounds side by side. With 15 rounds on each unit the
+decoding takes about 15 x 253 = 3,795 cycles plus the first fill of a level-1
+candidate, under the 4,000 cycles of the specification. The decoder unit bench
+measures it.
+
+The verdict latency of release 1.x (specification, section Verdict latency)
+falls by the decode time saved, about 1,700 cycles. The testbench's ``worst``
+run measures it against the 13,000 cycles of the specification.
+
+
+Test
+----
+
+Scan keeps the nine chains of release 1.x, because the scan ports are
+unchanged: eight chains in the ``clk`` domain, which carry about 1,840 flops
+each with the third engine, and the ``ring_clk`` chain of about 130 flops. The
+ring chain holds only the ring domain's flops, so it cannot take a share of the
+new ones.
