@@ -1,0 +1,5 @@
++define+NUM_ENGINES=3
+build/eco/tree/tb/unit/icg_cell_model.sv
+build/eco/tree/rtl/clock_gate.sv
+pdcch3/rtl/verdict.sv
+build/eco/tree/tb/unit/verdict_tb.sv
