@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+from collections import Counter
 
 # TARGETS
 UTILIZATION = 0.52
@@ -22,6 +23,14 @@ MACRO = "fakeram_256x128"
 SETTINGS = ["tech_lef", "cell_lefs", "macro_lefs", "utilization", "aspect_ratio", "keepout_limit",
             "bank_channel", "signal_layers", "short_arm_density_limit", "scan_clk_chains",
             "scan_ring_chain", "power_net", "ground_net", "frozen_netlist_area"]
+
+# THREE-ENGINE DERIVATIVE
+# Settings that name a third unit turn on the derivative's rules: a third survivor back to back
+# with the survivor, and the third unit's rows between it and the LLR store.
+THIRD_MACRO = "fakeram_256x64"
+THIRD_UNIT_DENSITY = 0.50
+THIRD_UNIT_SHARE = 0.90
+THIRD_SETTINGS = ["third_unit_width", "third_unit_density_limit", "third_unit_cells"]
 
 failures = []
 
@@ -42,6 +51,8 @@ def read_settings(path):
     script = "source {%s}\n" % path
     for name in SETTINGS:
         script += "puts [list %s [set %s]]\n" % (name, name)
+    for name in THIRD_SETTINGS:
+        script += "if {[info exists %s]} { puts [list %s [set %s]] }\n" % (name, name, name)
     try:
         result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
     except (OSError, subprocess.CalledProcessError) as error:
@@ -50,8 +61,11 @@ def read_settings(path):
     for line in result.stdout.splitlines():
         name, _, value = line.partition(" ")
         settings[name] = value.strip("{}")
-    if set(settings) != set(SETTINGS):
+    if not set(SETTINGS) <= set(settings):
         fatal("settings %s lack %s" % (path, sorted(set(SETTINGS) - set(settings))))
+    given = set(THIRD_SETTINGS) & set(settings)
+    if given and given != set(THIRD_SETTINGS):
+        fatal("settings %s lack %s" % (path, sorted(set(THIRD_SETTINGS) - given)))
     return settings
 
 
@@ -359,6 +373,7 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    third_unit = "third_unit_width" in settings
     lefs = [settings["tech_lef"]] + settings["cell_lefs"].split() + settings["macro_lefs"].split()
     masters, row_height = read_lefs(lefs[1:])
     design = read_def(args.def_file)
@@ -440,17 +455,19 @@ def main():
     # MACROS
     macros = {name: c for name, c in design.components.items() if masters[c[0]].kind.startswith("BLOCK")}
     boxes = {name: component_box(c, masters) for name, c in macros.items()}
-    check("macro master", all(c[0] == MACRO for c in macros.values()) and len(macros) == 9,
+    expected = Counter({MACRO: 9, THIRD_MACRO: 1} if third_unit else {MACRO: 9})
+    check("macro master", Counter(c[0] for c in macros.values()) == expected,
           "%d macros of %s" % (len(macros), sorted({c[0] for c in macros.values()})))
     check("macros fixed", all(c[4] in ("FIXED", "COVER") for c in macros.values()),
           "%d of %d" % (sum(c[4] in ("FIXED", "COVER") for c in macros.values()), len(macros)))
     banks = sorted((boxes[n], n) for n in macros if re.match(r"u_symbol_buffer\..*u_bank", n))
     role = {}
     for name in macros:
-        found = re.match(r"u_(pilot_table|llr_store|survivor)\.", name)
+        found = re.match(r"u_(pilot_table|llr_store|survivor|survivor_third)\.", name)
         if found:
             role[found.group(1)] = name
-    if len(banks) != 6 or len(role) != 3:
+    roles = 4 if third_unit else 3
+    if len(banks) != 6 or len(role) != roles:
         check("macros found by name", False, "%d banks, %s" % (len(banks), sorted(role)))
     else:
         upright = all(macros[n][3] in ("N", "S", "FN", "FS") for _, n in banks)
@@ -470,11 +487,23 @@ def main():
         check("south macros in tall arm", arm, "%s" % {r: "%.1f-%.1f" % (boxes[n][0], boxes[n][2]) for r, n in role.items()})
         survivor, llr = boxes[role["survivor"]], boxes[role["llr_store"]]
         macro_width = masters[MACRO].width
-        corner = abs(survivor[2] - arm_x) <= FLUSH_TOLERANCE and arm_x - llr[2] <= 2 * macro_width + 3 * KEEPOUT_LIMIT
+        reach = 2 * macro_width + 3 * KEEPOUT_LIMIT
+        if third_unit:
+            reach = macro_width + masters[THIRD_MACRO].width + float(settings["third_unit_width"]) + FLUSH_TOLERANCE
+        corner = abs(survivor[2] - arm_x) <= FLUSH_TOLERANCE and arm_x - llr[2] <= reach
         east = all(pin_side(masters[macros[role[r]][0]], macros[role[r]][3]) == "east" for r in ("survivor", "llr_store"))
         check("LLR store and survivor at corner", corner and east,
               "survivor east edge %.3f, LLR store east edge %.3f, inside corner %.3f, pins %s"
               % (survivor[2], llr[2], arm_x, "east" if east else "not east"))
+        if third_unit:
+            third = boxes[role["survivor_third"]]
+            orient = macros[role["survivor_third"]][3]
+            side = pin_side(masters[THIRD_MACRO], orient)
+            upright = orient in ("N", "S", "FN", "FS")
+            beside = abs(survivor[0] - third[2]) <= FLUSH_TOLERANCE
+            check("third survivor by survivor", upright and beside and third[1] <= FLUSH_TOLERANCE and side == "west",
+                  "east edge %.3f, survivor west edge %.3f, bottom gap %.3f um, %s, pins %s"
+                  % (third[2], survivor[0], third[1], orient, side))
     overlaps = [(a, b) for a in boxes for b in boxes if a < b and overlap(boxes[a], boxes[b]) > 0]
     check("macros do not overlap", not overlaps, "%d pairs" % len(overlaps))
 
@@ -515,7 +544,12 @@ def main():
           % (len(gaps), KEEPOUT_LIMIT, len(open_gaps), len(fixed_inside), len(inside) - len(fixed_inside)))
 
     # CHANNELS
-    if len(banks) == 6 and len(role) == 3:
+    if len(banks) == 6 and len(role) == roles and third_unit:
+        between = third[0] - llr[2]
+        width_setting = float(settings["third_unit_width"])
+        check("third unit rows", between >= KEEPOUT_LIMIT and abs(between - width_setting) <= CHANNEL_TOLERANCE,
+              "%.3f um from LLR store to third survivor, setting %.3f um" % (between, width_setting))
+    elif len(banks) == 6 and len(role) == 3:
         between = survivor[0] - llr[2]
         check("de-rate-matcher channel", between >= KEEPOUT_LIMIT, "%.3f um" % between)
 
@@ -581,6 +615,29 @@ def main():
     density = used / ((width - arm_x) * arm_y)
     check("short arm density", density < SHORT_ARM_DENSITY and float(settings["short_arm_density_limit"]) <= SHORT_ARM_DENSITY,
           "%.1f%% (%.1f um2 of cells)" % (100 * density, used))
+
+    # THIRD UNIT DENSITY
+    # The unit's rows run from the LLR store's pin edge to the third survivor, as high as the LLR
+    # store. Registers keep their names, so they tell whether the unit stayed in its rows.
+    if third_unit and len(banks) == 6 and len(role) == roles:
+        unit = (llr[2], 0.0, third[0], llr[3])
+        limit = float(settings["third_unit_density_limit"])
+        used = 0.0
+        for component in design.components.values():
+            m = masters[component[0]]
+            if m.kind.startswith("BLOCK") or "WELLTAP" in m.kind or "ENDCAP" in m.kind or "SPACER" in m.kind:
+                continue
+            used += overlap(component_box(component, masters), unit)
+        density = used / ((unit[2] - unit[0]) * (unit[3] - unit[1]))
+        check("third unit density", density < limit and limit <= THIRD_UNIT_DENSITY,
+              "%.1f%% (%.1f um2 of cells), limit %.0f%%" % (100 * density, used, 100 * limit))
+        patterns = settings["third_unit_cells"].split()
+        registers = [c for n, c in design.components.items() if "CLK" in masters[c[0]].pins
+                     and not masters[c[0]].kind.startswith("BLOCK") and any(re.search(p, n) for p in patterns)]
+        inside = [c for c in registers if overlap(component_box(c, masters), unit) > 0]
+        share = len(inside) / len(registers) if registers else 0.0
+        check("third unit in its rows", share >= THIRD_UNIT_SHARE,
+              "%d of %d registers (%.1f%%)" % (len(inside), len(registers), 100 * share))
 
     # SCAN CHAINS
     scan_chains(design, masters, settings)

@@ -1,0 +1,119 @@
+# THREE-ENGINE DERIVATIVE: LAYOUT FLOW
+# The derivative runs release 1.0's stage scripts from a folder of its own under build, where the
+# derivative's scripts replace those that must differ. common.tcl there sources the derivative's
+# settings.tcl, because it sources the settings beside it.
+PDCCH3_FLOW_BUILD := build/pdcch3/flow
+PDCCH3_SCRIPTS := build/pdcch3/scripts
+PDCCH3_FLOW_SDC ?= constraints/func.sdc
+PDCCH3_FLOW_SHIFT_SDC ?= constraints/shift.sdc
+PDCCH3_FLOORPLAN_CHECK_DEF ?= $(PDCCH3_FLOW_BUILD)/5_scan_stitch.def
+PDCCH3_EARLY_DIR ?= build/signoff/pdcch3-early
+
+PDCCH3_SCRIPT_NAMES := $(sort $(basename $(notdir $(wildcard flow/*.tcl pdcch3/flow/*.tcl))))
+PDCCH3_COMMON := $(addprefix $(PDCCH3_SCRIPTS)/,common.tcl settings.tcl) $(PDCCH3_FLOW_SDC) $(wildcard constraints/*.tcl)
+PDCCH3_LATE := $(PDCCH3_SCRIPTS)/corners.tcl $(PDCCH3_FLOW_SHIFT_SDC) $(PNR_HOOK_FILES)
+PDCCH3_FLOW_ENV = FLOW_BUILD=$(PDCCH3_FLOW_BUILD) FLOW_NETLIST=$(PDCCH3_SYNTH_NETLIST) FLOW_SDC=$(PDCCH3_FLOW_SDC) \
+    FLOW_SHIFT_SDC=$(PDCCH3_FLOW_SHIFT_SDC) FLOW_THREADS=$(FLOW_THREADS) $(PNR_HOOKS)
+
+.PHONY: pdcch3-scripts pdcch3-floorplan pdcch3-place-global pdcch3-place pdcch3-picture pdcch3-cts pdcch3-route \
+    pdcch3-final pdcch3-floorplan-check pdcch3-equivalence-placed pdcch3-engine-loops pdcch3-early
+
+pdcch3-scripts: $(addprefix $(PDCCH3_SCRIPTS)/,$(addsuffix .tcl,$(PDCCH3_SCRIPT_NAMES)))
+pdcch3-floorplan: $(PDCCH3_FLOW_BUILD)/1_floorplan.odb
+pdcch3-place-global: $(PDCCH3_FLOW_BUILD)/5_scan_stitch.odb
+pdcch3-place: $(PDCCH3_FLOW_BUILD)/6_place_detail.odb
+pdcch3-picture: $(PDCCH3_FLOW_BUILD)/6_place_detail.png
+pdcch3-cts: $(PDCCH3_FLOW_BUILD)/7_cts.odb
+pdcch3-route: $(PDCCH3_FLOW_BUILD)/9_route_detail.odb
+pdcch3-final: $(PDCCH3_FLOW_BUILD)/final.gds $(PDCCH3_FLOW_BUILD)/final.png
+
+# SCRIPTS
+# Each script comes from pdcch3/flow if the derivative has its own, else from flow. A script
+# that the derivative adds or drops changes the folder, so every copy is compared again then,
+# and only a copy whose text differs is replaced.
+define pdcch3_script
+$(PDCCH3_SCRIPTS)/$(1).tcl: $(firstword $(wildcard pdcch3/flow/$(1).tcl) flow/$(1).tcl) pdcch3/flow
+	@mkdir -p $(PDCCH3_SCRIPTS)
+	@cmp -s $$< $$@ || { echo "cp $$< $$@"; cp $$< $$@; }
+endef
+$(foreach name,$(PDCCH3_SCRIPT_NAMES),$(eval $(call pdcch3_script,$(name))))
+
+# STAGES
+define pdcch3_stage
+$(PDCCH3_FLOW_BUILD)/$(1).odb: $(PDCCH3_SCRIPTS)/$(1).tcl $(2) $(PDCCH3_COMMON)
+	@mkdir -p $(PDCCH3_FLOW_BUILD)/logs
+	@rm -f $$@
+	@echo "pdcch3 layout stage $(1)"
+	@start=$$$$(date +%s); \
+	$(PDCCH3_FLOW_ENV) $(PNR) $(PDCCH3_SCRIPTS)/$(1).tcl > $(PDCCH3_FLOW_BUILD)/logs/$(1).log 2>&1; status=$$$$?; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s exit $$$$status" >> $(PDCCH3_FLOW_BUILD)/logs/times.txt; \
+	if [ $$$$status -ne 0 ] || [ ! -f $$@ ]; then \
+	    grep -E '^(ERROR|\[ERROR)|^Error' $(PDCCH3_FLOW_BUILD)/logs/$(1).log | head -n 20; \
+	    tail -n 5 $(PDCCH3_FLOW_BUILD)/logs/$(1).log; exit 1; \
+	fi
+endef
+
+$(eval $(call pdcch3_stage,1_floorplan,$(PDCCH3_SYNTH_NETLIST)))
+$(eval $(call pdcch3_stage,2_pdn,$(PDCCH3_FLOW_BUILD)/1_floorplan.odb))
+$(eval $(call pdcch3_stage,3_scan_swap,$(PDCCH3_FLOW_BUILD)/2_pdn.odb))
+$(eval $(call pdcch3_stage,4_place_global,$(PDCCH3_FLOW_BUILD)/3_scan_swap.odb))
+$(eval $(call pdcch3_stage,5_scan_stitch,$(PDCCH3_FLOW_BUILD)/4_place_global.odb))
+$(eval $(call pdcch3_stage,6_place_detail,$(PDCCH3_FLOW_BUILD)/5_scan_stitch.odb))
+
+$(eval $(call pdcch3_stage,7_cts,$(PDCCH3_FLOW_BUILD)/6_place_detail.odb $(PDCCH3_LATE)))
+$(eval $(call pdcch3_stage,8_route_global,$(PDCCH3_FLOW_BUILD)/7_cts.odb $(PDCCH3_LATE)))
+$(eval $(call pdcch3_stage,9_route_detail,$(PDCCH3_FLOW_BUILD)/8_route_global.odb $(PDCCH3_LATE)))
+$(eval $(call pdcch3_stage,10_eco,$(PDCCH3_FLOW_BUILD)/9_route_detail.odb $(PDCCH3_LATE)))
+$(eval $(call pdcch3_stage,11_final,$(PDCCH3_FLOW_BUILD)/10_eco.odb $(PDCCH3_LATE)))
+
+$(PDCCH3_FLOW_BUILD)/5_scan_stitch.def $(PDCCH3_FLOW_BUILD)/5_scan_stitch.v: $(PDCCH3_FLOW_BUILD)/5_scan_stitch.odb
+$(PDCCH3_FLOW_BUILD)/6_place_detail.def: $(PDCCH3_FLOW_BUILD)/6_place_detail.odb
+
+# PLACEMENT PICTURE
+$(PDCCH3_FLOW_BUILD)/6_place_detail.png: $(PDCCH3_FLOW_BUILD)/6_place_detail.def $(PDCCH3_SCRIPTS)/picture.tcl \
+        $(PDCCH3_SCRIPTS)/settings.tcl
+	FLOW_DEF=$< FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit $(PDCCH3_SCRIPTS)/picture.tcl > $(PDCCH3_FLOW_BUILD)/logs/picture.log 2>&1 \
+	    || { tail -n 20 $(PDCCH3_FLOW_BUILD)/logs/picture.log; exit 1; }
+	@test -s $@
+
+# FINAL
+# As for release 1.0, the final stage writes the DEF and the merge's arguments before its database.
+PDCCH3_FLOW_FINAL := $(PDCCH3_FLOW_BUILD)/11_final.odb
+$(addprefix $(PDCCH3_FLOW_BUILD)/,final.def final.v final.sdc final_ss.spef final_ff.spef final_stream.args): \
+    $(PDCCH3_FLOW_FINAL)
+
+$(PDCCH3_FLOW_BUILD)/final.gds: $(PDCCH3_FLOW_FINAL) flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py $(PDCCH3_FLOW_BUILD)/final.def $(PDCCH3_FLOW_BUILD)/partial.gds \
+	    $$(cat $(PDCCH3_FLOW_BUILD)/final_stream.args) > $(PDCCH3_FLOW_BUILD)/logs/merge_gds.log 2>&1 \
+	    || { grep -v 'No mapping' $(PDCCH3_FLOW_BUILD)/logs/merge_gds.log | tail -n 20; exit 1; }
+	mv $(PDCCH3_FLOW_BUILD)/partial.gds $@
+
+$(PDCCH3_FLOW_BUILD)/final.png: $(PDCCH3_FLOW_FINAL) $(PDCCH3_SCRIPTS)/picture.tcl
+	FLOW_DEF=$(PDCCH3_FLOW_BUILD)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(PDCCH3_SCRIPTS)/picture.tcl \
+	    > $(PDCCH3_FLOW_BUILD)/logs/final_picture.log 2>&1 || { tail -n 20 $(PDCCH3_FLOW_BUILD)/logs/final_picture.log; exit 1; }
+	@test -s $@
+
+# CHECKS ON THE PLACED DESIGN
+pdcch3-floorplan-check: $(PDCCH3_FLOORPLAN_CHECK_DEF)
+	$(PYTHON) checks/floorplan_check.py $(PDCCH3_FLOORPLAN_CHECK_DEF) --settings pdcch3/flow/settings.tcl \
+	    --netlist $(PDCCH3_SYNTH_NETLIST)
+
+# Scan is held off and its outputs are left out, since the RTL has no chains.
+pdcch3-equivalence-placed: $(PDCCH3_FLOW_BUILD)/5_scan_stitch.v
+	$(MAKE) --no-print-directory pdcch3-equivalence PDCCH3_EQ_NETLIST=$< PDCCH3_EQ_CONSTANTS='scan_en: 0' \
+	    PDCCH3_EQ_REMOVED_PORTS=scan_out
+
+# ACS loop of each engine at a saved stage, for example PDCCH3_STAGE=9_route_detail
+PDCCH3_STAGE ?= 6_place_detail
+
+pdcch3-engine-loops: $(PDCCH3_SCRIPTS)/engine_loops.tcl $(PDCCH3_LATE) $(PDCCH3_COMMON)
+	@test -f $(PDCCH3_FLOW_BUILD)/$(PDCCH3_STAGE).odb || { echo "no stage $(PDCCH3_STAGE) in $(PDCCH3_FLOW_BUILD)"; exit 1; }
+	$(PDCCH3_FLOW_ENV) FLOW_STAGE=$(PDCCH3_STAGE) $(PNR) $(PDCCH3_SCRIPTS)/engine_loops.tcl \
+	    > $(PDCCH3_FLOW_BUILD)/logs/$(PDCCH3_STAGE)_engine_loops.log 2>&1 \
+	    || { grep -E '^(ERROR|\[ERROR)|^Error' $(PDCCH3_FLOW_BUILD)/logs/$(PDCCH3_STAGE)_engine_loops.log | head -n 20; exit 1; }
+	@cat $(PDCCH3_FLOW_BUILD)/reports/$(PDCCH3_STAGE)_engine_loops.txt
+
+pdcch3-early: $(PDCCH3_FLOW_BUILD)/5_scan_stitch.def
+	$(SIGNOFF) run signoff/pdcch3.toml --early $< --out $(PDCCH3_EARLY_DIR) -j 4
