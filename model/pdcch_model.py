@@ -316,6 +316,47 @@ def schedule_candidates(n_cce, y):
     return schedule
 
 
+# CANDIDATE TABLE
+
+ENGINE_COUNTS = (2, 3)
+
+
+def candidate_table(schedule, engines=2):
+    """Cut the schedule into rounds; return them in table order as (unit, schedule indices).
+
+    The pair takes a candidate and the next one when it has the same size. With three engines
+    the rounds alternate between the pair and the third engine, which takes one candidate."""
+    if engines not in ENGINE_COUNTS:
+        raise ValueError("%d engines, the block is built with %s" % (engines, " or ".join(map(str, ENGINE_COUNTS))))
+    rounds = []
+    unit = "pair"
+    index = 0
+    while index < len(schedule):
+        taken = 1
+        if unit == "pair" and index + 1 < len(schedule) and schedule[index + 1]["size"] == schedule[index]["size"]:
+            taken = 2
+        rounds.append((unit, list(range(index, index + taken))))
+        index += taken
+        if engines == 3:
+            unit = "third" if unit == "pair" else "pair"
+    return rounds
+
+
+def table_order(rounds):
+    return [index for _, indices in rounds for index in indices]
+
+
+def round_places(rounds):
+    """Return, by schedule index, the engine (0 and 1 the pair, 2 the third) and the unit's round number."""
+    places = {}
+    counts = {"pair": 0, "third": 0}
+    for unit, indices in rounds:
+        for slot, index in enumerate(indices):
+            places[index] = (2 if unit == "third" else slot, counts[unit])
+        counts[unit] += 1
+    return [places[index] for index in sorted(places)]
+
+
 # DE-RATE-MATCHING
 
 @functools.lru_cache(maxsize=None)
@@ -340,6 +381,13 @@ def derate_match(llrs, k_bits):
         stream, index = entries[k % len(entries)]
         soft[stream][index] = saturate(soft[stream][index] + value, 31)
     return [[saturate(value, 12) for value in row] for row in soft]
+
+
+# The cases receive every subframe once for each engine count, so decodes are kept.
+@functools.lru_cache(maxsize=None)
+def decode_candidate(llrs, k_bits):
+    soft = derate_match(llrs, k_bits)
+    return soft, viterbi_decode(soft)
 
 
 # VITERBI
@@ -465,8 +513,8 @@ def abandoned_verdict(decodes, sf, taken):
 
 # SUBFRAME
 
-def receive_subframe(config, sf, words):
-    """Run one subframe through the block; return every intermediate result."""
+def receive_subframe(config, sf, words, engines=2):
+    """Run one subframe through the block with 2 or 3 engines; return every intermediate result."""
     n_rb = config["n_rb"]
     cell_id = config["cell_id"]
     grid = unpack_words(words, n_rb)
@@ -497,15 +545,22 @@ def receive_subframe(config, sf, words):
 
     y = hash_start(config["rnti"], sf)
     result["y"] = y
+    schedule = schedule_candidates(n_cce, y)
+    rounds = candidate_table(schedule, engines)
+    places = round_places(rounds)
+    result["rounds"] = rounds
+
+    # results are taken in table order
     sizes = (config["size_a"], config["size_b"])
     decodes = []
-    for candidate in schedule_candidates(n_cce, y):
+    for index in table_order(rounds):
+        candidate = schedule[index]
         payload_bits = sizes[candidate["size"]]
         k_bits = payload_bits + 16
         start = 72 * candidate["cce"]
-        soft = derate_match(llrs[start:start + 72 * candidate["level"]], k_bits)
-        decoded = viterbi_decode(soft)
+        soft, decoded = decode_candidate(tuple(llrs[start:start + 72 * candidate["level"]]), k_bits)
         entry = dict(candidate)
+        entry["engine"], entry["round"] = places[index]
         entry["soft"] = soft
         entry["decoded"] = decoded
         entry["payload"] = decoded[:payload_bits]

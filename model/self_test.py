@@ -186,6 +186,37 @@ def is_alias(entry, intended, sizes):
     return False
 
 
+def test_candidate_table():
+    # 22 candidates of each size
+    schedule = [{"size": size} for size in (0, 1) for _ in range(22)]
+    pair = model.candidate_table(schedule, 2)
+    check(all(unit == "pair" and len(indices) == 2 for unit, indices in pair) and len(pair) == 22,
+          "two engines: %d rounds, expected 22 pair rounds of two" % len(pair))
+    rounds = model.candidate_table(schedule, 3)
+    units = [unit for unit, _ in rounds]
+    check(units == ["pair", "third"] * 15, "three engines: units %s, expected 15 pair and 15 third rounds in turn" % units)
+    check(rounds[:3] == [("pair", [0, 1]), ("third", [2]), ("pair", [3, 4])], "three engines: first rounds %s" % rounds[:3])
+    check(rounds[14:16] == [("pair", [21]), ("third", [22])], "three engines: the rounds at the size change are %s"
+          % rounds[14:16])
+    for engines in model.ENGINE_COUNTS:
+        order = model.table_order(model.candidate_table(schedule, engines))
+        check(order == list(range(len(schedule))), "%d engines: table order differs from schedule order" % engines)
+    places = model.round_places(rounds)
+    check(places[11] == (2, 3) and places[12] == (0, 4) and places[13] == (1, 4),
+          "three engines: candidates 11 to 13 in %s, expected third round 4 and pair round 5" % places[11:14])
+
+    # rounds with two passes, which only the pair has
+    decodes = [{"size": size, "pass": True} for size in (0, 0, 0, 0, 0, 0, 1, 1)]
+    counts = [gen_cases.double_pass_rounds(decodes, engines) for engines in model.ENGINE_COUNTS]
+    check(counts == [4, 3], "rounds with two passes: %s, expected 4 with two engines and 3 with three" % counts)
+
+    try:
+        model.candidate_table(schedule, 4)
+        check(False, "four engines accepted")
+    except ValueError:
+        pass
+
+
 def test_double_pass_rounds():
     # The size A list has an odd length, so its last candidate runs alone and is not paired
     # with the first candidate of size B.
@@ -246,6 +277,13 @@ def test_cases():
             keys = [(entry["cce"], entry["level"], entry["size"]) for entry in result["decodes"]]
             check(len(keys) == len(set(keys)), "%s: a candidate is decoded twice" % where)
 
+            # every engine count takes the results in schedule order, so the words agree
+            for engines, other in built["results"].items():
+                check(model.table_order(other["rounds"]) == list(range(len(other["decodes"]))),
+                      "%s: %d engines take results out of schedule order" % (where, engines))
+                check(other["dci"] == result["dci"] and other["sleep"] == result["sleep"],
+                      "%s: %d engines give other DCI words or sleep flag" % (where, engines))
+
     # Subframes near the decoding limit must lose some of their grants and keep others.
     for name, (sent, recovered) in lossy.items():
         if sent:
@@ -261,6 +299,27 @@ def test_cases():
     multi = gen_cases.build_cases(["multi"])["multi"]
     most = max(gen_cases.double_pass_rounds(built["result"]["decodes"]) for built in multi)
     check(most >= 2, "multi: at most %d rounds with two passes in a subframe" % most)
+
+    # The derivative's stall phases need passes on both units next to each other, a pair round with
+    # two, the last candidate, and more passes than the presented word, four queued and the held grant.
+    built_stalls = gen_cases.build_cases(["stalls"])["stalls"]
+    stalls = built_stalls[0]["results"][3]
+    passes = [entry for entry in stalls["decodes"] if entry["pass"]]
+    engines = [entry["engine"] for entry in passes]
+    check(len(stalls["decodes"]) == 44, "stalls: %d decodes scheduled" % len(stalls["decodes"]))
+    check(len(passes) > 6, "stalls: %d passes, at least 7 needed" % len(passes))
+    check(any(pair == (2, 0) for pair in zip(engines, engines[1:])),
+          "stalls: no pass of the third engine followed by one of the pair")
+    check(gen_cases.double_pass_rounds(stalls["decodes"], 3) >= 1, "stalls: no pair round with two passes")
+    check(stalls["decodes"][-1]["pass"], "stalls: the last candidate does not pass")
+
+    # At the size change the pair decodes candidate 21 alone and the third engine candidate 22.
+    # Both must pass, and size B must be the shorter.
+    boundary = built_stalls[2]
+    config, decodes = boundary["spec"]["config"], boundary["results"][3]["decodes"]
+    check(decodes[21]["engine"] == 0 and decodes[22]["engine"] == 2 and decodes[21]["pass"] and decodes[22]["pass"]
+          and config["size_a"] > config["size_b"],
+          "stalls/2: candidates 21 and 22 are not passes of the pair and the third engine with a shorter size B")
     return totals
 
 
@@ -274,6 +333,7 @@ def main():
     test_cfi_tie()
     test_round_trip()
     test_double_pass_rounds()
+    test_candidate_table()
     totals = test_cases()
     for message in failures:
         print("FAIL " + message)
