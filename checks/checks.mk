@@ -8,6 +8,8 @@ ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECK_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 CHECK_MODELS := tb/unit/icg_cell_model.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+# Defines for the simulated benches, such as the top module of another configuration
+CHECK_DEFINES ?=
 
 .PHONY: own-checks scan-shift xcheck slvt-share clock-skew latency gated-reset
 
@@ -27,7 +29,7 @@ scan-shift:
 	@$(YOSYS) -q -p "read_liberty -ignore_miss_func $(SCAN_LIBERTY); write_verilog -noattr $(SCAN_BUILD)/cells.v" \
 	    > $(SCAN_BUILD)/cells.log 2>&1 || { tail -n 20 $(SCAN_BUILD)/cells.log; echo "FAIL scan-shift"; exit 1; }
 	@$(PYTHON) checks/scan_shift.py prepare $(SCAN_REPORT) $(SCAN_NETLIST) $(SCAN_BUILD)/plusargs.txt $(SCAN_BUILD)/gates.v
-	@printf '%s\n' $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/gates.v tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+	@printf '%s\n' $(addprefix +define+,$(CHECK_DEFINES)) $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/gates.v tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
 	    $(SCAN_NETLIST) checks/scan_shift_tb.sv > $(SCAN_BUILD)/files.f
 	@echo "scan-shift: $(SCAN_NETLIST)"
 	@$(call SIM_BENCH,$(SCAN_BUILD)/files.f,scan_shift_tb) $$(cat $(SCAN_BUILD)/plusargs.txt) > $(SCAN_BUILD)/shift.log 2>&1 \
@@ -42,7 +44,7 @@ XCHECK_BUILD := $(CHECKS_BUILD)/xcheck
 
 xcheck:
 	@mkdir -p $(XCHECK_BUILD)
-	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) checks/xcheck_tb.sv > $(XCHECK_BUILD)/files.f
+	@printf '%s\n' $(addprefix +define+,$(CHECK_DEFINES)) $(CHECK_RTL) $(CHECK_MODELS) checks/xcheck_tb.sv > $(XCHECK_BUILD)/files.f
 	@failed=0; \
 	for name in $(XCHECK_CASES); do \
 	    log=$(XCHECK_BUILD)/$$name.log; \
@@ -98,18 +100,24 @@ clock-skew:
 LATENCY_BUILD := $(CHECKS_BUILD)/latency
 LATENCY_BENCH_LOG ?=
 LATENCY_UNIT_FILES ?= tb/unit/verdict_tb.f
+LATENCY_BENCH ?= tb/pdcch_tb.sv
 LATENCY_VERDICT_LIMIT := 13000
 LATENCY_SLEEP_LIMIT := 4
 
+# A configuration with its own decode bound names the decoder unit bench's log and the bound.
+LATENCY_DECODE_LOG ?=
+LATENCY_DECODE_LIMIT ?=
+
 latency:
 	@mkdir -p $(LATENCY_BUILD)
-	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) tb/pdcch_tb.sv > $(LATENCY_BUILD)/files.f
+	@printf '%s\n' $(addprefix +define+,$(CHECK_DEFINES)) $(CHECK_RTL) $(CHECK_MODELS) $(LATENCY_BENCH) > $(LATENCY_BUILD)/files.f
 	$(if $(LATENCY_BENCH_LOG),,@$(call SIM_BENCH,$(LATENCY_BUILD)/files.f,pdcch_tb) +test=worst \
 	    +period_ns=$(CHECK_PERIOD_NS) > $(LATENCY_BUILD)/worst.log 2>&1 || true)
 	@$(call SIM_BENCH,$(LATENCY_UNIT_FILES),verdict_tb) > $(LATENCY_BUILD)/verdict_tb.log 2>&1 || true
 	@$(PYTHON) checks/latency.py --bench-log $(or $(LATENCY_BENCH_LOG),$(LATENCY_BUILD)/worst.log) \
 	    --unit-log $(LATENCY_BUILD)/verdict_tb.log \
-	    --verdict-limit $(LATENCY_VERDICT_LIMIT) --sleep-limit $(LATENCY_SLEEP_LIMIT)
+	    --verdict-limit $(LATENCY_VERDICT_LIMIT) --sleep-limit $(LATENCY_SLEEP_LIMIT) \
+	    $(if $(LATENCY_DECODE_LOG),--decode-log $(LATENCY_DECODE_LOG) --decode-limit $(LATENCY_DECODE_LIMIT))
 
 # GATED REGISTERS AND RESETS
 # A register behind a clock gate can miss a reset that arrives while its gate is closed, so none
@@ -128,13 +136,17 @@ gated-reset:
 OWN_CHECKS := scan-shift xcheck slvt-share clock-skew latency floorplan-check gated-reset
 CHECKS_MAKEFILE ?= $(firstword $(MAKEFILE_LIST))
 
+# Flags for each check's own make. A layout that make must not rebuild is named here with -o,
+# because make does not pass -o on to a sub-make.
+OWN_CHECKS_FLAGS ?=
+
 own-checks:
 	@mkdir -p $(CHECKS_BUILD)/logs
 	@passed=0; \
 	failed=0; \
 	for check in $(OWN_CHECKS); do \
 	    log=$(CHECKS_BUILD)/logs/$$check.log; \
-	    if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check > $$log 2>&1; then \
+	    if $(MAKE) --no-print-directory $(OWN_CHECKS_FLAGS) -f $(CHECKS_MAKEFILE) $$check > $$log 2>&1; then \
 	        passed=$$((passed + 1)); \
 	        summary=$$(grep -h "^PASS $$check" $$log | tail -n 1); \
 	        echo "$${summary:-PASS $$check}"; \

@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source [expr {[info exists ::env(CLOCK_SETTINGS)] ? $::env(CLOCK_SETTINGS) : "flow/settings.tcl"}]
 
 set def_file $::env(CLOCK_DEF)
 set corner $::env(CLOCK_CORNER)

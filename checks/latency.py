@@ -40,17 +40,38 @@ def sleep_cycles(path):
     return max(figures)
 
 
+def decode_cycles(path):
+    lines = read_lines(path)
+    if lines is None:
+        return None
+    if not any(re.match(r"PASS:? decoder_tb\b", line) for line in lines):
+        print(f"latency: {path} is not a passing decoder bench run")
+        return None
+    figures = [int(match.group(1)) for line in lines
+               for match in [re.search(r"44 decodes took at most (\d+) cycles from fe_done", line)] if match]
+    if not figures:
+        print(f"latency: {path} gives no measured decode time")
+        return None
+    return max(figures)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bench-log", required=True)
     parser.add_argument("--unit-log", required=True)
     parser.add_argument("--verdict-limit", type=int, required=True)
     parser.add_argument("--sleep-limit", type=int, required=True)
+    parser.add_argument("--decode-log")
+    parser.add_argument("--decode-limit", type=int)
     arguments = parser.parse_args()
 
     failures = 0
     rows = [("verdict after the last control RE", verdict_cycles(arguments.bench_log), arguments.verdict_limit),
             ("sleep after the final CRC result", sleep_cycles(arguments.unit_log), arguments.sleep_limit)]
+    if arguments.decode_log or arguments.decode_limit:
+        if not (arguments.decode_log and arguments.decode_limit):
+            parser.error("--decode-log and --decode-limit go together")
+        rows.append(("44 decodes after fe_done", decode_cycles(arguments.decode_log), arguments.decode_limit))
     for name, figure, limit in rows:
         if figure is None:
             print(f"FAIL {name}: no figure")
@@ -64,7 +85,8 @@ def main():
     if failures:
         print(f"FAIL latency ({failures} of {len(rows)} bounds)")
         sys.exit(1)
-    print(f"PASS latency (verdict {rows[0][1]} cycles, sleep {rows[1][1]} cycles)")
+    decode = f", 44 decodes {rows[2][1]} cycles" if len(rows) > 2 else ""
+    print(f"PASS latency (verdict {rows[0][1]} cycles, sleep {rows[1][1]} cycles{decode})")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef DUT_MODULE
+`define DUT_MODULE pdcch_top
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 9;
@@ -22,7 +26,7 @@ module scan_shift_tb;
   wire          ring_out_first;
   wire  [7:0]   ring_out_data;
 
-  pdcch_top dut (
+  `DUT_MODULE dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .fft_valid      (1'b0),

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef DUT_MODULE
+`define DUT_MODULE pdcch_top
+`endif
+
 module xcheck_tb;
 
   localparam int MAX_SUBFRAMES = 64;
@@ -36,7 +40,7 @@ module xcheck_tb;
   logic [8:0]   scan_in = '0;
   wire  [8:0]   scan_out;
 
-  pdcch_top dut (
+  `DUT_MODULE dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .fft_valid      (fft_valid),

@@ -18,15 +18,18 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: eco-tree eco-synth eco-equivalence eco-layout eco-handoff eco-function eco-bench eco-units eco-signoff \
     eco-own-checks
 
+# Each call stages in a folder of its own, so that lanes which need the copy may make it side by side.
 eco-tree:
 	@test -f $(ECO_PATCH) || { echo "no patch $(ECO_PATCH)"; exit 1; }
-	@rm -rf $(ECO_STAGING)
-	@mkdir -p $(ECO_STAGING) $(ECO_TREE)/build
-	@tar -c --exclude=./build --exclude=./.git --exclude=./.ci . | tar -x -C $(ECO_STAGING)
-	@patch -d $(ECO_STAGING) -p1 --forward --no-backup-if-mismatch -s < $(ECO_PATCH) \
-	    || { echo "the patch $(ECO_PATCH) does not apply"; exit 1; }
-	@rsync -rlc --delete --exclude=/build $(ECO_STAGING)/ $(ECO_TREE)/
-	@rm -rf $(ECO_STAGING)
+	@mkdir -p $(ECO_TREE)/build
+	@staging=$$(mktemp -d $(ECO_STAGING).XXXXXX); \
+	tar -c --exclude=./build --exclude=./.git --exclude=./.ci . | tar -x -C $$staging; \
+	patch -d $$staging -p1 --forward --no-backup-if-mismatch -s < $(ECO_PATCH) \
+	    || { echo "the patch $(ECO_PATCH) does not apply"; rm -rf $$staging; exit 1; }; \
+	rsync -rlc --delete --exclude=/build $$staging/ $(ECO_TREE)/; \
+	status=$$?; \
+	rm -rf $$staging; \
+	exit $$status
 	@ln -sfn $(abspath $(FLOW_BUILD)) $(ECO_TREE)/build/release
 	@echo "patched copy in $(ECO_TREE)"
 
@@ -80,8 +83,11 @@ eco-bench: eco-tree
 eco-units: eco-tree
 	$(ECO_MAKE) units
 
-# The own checks of the ECO layout, and the unit benches of the changed RTL
-ECO_OWN_CHECKS_ARGS := FLOORPLAN_CHECK_DEF=build/flow/final.def BUDGET_VIEWS=eco/views
+# The own checks of the ECO layout, and the unit benches of the changed RTL. Each check runs in a
+# make of its own, which must also take the ECO's final database as built, or the floorplan check
+# would lay the changed RTL out afresh over the ECO's final files.
+ECO_OWN_CHECKS_ARGS := FLOORPLAN_CHECK_DEF=build/flow/final.def BUDGET_VIEWS=eco/views \
+    OWN_CHECKS_FLAGS="-o build/flow/11_final.odb"
 
 eco-own-checks:
 	status=0; \
