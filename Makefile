@@ -11,6 +11,10 @@ include tb/tb.mk
 include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
+include tools/pdcch3.mk
+include pdcch3/flow.mk
+include pdcch3/units.mk
+include pdcch3/checks.mk
 
 .PHONY: help ci function equivalence-placed early signoff
 
@@ -35,27 +39,57 @@ equivalence-placed: place-global
 early: place-global
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_scan_stitch.def --out build/signoff/early -j 4
 
+# THREE-ENGINE DERIVATIVE: FUNCTION CHECKS
+# The derivative's design file names units of the release 1.1 copy, so the copy is made first.
+PDCCH3_CONFIG := signoff/pdcch3.toml
+PDCCH3_FUNCTION_JOBS ?= 6
+
+.PHONY: pdcch3-function
+
+pdcch3-function: eco-tree
+	$(SIGNOFF) run $(PDCCH3_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/pdcch3-function \
+	    -j $(PDCCH3_FUNCTION_JOBS)
+
 # CONTINUOUS INTEGRATION
-# Three lanes run side by side, each writing its own build folders: the sign-off function checks,
-# the flow through global placement with the checks on its netlist and DEF (those three side by
-# side), and the own benches.
+# Lanes run side by side, each writing its own build folders. Release 1.0 and 1.1 have their
+# function checks, the 1.0 flow through global placement with the checks on its netlist and DEF
+# (those three side by side) and the own benches. The derivative has its function checks, its
+# own unit benches, and its flow through global placement with the same checks. The release 1.1
+# copy, which the derivative reads, is made once before the lanes start.
 CI_LANE_FUNCTION := function
 CI_LANE_FLOW := synth place-global equivalence-placed+early+floorplan-check
 CI_LANE_BENCH := model-test cases-check sim units latency gated-reset liberty-budgets
-CI_LANE_ECO := eco-bench eco-units
+CI_LANE_ECO := eco-bench eco-units pdcch3-units
+CI_LANE_PDCCH3_FUNCTION := pdcch3-function
+CI_LANE_PDCCH3_FLOW := pdcch3-synth pdcch3-place-global pdcch3-equivalence-placed+pdcch3-early+pdcch3-floorplan-check
 
 ci:
-	@bash checks/run_steps.sh "$(CI_LANE_FUNCTION)" "$(CI_LANE_FLOW)" "$(CI_LANE_BENCH)" "$(CI_LANE_ECO)"
+	@$(MAKE) --no-print-directory eco-tree
+	@bash checks/run_steps.sh "$(CI_LANE_FUNCTION)" "$(CI_LANE_FLOW)" "$(CI_LANE_BENCH)" "$(CI_LANE_ECO)" \
+	    "$(CI_LANE_PDCCH3_FUNCTION)" "$(CI_LANE_PDCCH3_FLOW)"
 
 # FULL BUILD AND SIGN-OFF
-# Release 1.0 is built and signed off first, then the sleep-control ECO on its final database.
-# The own checks run even when the sign-off command fails, and any failure fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+# Release 1.0 is built and signed off first, then the sleep-control ECO on its final database,
+# then the three-engine derivative. The own checks run even when the sign-off command fails, and
+# any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change
+# that moves the main figures. The derivative's sign-off runs with fewer jobs, because its
+# timing and extraction take twice the memory of release 1.0's.
 SIGNOFF_FLAGS ?=
+PDCCH3_SIGNOFF_FLAGS ?=
+PDCCH3_SIGNOFF_JOBS ?= 4
 
 signoff: layout handoff
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) --no-print-directory pdcch3-signoff || status=1; \
+	exit $$status
+
+.PHONY: pdcch3-signoff
+
+pdcch3-signoff: eco-tree pdcch3-final
+	status=0; \
+	$(SIGNOFF) run $(PDCCH3_CONFIG) -j $(PDCCH3_SIGNOFF_JOBS) $(PDCCH3_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory pdcch3-own-checks || status=1; \
 	exit $$status

@@ -25,7 +25,7 @@ pdcch3-place: $(PDCCH3_FLOW_BUILD)/6_place_detail.odb
 pdcch3-picture: $(PDCCH3_FLOW_BUILD)/6_place_detail.png
 pdcch3-cts: $(PDCCH3_FLOW_BUILD)/7_cts.odb
 pdcch3-route: $(PDCCH3_FLOW_BUILD)/9_route_detail.odb
-pdcch3-final: $(PDCCH3_FLOW_BUILD)/final.gds $(PDCCH3_FLOW_BUILD)/final.png
+pdcch3-final: $(PDCCH3_FLOW_BUILD)/final.gds $(PDCCH3_FLOW_BUILD)/final.png pdcch3-views
 
 # SCRIPTS
 # Each script comes from pdcch3/flow if the derivative has its own, else from flow. A script
@@ -117,3 +117,40 @@ pdcch3-engine-loops: $(PDCCH3_SCRIPTS)/engine_loops.tcl $(PDCCH3_LATE) $(PDCCH3_
 
 pdcch3-early: $(PDCCH3_FLOW_BUILD)/5_scan_stitch.def
 	$(SIGNOFF) run signoff/pdcch3.toml --early $< --out $(PDCCH3_EARLY_DIR) -j 4
+
+# VIEWS
+# As for release 1.0, each corner's Liberty comes from a session of its own, and the abstract is
+# written in the SS one. The views carry the derivative's block name.
+PDCCH3_VIEWS_DIR := $(PDCCH3_FLOW_BUILD)/views
+PDCCH3_VIEWS := $(addprefix $(PDCCH3_VIEWS_DIR)/pdcch3_top,.lef _ss.lib _ff.lib .v .sdc _ss.spef _ff.spef)
+
+.PHONY: pdcch3-views pdcch3-liberty-budgets
+
+pdcch3-views: $(PDCCH3_VIEWS)
+
+$(PDCCH3_VIEWS_DIR)/pdcch3_top.sdc: $(PDCCH3_FLOW_FINAL)
+	@mkdir -p $(PDCCH3_VIEWS_DIR)
+	grep -v '^set_driving_cell' $(PDCCH3_FLOW_BUILD)/final.sdc > $@
+
+$(PDCCH3_VIEWS_DIR)/pdcch3_top.v: $(PDCCH3_FLOW_FINAL)
+	@mkdir -p $(PDCCH3_VIEWS_DIR)
+	cp $(PDCCH3_FLOW_BUILD)/final.v $@
+
+$(PDCCH3_VIEWS_DIR)/pdcch3_top_%.spef: $(PDCCH3_FLOW_FINAL)
+	@mkdir -p $(PDCCH3_VIEWS_DIR)
+	cp $(PDCCH3_FLOW_BUILD)/final_$*.spef $@
+
+$(PDCCH3_VIEWS_DIR)/pdcch3_top_%.lib: $(PDCCH3_FLOW_FINAL) $(PDCCH3_VIEWS_DIR)/pdcch3_top.sdc $(PDCCH3_SCRIPTS)/views.tcl \
+        $(PDCCH3_COMMON)
+	$(PDCCH3_FLOW_ENV) FLOW_VIEW_CORNER=$* $(PNR) $(PDCCH3_SCRIPTS)/views.tcl > $(PDCCH3_FLOW_BUILD)/logs/views_$*.log 2>&1 \
+	    || { grep -E '^(ERROR|\[ERROR)|^Error' $(PDCCH3_FLOW_BUILD)/logs/views_$*.log | head -n 20; exit 1; }
+	@test -s $@
+
+$(PDCCH3_VIEWS_DIR)/pdcch3_top.lef: $(PDCCH3_VIEWS_DIR)/pdcch3_top_ss.lib
+	@test -s $@
+
+# Liberty arcs of the built views against the derivative's port budgets
+pdcch3-liberty-budgets: $(PDCCH3_VIEWS_DIR)/pdcch3_top_ss.lib $(PDCCH3_VIEWS_DIR)/pdcch3_top_ff.lib
+	@$(PYTHON) checks/liberty_budgets.py --view ss=$(PDCCH3_VIEWS_DIR)/pdcch3_top_ss.lib \
+	    --view ff=$(PDCCH3_VIEWS_DIR)/pdcch3_top_ff.lib --limits signoff/pdcch3.limits.toml --mode func \
+	    --slew $(BUDGET_SLEW_PS) --untimed scan_en,test_mode
