@@ -123,11 +123,12 @@ latency:
 # A register behind a clock gate can miss a reset that arrives while its gate is closed, so none
 # may have a reset or read one.
 GATED_BUILD := $(CHECKS_BUILD)/gated
+GATED_DESIGN ?= design.json
 
 gated-reset:
 	@mkdir -p $(GATED_BUILD)
-	@$(PYTHON) checks/gated_reset.py --yosys $(YOSYS) --build $(GATED_BUILD) $(addprefix --model ,$(CHECK_MODELS)) \
-	    $(CHECK_RTL) > $(GATED_BUILD)/check.log 2>&1; \
+	@$(PYTHON) checks/gated_reset.py --yosys $(YOSYS) --build $(GATED_BUILD) --design $(GATED_DESIGN) \
+	    $(addprefix --model ,$(CHECK_MODELS)) $(CHECK_RTL) > $(GATED_BUILD)/check.log 2>&1; \
 	status=$$?; \
 	cat $(GATED_BUILD)/check.log; \
 	exit $$status
