@@ -398,3 +398,68 @@ written.
      - The stage writes power, setup and hold of all four scenes before and
        after, the limit violators and the slew of every new net.
      - ECO stage reports
+
+Three-engine derivative
+-----------------------
+
+The plan of the three-engine derivative ``pdcch3`` was reviewed in the same way,
+on the requirements and the plan alone, before its specification was written.
+The review worked the candidate order under ``dci_ready`` stalls, the sources
+that the derivative is built from, and the scan chain lengths. It found three
+faults, D1 to D3, each fixed in the plan and carried by the derivative's
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With candidates handed to whichever unit is idle first and results
+       taken in issue order, ``dci_ready`` held low after two passes leaves
+       two queue words full, so only one unit may start each round and the
+       pair takes candidates that the third engine would have taken. At
+       100 RB with 44 candidates and passes on b4 and a5, a run with
+       ``dci_ready`` high sends a5 first and a run with it low sends b4 first,
+       so neither the model nor the interface can state the order.
+     - High
+     - At the start of decoding the scheduler fixes a table that gives each
+       candidate to the pair or the third engine and alternates their rounds.
+       Results are taken in table order, which is schedule order, an engine
+       ahead of its turn keeps its result, and a stall only delays.
+     - Bench run ``worst`` on the derivative: case ``stalls`` subframe 0 (16
+       passes on both units, b4 then a5 among them) with ``dci_ready`` high,
+       random and held low, and subframe 2, where the third engine finishes
+       ahead of the pair, high and random, each giving the model's words in
+       its order. Run ``backpressure``: the full queue drained one word in 32
+       cycles. Verdict unit bench in its three-engine mode.
+   * - D2
+     - Taking the derivative's unchanged modules from release 1.0's sources
+       builds it without ``SLEEP_CTRL`` outside the overlaid files, puts the
+       sleep-enable logic in two places, and moving release 1.1's bench phases
+       into the project's bench would run them against release 1.0's RTL and
+       fail its sign-off.
+     - Medium
+     - The derivative is built from the release 1.1 copy that make applies the
+       patch to, and overlays only its top, scheduler, verdict and ring, whole
+       files each. The engine count and the top reach the bench through the
+       design file's defines. Release 1.0's RTL and scripts are unchanged.
+     - Bench runs ``sleep``, ``resets`` and ``ring`` on the derivative (the
+       release 1.1 phases, identification 0x49), ``resets`` with each reset
+       alone at three points of the engines' rounds; run 12, in which ``make
+       signoff`` rebuilt release 1.0 and 1.1 with final DEF and netlist equal
+       to runs 07 and 10
+   * - D3
+     - Nine chains of 1,650 flops hold about 14,850 flops, but the ring-domain
+       chain holds only the ring's flops (129), so the eight ``clk`` chains
+       carry more than the plan said.
+     - Low
+     - The specification states eight ``clk`` chains and the ring chain of
+       129. With the derivative's 15,833 flops the ``clk`` chains hold 1,962
+       or 1,963 each.
+     - ``make pdcch3-own-checks`` (scan shift through all nine chains, 15,829
+       flops) and the floorplan and scan check on the derivative's final DEF

@@ -116,8 +116,9 @@ The three de-rate-matchers share the LLR store's read port in turn: cycle ``t``
 belongs to de-rate-matcher ``t mod 3`` (engine 0, engine 1, the third), counted
 from the clk-domain reset, whether or not that de-rate-matcher reads. Each gets
 one word of 32 LLRs every third cycle, 10.7 LLRs a cycle against the 8 that it
-takes. A level-8 fill (18 words) therefore needs 54 cycles of the port, within
-the traceback and hand-over of ``K + 20 = 100`` cycles at ``K = 80``.
+takes. A level-8 fill (18 words) holds the port for 54 of its cycles, and the
+whole fill takes up to 92 cycles at ``K = 80`` (81 with a turn every second
+cycle), within the traceback and hand-over of ``K + 20 = 100`` cycles.
 
 
 Verdict
@@ -171,8 +172,12 @@ The worst case has both DCI sizes at 64 bits (``K = 80``) and 44 candidates.
 A round costs about ``3K + 13 = 253`` cycles, as measured in release 1.0, and
 the two units run their rounds side by side. With 15 rounds on each unit the
 decoding takes about 15 x 253 = 3,795 cycles plus the first fill of a level-1
-candidate, under the 4,000 cycles of the specification. The decoder unit bench
-measures it.
+candidate, under the 4,000 cycles of the specification. The plan's figure of 14
+single rounds assumed that the pair never takes a round alone, but the size
+change after candidate 21 gives it one, and the third engine then takes 15.
+Both units finish within a round of each other either way. The decoder unit
+bench measures 3,826 cycles from ``fe_done`` for 44 decodes at 64 and 64 bits
+(``make pdcch3-units``), against 5,565 with two engines.
 
 The verdict latency of release 1.x (specification, section Verdict latency)
 falls by the decode time saved, about 1,700 cycles. The testbench's ``worst``
@@ -183,7 +188,122 @@ Test
 ----
 
 Scan keeps the nine chains of release 1.x, because the scan ports are
-unchanged: eight chains in the ``clk`` domain, which carry about 1,840 flops
-each with the third engine, and the ``ring_clk`` chain of about 130 flops. The
-ring chain holds only the ring domain's flops, so it cannot take a share of the
-new ones.
+unchanged: eight chains in the ``clk`` domain and the ``ring_clk`` chain. The
+ring chain holds only the ring domain's 129 flops, so it cannot take a share of
+the new ones. The plan's figure of about 1,840 flops a ``clk`` chain assumed
+about 14,850 flops. Synthesis gives 15,833, so the flow stitches eight chains of
+1,962 or 1,963 flops (15,700 in all) and the ring chain of 129, which with the
+four reset synchronizer flops outside the chains accounts for every flop.
+Everything else (scan swap, stitching by location after global placement, no
+chain ending on a synchronizer's first stage) is as in release 1.x.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline follows the rule of release 1.x (specification, section Outline):
+an L whose bounding box has ``W = 1.5 H``, with the northeast ``W/3`` by ``H/2``
+cut out, an area of ``1.25 H^2``, and ``H`` a whole number of row pairs of
+0.54 um. Utilization counts standard cells plus macros over the L area and
+starts at 52%. The outline was sized from the synthesized netlist of the RTL
+freeze and is frozen with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Item
+     - Plan
+     - Frozen
+   * - Macros, 9 x 16.72 x 84 um and 16.72 x 42 um
+     - 13,342.5 um2
+     - 13,342.6 um2
+   * - Standard cells (74,622 synthesized)
+     - 11,500 um2
+     - 11,161.9 um2
+   * - L area needed at 52%
+     - 47,700 um2
+     - 47,123.8 um2, so ``H`` = 194.16 um
+   * - ``H``
+     - 195 um
+     - 194.400 um (360 row pairs)
+   * - ``W``
+     - 293 um
+     - 291.600 um
+   * - Bounding box area (die area)
+     -
+     - 56,687.0 um2
+   * - L area
+     -
+     - 47,239.2 um2
+   * - Starting utilization
+     - 52%
+     - 51.87%
+   * - Tall arm (west), 2W/3 by H
+     -
+     - 194.40 x 194.40 um
+   * - Short arm (southeast), W/3 by H/2
+     -
+     - 97.20 x 97.20 um
+   * - Notch (northeast), W/3 by H/2
+     -
+     - 97.20 x 97.20 um
+
+Rounding ``H`` up to whole row pairs leaves the starting utilization just under
+52%. The notch, its routing obstructions and the pin edges are those of
+release 1.x.
+
+Macros
+~~~~~~
+
+The six banks stand along the north edge of the tall arm as in release 1.x.
+The south row stands flush with the south edge of the core, from west to east:
+
+* the pilot table, under the join of the first two bank pairs, as in 1.x,
+* the LLR store (x from 72.96 to 89.68 um), pins facing east,
+* 71.28 um of rows (1,320 sites) for the third unit,
+* ``u_survivor_third`` (x from 160.96 to 177.68 um), upright, pins facing west
+  into the third unit,
+* the survivor, back to back with the third survivor and flush with the inside
+  corner, pins facing east toward the pair in the short arm.
+
+The third unit thus lies between two macro pin edges: the LLR store, which
+feeds its de-rate-matcher, and its own survivor SRAM. The third survivor is
+half the height of the others, so the rows above it (16.72 by 42 um) stay
+open to placement. Every gap narrower than 14 um is blocked, as in 1.x.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 15 15
+
+   * - Region
+     - Contents
+     - Bound
+     - Local density
+   * - Short arm
+     - The pair's engines, the survivor's read register, the verdict and the
+       logic that drives only ``dci_*`` and ``sleep_req``, in an exclusive
+       fence
+     - 40%
+     - 31.8%
+   * - Third unit
+     - ``u_engine_third``, ``u_dematcher_third`` and the third survivor's read
+       register
+     - 50%
+     - 47.7%
+
+The short arm keeps release 1.x's bound of 40%. A third ACS array there would
+raise it to about 50%, which is why the third engine sits in the tall arm. The
+third unit is a fence through global placement only. The router's placer
+treats every region kind as a fence and puts repair buffers in no group, so
+the fence is removed after global placement, and the floorplan check then
+bounds the unit's local density and requires every one of its registers inside
+its rows. Its bound of 50% is the project's own, chosen for routability of a
+full ACS array. The densities above are those of the final layout of the first
+full pass (run 14).
