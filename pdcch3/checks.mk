@@ -25,3 +25,9 @@ pdcch3-own-checks: eco-tree
 	$(MAKE) --no-print-directory pdcch3-units || status=1; \
 	CLOCK_SETTINGS=pdcch3/flow/settings.tcl $(MAKE) --no-print-directory own-checks $(PDCCH3_CHECK_ARGS) || status=1; \
 	exit $$status
+
+# The derivative's latency bounds alone: verdict, sleep request and 44 decodes
+.PHONY: pdcch3-latency
+
+pdcch3-latency: eco-tree pdcch3-units
+	$(MAKE) --no-print-directory latency $(PDCCH3_CHECK_ARGS)
