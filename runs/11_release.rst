@@ -56,3 +56,17 @@ the SRAMs are estimates.
 
 Release 1.0 rebuilt exactly: the final DEF and netlist of the clean checkout
 equal those of run 07 byte for byte.
+
+Later finding
+-------------
+
+Run 12 found that the ECO's own floorplan check, running in a make of its own
+without the ``-o`` that marks the ECO's final database as built, laid the
+patched RTL out afresh and wrote over the copy's ``final.def`` and ``final.v``
+(this run's build holds ``188f066a...`` where the ECO wrote ``a2623101...``).
+In this run the floorplan check and ``make eco-equivalence`` therefore read
+that fresh layout, not the ECO's. The sign-off run and the checks before the
+floorplan check read the ECO's files, and the sign-off reports of runs 10 and
+11 list the same final DEF (``a2623101...``). Run 12 repeated the
+floorplan check and the proof on the ECO's own files after the fix: both
+passed (record 12).

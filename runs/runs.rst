@@ -5,6 +5,8 @@ One row per run that decided something. Slacks are at SS (0.63 V, 100 C) with 5%
 OCV and 30 ps setup uncertainty; hold is the worst of SS and FF. Records are in
 this folder under the run's number. Runs 01 to 08 belong to release 1.0, runs 09
 to 11 to release 1.1, the sleep-control ECO on the final database of release 1.0.
+Run 12 rebuilt both releases beside the derivative, and runs from 13 on belong
+to the three-engine derivative ``pdcch3``.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +119,21 @@ to 11 to release 1.1, the sleep-control ECO on the final database of release 1.0
      - 0
      - 49,675.1 um2 die, 66,662 (1.0) and 66,683 (ECO) placed cells
      - SIGNOFF PASS for both configurations, 30 checks each with the record; release 1.1
+   * - 12
+     - ``make signoff`` from a clean checkout of 8d647f2, release 1.0 then the ECO; ECO own checks and proof again after the fix of 730677d
+     - +70.7 ps (both)
+     - 0
+     - +9.6 ps (1.0), +9.5 ps (ECO) at FF; +25.6 ps at SS
+     - as runs 07 and 09
+     - 0
+     - 49,675.1 um2 die, 66,662 (1.0) and 66,683 (ECO) placed cells
+     - SIGNOFF PASS for both; final DEF and netlist of both equal to runs 07 and 10; found the ECO's floorplan check re-laying out the patched RTL
+   * - 13
+     - derivative: synthesis and detailed placement (RTL cf35c13)
+     - +69.6 ps (ideal clocks)
+     - 0
+     - not timed
+     - 1 track on 1 gcell edge (trial global route)
+     - not run
+     - 56,687.0 um2 die (291.600 x 194.400 um), 74,622 synthesized and 76,935 placed cells
+     - placed timing within the bound; outline sized at 51.87%
