@@ -144,6 +144,7 @@ def case_specs():
                         grants=[grant(0, "ue", 8, 20, alias=True), grant(0, "ue", 8, 21, alias=True),
                                 grant(1, "ue", 1, 22, alias=True), grant(1, "ue", 1, 23, alias=True)])
     cases["stalls"] = [stalls, worst, boundary]
+    cases["erasures"] = erasure_specs()
     return cases
 
 
@@ -202,6 +203,32 @@ def marginal_specs():
                               seed=1300 + index, lossy=True,
                               grants=marginal_grants([(index % 2, "ue", 1), (1 - index % 2, "ue", 1)] * 3)))
     return specs
+
+
+# SINGLE ERASURES
+# Weak subframes whose decodes of the third engine sit so close to the limit that erasing one
+# soft value in its de-rate-matcher turns a pass into a fail. They were picked from draws of these
+# grants for the soft buffer cells that such erasures cover. In the first two, cell 120 (entry 40
+# of stream 1) is one of them.
+
+ERASURE_GRANTS = ((0, "ue", 2), (1, "ue", 2), (0, "ue", 4), (1, "ue", 4), (0, "common", 4), (1, "ue", 8),
+                  (0, "common", 8), (1, "ue", 2))
+
+# N_RB, CFI, Ng, cell ID, RNTI, subframe, sizes, LLR level, noise, seed
+ERASURE_SUBFRAMES = (
+    (50, 2, 0, 363, 0xB620, 4, (64, 64), 0.4, 0.5, 6458),
+    (25, 3, 1, 90, 0x5436, 2, (64, 57), 0.5, 0.7, 6000),
+    (25, 2, 0, 498, 0x16DA, 7, (52, 64), 0.5, 0.7, 6096),
+    (25, 3, 1, 156, 0x68CA, 1, (64, 64), 0.4, 0.7, 6396),
+    (25, 2, 0, 323, 0x46E7, 6, (52, 64), 0.5, 0.7, 6182),
+    (15, 3, 0, 154, 0x8D07, 5, (64, 57), 0.6, 0.6, 6194),
+)
+
+
+def erasure_specs():
+    return [subframe(n_rb, cfi, ng, cell_id, rnti, sf, sizes=sizes, llr_shift=20, order="shuffled", seed=seed,
+                     llr_level=llr_level, noise=noise, lossy=True, grants=marginal_grants(ERASURE_GRANTS))
+            for n_rb, cfi, ng, cell_id, rnti, sf, sizes, llr_level, noise, seed in ERASURE_SUBFRAMES]
 
 
 # PLACEMENT

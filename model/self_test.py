@@ -323,6 +323,42 @@ def test_cases():
     return totals
 
 
+# SINGLE ERASURES
+# Cell 80s + r of a de-rate-matcher's soft buffer holds entry r of stream s, and LLR j adds into
+# entry j mod 3K. Cell 120 is group 15, slot 0.
+
+def erase_cell(llrs, k_bits, cell):
+    entry = (cell // 80) * k_bits + cell % 80
+    return tuple(0 if j % (3 * k_bits) == entry else value for j, value in enumerate(llrs))
+
+
+def test_erasures():
+    turned_by_cell_120 = 0
+    for number, built in enumerate(gen_cases.build_cases(["erasures"])["erasures"]):
+        config, result = built["spec"]["config"], built["results"][3]
+        sizes = (config["size_a"], config["size_b"])
+        llrs = [model.signed((word >> (4 * nibble)) & 0xF, 4) for word in result["llr_descrambled"]
+                for nibble in range(32)]
+        turned = set()
+        for entry in result["decodes"]:
+            if entry["engine"] != 2 or not entry["pass"]:
+                continue
+            payload_bits = sizes[entry["size"]]
+            k_bits = payload_bits + 16
+            segment = llrs[72 * entry["cce"]:72 * (entry["cce"] + entry["level"])]
+            for cell in [120] + list(range(240)):
+                if cell % 80 >= k_bits or (cell // 80) * k_bits + cell % 80 >= len(segment):
+                    continue
+                _, decoded = model.decode_candidate(erase_cell(segment, k_bits, cell), k_bits)
+                if not model.crc_passes(decoded, payload_bits, config["rnti"]):
+                    turned.add(cell)
+                    break
+        check(turned, "erasures/%d: no pass of the third engine fails with one soft value erased" % number)
+        turned_by_cell_120 += 120 in turned
+    check(turned_by_cell_120 >= 2, "erasures: cell 120 turns a pass of the third engine in %d subframes, 2 needed"
+          % turned_by_cell_120)
+
+
 def main():
     test_rounding()
     test_crc()
@@ -334,6 +370,7 @@ def main():
     test_round_trip()
     test_double_pass_rounds()
     test_candidate_table()
+    test_erasures()
     totals = test_cases()
     for message in failures:
         print("FAIL " + message)
