@@ -463,3 +463,43 @@ specification.
        or 1,963 each.
      - ``make pdcch3-own-checks`` (scan shift through all nine chains, 15,829
        flops) and the floorplan and scan check on the derivative's final DEF
+
+Sign-off's mutation check on the derivative caught 28 of 30 mutants over all
+modules and 18 of 20 in control logic on the first bench. One survivor, the
+slot-0 write enable of the third de-rate-matcher's soft buffer inverted,
+erases one soft value (entry 40 of stream 1), which the decoder corrects on
+every strong signal. The ``erasures`` case holds six weak-signal subframes
+whose grants on the third engine fail when a single soft value is erased, and
+the ``marginal`` run now fails on that mutant. The check then caught 28 of 30
+and 19 of 20. The other survivors change no port under any legal input
+sequence:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port sequence shows it
+   * - ``best_state``, ``!w12`` stuck at 1
+     - As for release 1.x: the term decides only when the modulo compare is
+       inconsistent, which needs a spread above 511, and the metrics of one
+       step lie within 432. A SAT check of the four-way search found no
+       difference at spreads of 432 and 511 and a counterexample at 512.
+   * - ``serial_remainder`` clock gate enable held high in the combiner's
+       cell-ID divider
+     - The divider keeps stepping after ``done``, but its only reader, the
+       PCFICH capture, loads once in the ``done`` cycle, when both hold the
+       same remainder, and every ``sf_go`` reloads the divider. A k-induction
+       proof of the divider, its gate and the capture with ``scan_en`` low
+       holds, and fails with ``scan_en`` free, which only test mode allows.
+   * - ``hash_y_complement`` loaded in every add cycle
+     - As for release 1.x: a written complement is never 0, and in the first
+       add of a round any nonzero complement gives the same product. The
+       mutant fails from an all-zero power-up and passes from any other.
+
+The SAT, k-induction and cycle-model runs behind these reasons were made
+outside the project and are not kept in it. A second draw (``--seed 2``)
+caught 28 of 30 and 18 of 20. Its survivors (engine 0's ``step_pass`` stuck at
+1, the reset term dropped from two registers that ``sf_go`` also clears, and
+the descrambler's forwarding flag held after a write) look equivalent at the
+ports, but were not analysed in full.
