@@ -661,3 +661,26 @@ chip sees the same block with 21 more cells:
 abstract and timing views of release 1.1 are committed under ``eco/views/``,
 where ``make eco-views`` copies them from the patched copy's ``make views``,
 and the ECO's sign-off holds them equal to the ones just built.
+
+Three-engine derivative
+-----------------------
+
+The derivative ``pdcch3`` is not yet handed off. It is a separate block,
+``pdcch3_top``, whose views carry that name so that they cannot be mistaken
+for release 1.x's. A chip that takes it later should expect the following
+differences from release 1.1:
+
+* an outline of 291.600 x 194.400 um with the northeast 97.200 x 97.200 um
+  cut out, against 272.970 x 181.980 um,
+* ten macros, the tenth a ``fakeram_256x64`` in the south row, so the IR
+  analysis counts 2.5 mW in each of ten SRAMs,
+* the same ports, pin edges, clocks, modes, resets and port budgets,
+* the identification register (0x0A) reading 0x49, and a DCI queue of four
+  words,
+* nine scan chains as before, the eight ``clk`` chains of 1,962 or 1,963
+  flops.
+
+Its views are built by ``make pdcch3-final`` under
+``build/pdcch3/flow/views``. They are not under version control and have not
+been read by a chip-level flow. The hand-off set and its timing reports come
+with the derivative's release.

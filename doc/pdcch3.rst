@@ -11,6 +11,10 @@ SRAM (``u_survivor_third``, a ``fakeram_256x64``), so that the 44 blind decodes
 of a subframe finish within 4,000 cycles, which the specification asks of three
 engines, instead of 6,000.
 
+The derivative's RTL is frozen at commit cf35c13, and its outline is frozen
+with it (section Outline). A later RTL change needs a reason from a report, a
+review or a failing test.
+
 This document states only what differs from the specification of release 1.1
 (Hummingbird-PDCCH specification) and its interface description, which hold
 for the derivative wherever this one is silent.

@@ -137,3 +137,12 @@ to the three-engine derivative ``pdcch3``.
      - not run
      - 56,687.0 um2 die (291.600 x 194.400 um), 74,622 synthesized and 76,935 placed cells
      - placed timing within the bound; outline sized at 51.87%
+   * - 14
+     - derivative: routed GDS from a clean checkout of 913ba91, whole sign-off (``--record``) and own checks
+     - +64.1 ps (``func``), +806.8 ps (``shift``)
+     - 0
+     - +9.4 ps (FF), +24.6 ps (SS)
+     - 7 tracks at global route, 42 after its repair; detailed route clean
+     - 0
+     - 56,687.0 um2 die, 85,645 placed cells
+     - SIGNOFF PASS, 28 checks (no die-area goal yet); own checks 8 of 8; 36.5 mW

@@ -16,6 +16,15 @@ through whole subframes without losing grants.
 The block is hardened flat (top `pdcch_top`) in ASAP7 at 983.04 MHz in an
 L-shaped outline with nine 256x128 SRAM macros.
 
+A three-engine derivative, `pdcch3` (top and hand-off block `pdcch3_top`), is
+built from release 1.1 for a modem that needs the shorter decode. It adds a
+third Viterbi engine with its own de-rate-matcher and a 256x64 survivor SRAM,
+so that the 44 blind decodes of a subframe finish within 4,000 cycles instead
+of 6,000, with the same ports, clocks, modes and port budgets in a larger L.
+Its specification is [doc/pdcch3.rst](doc/pdcch3.rst). Its RTL and outline are
+frozen, and it has run its first full pass to GDS and sign-off, but it is not
+signed off (see the derivative's status below).
+
 ![Routed layout, run 07](runs/routed.png)
 
 ## Targets and measured results
@@ -26,29 +35,30 @@ release 1.0. Release 1.1's were measured on the ECO of that layout, built from
 a clean checkout of the release 1.1 commit (run 11), or on the patched RTL and
 benches. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
-| target (the specification's) | bound | release 1.0 (run 07) | release 1.1 (run 11) |
-|---|---|---|---|
-| clock `clk` | 983.04 MHz (1017.25 ps) | signed off at 1017.25 ps in `func` | the same |
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +70.7 ps (`func`), +872.4 ps (`shift`, 10 ns), TNS 0 | +70.7 ps, +871.7 ps, TNS 0 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +25.6 ps (SS), +9.6 ps (FF), both modes | +25.6 ps, +9.5 ps |
-| `acs_loop` path group | reported on its own | +176.7 ps at SS, routed, propagated clocks | +176.7 ps |
-| port budgets (FFT 405, sf 460, DCI 510, sleep 460 ps; ring 3.2 ns) | met | all met; port-register skew 11.7 ps; Liberty arcs within budget (`make liberty-budgets`) | all met; 11.7 ps; within budget |
-| outline (die area goal) | 49,675.0 to 49,675.2 um2 | 49,675.1 um2 (272.970 x 181.980 um, L of 41,395.9 um2) | the same, frozen |
-| starting utilization over the L | 52% at the freeze | 52.04% at the freeze (run 02); 51.59% with the netlist of 1.0 | 51.33% with the resynthesized patched RTL |
-| SLVT share of instances | <= 28% | 1.47% (`make slvt-share`) | 1.47% |
-| static IR drop per rail, 2.5 mW per SRAM | <= 3% | VDD 1.76%, VSS 1.06% (estimate, typical-only SRAM views) | VDD 1.76%, VSS 1.06% (estimate) |
-| verdict after the last control RE | <= 13,000 cycles | 8,401 cycles (bench run `worst`, `make latency`) | 8,401 cycles |
-| sleep request after the final CRC result | <= 4 cycles | 2 cycles (verdict unit bench, `make latency`) | 2 cycles |
-| 44 decodes with two engines | <= 6,000 cycles | 5,565 cycles (decoder unit bench, `make units`) | 5,565 cycles |
-| placed standard cells | about 49,000 (estimate) | 66,662 placed, 56,789 synthesized | 66,683 placed (21 added by the ECO, none moved); 56,920 when the patched RTL is synthesized |
-| layers | signals M1 to M7, power M8 and M9 | 0 signal wire above M7 | the same |
-| DRC and LVS | clean | 0 markers beyond stock blocks, LVS clean | 0 markers beyond stock blocks, LVS clean |
-| coverage, lines and branches | >= 90% | 99.9% and 99.1% | 99.9% and 99.1% |
-| mutants, all and control | >= 85% and >= 70% | 96.7% (29 of 30) and 90% (18 of 20) | 96.7% (29 of 30) and 90% (18 of 20) |
-| full scan and clock gating | throughout | 9 chains, 12,328 flops; 58 clock gates over 10,102 of 12,332 register bits, the SRAM clocks included (`make scan-shift`, `make gated-reset`) | 9 chains, 12,332 flops; 58 gates over 10,102 of 12,336 bits |
-| power, workload at TT | not bounded | 32.6 mW, 24.4 mW of it in the SRAMs (estimate) | 32.6 mW, 24.4 mW in the SRAMs (estimate) |
+| target (the specification's) | bound | release 1.0 (run 07) | release 1.1 (run 11) | derivative `pdcch3` (runs 13, 14), not signed off |
+|---|---|---|---|---|
+| clock `clk` | 983.04 MHz (1017.25 ps) | signed off at 1017.25 ps in `func` | the same | met at 1017.25 ps in `func` (run 14) |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +70.7 ps (`func`), +872.4 ps (`shift`, 10 ns), TNS 0 | +70.7 ps, +871.7 ps, TNS 0 | +64.1 ps, +806.8 ps, TNS 0 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +25.6 ps (SS), +9.6 ps (FF), both modes | +25.6 ps, +9.5 ps | +24.6 ps (SS), +9.4 ps (FF), both modes |
+| `acs_loop` path group | reported on its own | +176.7 ps at SS, routed, propagated clocks | +176.7 ps | +152.0 ps at SS (worst in the third engine); +147.7, +146.7 and +146.9 ps for engines 0, 1 and the third by the flow's extraction |
+| port budgets (FFT 405, sf 460, DCI 510, sleep 460 ps; ring 3.2 ns) | met | all met; port-register skew 11.7 ps; Liberty arcs within budget (`make liberty-budgets`) | all met; 11.7 ps; within budget | all met; port-register skew 8.2 ps; Liberty arcs within budget (`make pdcch3-liberty-budgets`) |
+| outline (die area goal) | 49,675.0 to 49,675.2 um2 | 49,675.1 um2 (272.970 x 181.980 um, L of 41,395.9 um2) | the same, frozen | 56,687.0 um2 (291.600 x 194.400 um, L of 47,239.2 um2), frozen at the RTL freeze; not yet a locked goal |
+| starting utilization over the L | 52% at the freeze | 52.04% at the freeze (run 02); 51.59% with the netlist of 1.0 | 51.33% with the resynthesized patched RTL | 51.87% at the freeze (run 13) |
+| SLVT share of instances | <= 28% | 1.47% (`make slvt-share`) | 1.47% | 0.80% (`make pdcch3-own-checks`) |
+| static IR drop per rail, 2.5 mW per SRAM | <= 3% | VDD 1.76%, VSS 1.06% (estimate, typical-only SRAM views) | VDD 1.76%, VSS 1.06% (estimate) | VDD 1.08%, VSS 1.20% with ten SRAMs (estimate) |
+| verdict after the last control RE | <= 13,000 cycles | 8,401 cycles (bench run `worst`, `make latency`) | 8,401 cycles | 6,663 cycles (bench run `worst`, `make pdcch3-latency`) |
+| sleep request after the final CRC result | <= 4 cycles | 2 cycles (verdict unit bench, `make latency`) | 2 cycles | 1 cycle (verdict unit bench, three engines) |
+| 44 decodes with two engines | <= 6,000 cycles | 5,565 cycles (decoder unit bench, `make units`) | 5,565 cycles | not applicable |
+| 44 decodes with three engines | <= 4,000 cycles | not applicable | not applicable | 3,826 cycles (decoder unit bench, `make pdcch3-latency`) |
+| placed standard cells | about 49,000 (estimate) | 66,662 placed, 56,789 synthesized | 66,683 placed (21 added by the ECO, none moved); 56,920 when the patched RTL is synthesized | 85,645 placed, 74,622 synthesized (plan 75,000) |
+| layers | signals M1 to M7, power M8 and M9 | 0 signal wire above M7 | the same | 0 signal wire above M7 (floorplan check) |
+| DRC and LVS | clean | 0 markers beyond stock blocks, LVS clean | 0 markers beyond stock blocks, LVS clean | 0 markers beyond stock blocks (115,362 stock markers not judged), LVS clean |
+| coverage, lines and branches | >= 90% | 99.9% and 99.1% | 99.9% and 99.1% | 99.7% and 99.0% |
+| mutants, all and control | >= 85% and >= 70% | 96.7% (29 of 30) and 90% (18 of 20) | 96.7% (29 of 30) and 90% (18 of 20) | 93.3% (28 of 30) and 90% (18 of 20) in run 14; 93.3% and 95% (19 of 20) with the `erasures` case |
+| full scan and clock gating | throughout | 9 chains, 12,328 flops; 58 clock gates over 10,102 of 12,332 register bits, the SRAM clocks included (`make scan-shift`, `make gated-reset`) | 9 chains, 12,332 flops; 58 gates over 10,102 of 12,336 bits | 9 chains, 15,829 flops; 68 clock gates over 12,858 register bits |
+| power, workload at TT | not bounded | 32.6 mW, 24.4 mW of it in the SRAMs (estimate) | 32.6 mW, 24.4 mW in the SRAMs (estimate) | 36.5 mW, 27.0 mW of it in the SRAMs (estimate) |
 
-The figures of both releases are in `runs/signoff.csv`. Release 1.0's record
+The figures of both releases and of the derivative are in `runs/signoff.csv`. Release 1.0's record
 is [runs/07_closure_signoff.rst](runs/07_closure_signoff.rst), and the ECO's
 is [runs/09_sleep_ctrl_eco.rst](runs/09_sleep_ctrl_eco.rst).
 
@@ -104,6 +114,12 @@ the patched copy on the ECO layout, with its unit benches and the proof of its
 final netlist against the changed RTL (`make eco-equivalence`). The ECO
 configuration runs in the patched copy, where the lock is out of reach, so
 its lock check runs from the project's root (`make eco-signoff` does both).
+Run 12 found that in run 11 the ECO's floorplan check and that proof had read
+a fresh layout of the patched RTL, which the floorplan check's own make had
+built over the ECO's final files. After the fix (commit 730677d) both passed
+on the ECO's own files, and run 12 rebuilt release 1.0 and the ECO from a clean
+checkout with final DEF and netlist equal to runs 07 and 10, SIGNOFF PASS for
+both ([runs/12_release_rebuild.rst](runs/12_release_rebuild.rst)).
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -119,9 +135,9 @@ as the floorplan check measures it over the L with the netlist of the freeze
 
 Open items and known weaknesses:
 
-- The three-engine configuration is not built. The top accepts only
-  `NUM_ENGINES = 2`, so review finding R12 and the plan's 4,000-cycle budget are
-  left for a three-engine derivative.
+- Release 1.x builds two engines only (its top accepts only `NUM_ENGINES =
+  2`). Review finding R12 and the 4,000-cycle budget of three engines are met
+  by the derivative below.
 - The SRAM views are typical only and carry no layout, so timing, power and IR
   figures that touch them are estimates.
 - Sign-off's RTL check rests 1,020 of 38,354 compare points on random cycles.
@@ -152,6 +168,58 @@ Open items and known weaknesses:
   capture through the new flops was not simulated, only compared with
   `scan_en` held low.
 
+### Three-engine derivative
+
+The derivative `pdcch3` is **not signed off**: it has run its first full pass,
+and its closure and release come next. In run 14 a clean checkout built its
+layout to GDS (`make pdcch3-final`), and `make pdcch3-signoff` ran the whole
+`signoff run signoff/pdcch3.toml` and the derivative's own checks on it:
+`SIGNOFF PASS pdcch3: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`, with the record then written to `runs/signoff.csv`, and
+the own checks passed, 8 of 8 with the unit benches (scan shift through nine
+chains of 15,829 flops, four-state outputs, SLVT 0.80%, clock skew, latency with
+the 4,000-cycle decode bound, floorplan and scan, gated reset, Liberty arcs
+against the port budgets). The outline is not yet among the derivative's locked
+limits, so the die-area goal is not judged. [signoff/pending](signoff/pending)
+lists no miss of the derivative. The record is
+[runs/14_pdcch3_first_pass.rst](runs/14_pdcch3_first_pass.rst).
+
+**RTL freeze.** The derivative's RTL was frozen at commit cf35c13 (its own
+modules in `pdcch3/rtl/`, with release 1.1's units). No run called for a later
+RTL change. The outline was frozen with it: a bounding box of 291.600 x
+194.400 um (die area 56,687.0 um2) with the northeast 97.200 x 97.200 um notch
+cut out, an L area of 47,239.2 um2, and a starting utilization of 51.87% with
+the netlist of the freeze (run 13). The derivation is in the derivative's
+specification, section Outline.
+
+Open items and known weaknesses of the derivative:
+
+- It is not signed off, and its release (views under version control, the
+  hand-off set, the die-area goal in its locked limits, a release run) is the
+  next step. It has no hand-off set target yet, only its views.
+- The third unit's local density is 47.7% against the project's own bound of
+  50%, and the netlist may grow by only about 0.5% of its area before the
+  floorplan check's utilization bound fails.
+- The table gives the pair 15 rounds and the third engine 15, not the plan's
+  15 and 14, because the size change after candidate 21 leaves the pair one
+  round alone. 44 decodes take 3,826 cycles against 4,000.
+- The sleep request is timed from the last result's turn in the table, so a
+  last result that is ready before the other unit's earlier round waits for
+  it.
+- The bench sets up "engines at different points" and "queue full" by timing
+  against the model's words, since it cannot look inside the block. In
+  three-engine mode `sf_start` always falls on the same phase of the LLR
+  port's three-cycle turn.
+- The 3-engine expected words equal the 2-engine ones by construction; only
+  the table's schedule order ties them.
+- Three mutants survive sign-off's draw. The design review (section
+  Three-engine derivative) gives for each why no port sequence shows it, from
+  SAT, k-induction and cycle-model runs that are not kept in the project. The
+  survivors of a second draw were not analysed in full. The weak-signal
+  subframes of the `erasures` case were chosen by a search whose script is not
+  kept; the model's self-test fails if they lose their property.
+- The SRAM views are typical only, so figures that touch them are estimates.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -167,6 +235,7 @@ Open items and known weaknesses:
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
 | `views/` | committed abstract and timing views of the routed block, rebuilt by `make layout` and held equal by sign-off |
 | `eco/` | release 1.1: the sleep-control patch, its layout ECO stage, make targets, picture script and committed views |
+| `pdcch3/` | the three-engine derivative: its design file, its own RTL modules (top, scheduler, verdict, ring), unit bench lists, layout settings and the scripts that differ from release 1.0's, and its make targets |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
@@ -195,27 +264,34 @@ Open items and known weaknesses:
 | `make layout` | everything from the netlist to the routed GDS and hand-off views |
 | `make handoff` | the hand-off set (GDS, LEF, Liberty, netlists, SPEF, SDC, timing reports) from the last layout into `build/handoff/` |
 | `make liberty-budgets` | the committed timing views' port arcs against the port budgets |
-| `make signoff` | a full build from a clean checkout, the hand-off set, the whole sign-off run and the project's own checks, for release 1.0 and then for the ECO (`SIGNOFF_FLAGS=--record` renews the record, `--release` applies the release bars) |
+| `make signoff` | a full build from a clean checkout, the hand-off set, the whole sign-off run and the project's own checks, for release 1.0, then for the ECO, then for the derivative (`SIGNOFF_FLAGS=--record` renews the record of 1.0 and the ECO, `--release` applies the release bars; `PDCCH3_SIGNOFF_FLAGS` does the same for the derivative) |
 | `make eco-layout` | the patched copy in `build/eco/tree` and the ECO stage on the final database of release 1.0, with GDS, views and a picture of the new cells |
 | `make eco-handoff` | the hand-off set of release 1.1 into `build/eco/tree/build/handoff/` |
 | `make eco-signoff` | the ECO's whole sign-off, own checks, unit benches and equivalence proof |
 | `make eco-bench` | the ECO configuration's `--only lock,design,bench` on the patched copy |
+| `make pdcch3-function` | the derivative's `signoff run --only lock,design,bench,coverage,mutants` |
+| `make pdcch3-units` | the derivative's decoder and verdict unit benches with three engines |
+| `make pdcch3-latency` | the derivative's verdict, sleep-request and 44-decode bounds |
+| `make pdcch3-synth`, `pdcch3-place-global`, `pdcch3-final` | the derivative's synthesis, flow through global placement, and layout to GDS with views |
+| `make pdcch3-floorplan-check` | the floorplan and scan check on the derivative's placed DEF |
+| `make pdcch3-signoff` | the derivative's layout, whole sign-off run and own checks (also the last part of `make signoff`) |
 
-`make ci` runs four lanes side by side, each with its own build folders and a
-pinned thread count. The first runs `signoff run --only
-lock,design,bench,coverage,mutants` (6 jobs). The second runs synthesis and the
-flow through global placement, which stops on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply, and
-then, side by side, the equivalence check of that flow's netlist against the
-RTL, `signoff run --early` on the placed DEF and the floorplan and scan check.
-The third runs the model's self-tests and case check, the bench in Verilator,
-the unit benches, the latency bounds, the gated-register reset check and the
-Liberty arcs against the port budgets. The fourth applies the release 1.1
-patch to a copy and runs the ECO configuration's `--only lock,design,bench`
-and the unit benches there. It ends with a line `N passed, N
-failed`. A clean clone of commit 1802928 with an empty HOME ran `bash .ci/run`
-in 11 min 53 s (15 passed, 0 failed), while a whole sign-off run shared the
-machine.
+`make ci` first makes the release 1.1 copy, then runs six lanes side by side,
+each with its own build folders and a pinned thread count. The first runs
+`signoff run --only lock,design,bench,coverage,mutants` for release 1.0 (6
+jobs). The second runs synthesis and the flow through global placement, which
+stops on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply, and then, side by side, the
+equivalence check of that flow's netlist against the RTL, `signoff run
+--early` on the placed DEF and the floorplan and scan check. The third runs the
+model's self-tests and case check, the bench in Verilator, the unit benches,
+the latency bounds, the gated-register reset check and the Liberty arcs against
+the port budgets. The fourth runs the ECO configuration's `--only
+lock,design,bench` and the unit benches in the patched copy, and the
+derivative's unit benches. The fifth runs the derivative's `--only
+lock,design,bench,coverage,mutants`, and the sixth the derivative's synthesis
+and flow through global placement with the same three checks as the second.
+It ends with a line `N passed, N failed`. A clean clone of commit c03c20d with an empty HOME ran `bash .ci/run` in 16 min 52 s (22 passed, 0 failed), while the derivative's whole sign-off shared the machine. The lanes that set the time are the two function lanes (about 14 and 17 minutes).
 
 `build/` should be a link to a folder outside the checkout (for example under
 `/var/cache`); every result can be rebuilt from committed files.
