@@ -21,7 +21,8 @@ built from release 1.1 for a modem that needs the shorter decode. It adds a
 third Viterbi engine with its own de-rate-matcher and a 256x64 survivor SRAM,
 so that the 44 blind decodes of a subframe finish within 4,000 cycles instead
 of 6,000, with the same ports, clocks, modes and port budgets in a larger L.
-Its specification is [doc/pdcch3.rst](doc/pdcch3.rst). Its RTL and outline are
+Its specification is the document "Hummingbird-PDCCH three-engine derivative"
+([doc/pdcch3.rst](doc/pdcch3.rst)). Its RTL and outline are
 frozen, and it has run its first full pass to GDS and sign-off, but it is not
 signed off (see the derivative's status below).
 
