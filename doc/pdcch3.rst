@@ -185,7 +185,9 @@ bench measures 3,826 cycles from ``fe_done`` for 44 decodes at 64 and 64 bits
 
 The verdict latency of release 1.x (specification, section Verdict latency)
 falls by the decode time saved, about 1,700 cycles. The testbench's ``worst``
-run measures it against the 13,000 cycles of the specification.
+run measures 6,663 cycles against the 13,000 cycles of the specification
+(8,401 with two engines), and the sleep request rises 1 cycle after the final
+CRC result in the verdict unit bench (``make pdcch3-latency``).
 
 
 Test
