@@ -292,7 +292,7 @@ lock,design,bench` and the unit benches in the patched copy, and the
 derivative's unit benches. The fifth runs the derivative's `--only
 lock,design,bench,coverage,mutants`, and the sixth the derivative's synthesis
 and flow through global placement with the same three checks as the second.
-It ends with a line `N passed, N failed`. A clean clone of commit c03c20d with an empty HOME ran `bash .ci/run` in 16 min 52 s (22 passed, 0 failed), while the derivative's whole sign-off shared the machine. The lanes that set the time are the two function lanes (about 14 and 17 minutes).
+It ends with a line `N passed, N failed`. A clean clone of commit 54dc682 with an empty HOME ran `bash .ci/run` in 14 min 56 s on an idle machine (22 passed, 0 failed), and one of c03c20d in 16 min 52 s while the derivative's whole sign-off shared the machine. The lanes that set the time are the two function lanes (12 and 15 minutes on the idle machine).
 
 `build/` should be a link to a folder outside the checkout (for example under
 `/var/cache`); every result can be rebuilt from committed files.
