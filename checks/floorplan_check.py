@@ -32,6 +32,12 @@ THIRD_UNIT_DENSITY = 0.50
 THIRD_UNIT_SHARE = 0.90
 THIRD_SETTINGS = ["third_unit_width", "third_unit_density_limit", "third_unit_cells"]
 
+# SPARE CELLS
+# Clusters of every spare kind and one tie cell, about SPARE_SHARE of the placed cells.
+SPARE_SHARE = 0.01
+SPARE_SHARE_RANGE = (0.8, 1.25)
+SPARE_SETTINGS = ["spare_prefix", "spare_kinds", "spare_tie", "spare_channel_limit", "macro_halo"]
+
 failures = []
 
 
@@ -51,7 +57,7 @@ def read_settings(path):
     script = "source {%s}\n" % path
     for name in SETTINGS:
         script += "puts [list %s [set %s]]\n" % (name, name)
-    for name in THIRD_SETTINGS:
+    for name in THIRD_SETTINGS + SPARE_SETTINGS:
         script += "if {[info exists %s]} { puts [list %s [set %s]] }\n" % (name, name, name)
     try:
         result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
@@ -370,6 +376,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--spares", action="store_true", help="the DEF comes after the spare cell stage")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -414,8 +421,8 @@ def main():
             tap_area += area
         else:
             cell_area += area
-    print("      placed utilization         %.1f%% (cells %.1f, taps %.1f, macros %.1f um2 over L %.1f um2)"
-          % (100 * (cell_area + tap_area + macro_area) / l_area, cell_area, tap_area, macro_area, l_area))
+    print("      placed utilization         %.1f%% (cells %.1f and macros %.1f um2 over L %.1f um2; taps and fillers %.1f um2 more)"
+          % (100 * (cell_area + macro_area) / l_area, cell_area, macro_area, l_area, tap_area))
     if args.netlist:
         try:
             netlist = open(args.netlist).read()
@@ -639,9 +646,99 @@ def main():
         check("third unit in its rows", share >= THIRD_UNIT_SHARE,
               "%d of %d registers (%.1f%%)" % (len(inside), len(registers), 100 * share))
 
+    # SPARE CELLS
+    if args.spares:
+        spare_cells(design, masters, settings, boxes, notch, (arm_x, 0.0, width, arm_y),
+                    (llr[2], 0.0, third[0], llr[3]) if third_unit and len(banks) == 6 and len(role) == roles else None)
+
     # SCAN CHAINS
     scan_chains(design, masters, settings)
     sys.exit(1 if failures else 0)
+
+
+def spare_cells(design, masters, settings, macro_boxes, notch, short_arm, third_unit):
+    missing = [name for name in SPARE_SETTINGS if name not in settings]
+    if missing:
+        fatal("settings lack %s" % missing)
+    prefix = settings["spare_prefix"] + "_"
+    kinds = settings["spare_kinds"].split()
+    tie = settings["spare_tie"]
+    clusters = {}
+    for name, component in design.components.items():
+        if name.startswith(prefix):
+            tag, _, kind = name.rpartition("_")
+            clusters.setdefault(tag, {})[kind] = (name, component)
+    wanted = sorted([k.lower() for k in kinds] + ["tie"])
+    complete = [t for t, members in clusters.items() if sorted(members) == wanted and all(
+        members[k][1][0].startswith(kind + "_") for k, kind in zip([k.lower() for k in kinds] + ["tie"], kinds + [tie]))]
+    check("spare clusters complete", clusters and len(complete) == len(clusters),
+          "%d of %d clusters hold %s and %s" % (len(complete), len(clusters), " ".join(kinds), tie))
+
+    # COUNT
+    logic = [c for n, c in design.components.items() if not masters[c[0]].kind.startswith("BLOCK")
+             and not any(k in masters[c[0]].kind for k in ("WELLTAP", "ENDCAP", "SPACER"))
+             and not c[0].startswith(("TAPCELL", "FILLER", "DECAP"))]
+    gates = sum(len(m) - 1 for m in clusters.values())
+    share = gates / len(logic) if logic else 0.0
+    low, high = (SPARE_SHARE * bound for bound in SPARE_SHARE_RANGE)
+    check("spare cell count", low <= share <= high,
+          "%d spare gates and %d tie cells, %.2f%% of %d placed cells, within %.2f%% to %.2f%%"
+          % (gates, len(clusters), 100 * share, len(logic), 100 * low, 100 * high))
+
+    # CONNECTIONS
+    # Every input sits on its cluster's tie net, which the tie cell alone drives, and no output
+    # drives anything.
+    bad = []
+    for tag, members in clusters.items():
+        tie_name = members.get("tie", (None,))[0]
+        low_net = design.net_of.get((tie_name, "L")) if tie_name else None
+        for kind, (name, component) in members.items():
+            if kind == "tie":
+                continue
+            for pin, (direction, use) in masters[component[0]].pins.items():
+                if use not in ("SIGNAL", "CLOCK"):
+                    continue
+                net = design.net_of.get((name, pin))
+                if direction == "INPUT" and (net is None or net != low_net):
+                    bad.append("%s/%s not tied" % (name, pin))
+                if direction == "OUTPUT" and net is not None and len(design.nets.get(net, [])) > 1:
+                    bad.append("%s/%s drives %s" % (name, pin, net))
+        if low_net is not None and any(m[0] not in (c[0] for c in members.values()) for m in design.nets[low_net]):
+            bad.append("tie net %s leaves its cluster" % low_net)
+    check("spare inputs tied, outputs open", clusters and not bad,
+          "%d faults%s" % (len(bad), (", first " + bad[0]) if bad else ""))
+
+    # PLACES
+    # No spare in the notch, a macro's halo or a channel between two facing macros.
+    halo = float(settings["macro_halo"])
+    limit = float(settings["spare_channel_limit"])
+    avoid = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in macro_boxes.values()]
+    for a in macro_boxes.values():
+        for b in macro_boxes.values():
+            if 0 < b[0] - a[2] < limit and min(a[3], b[3]) > max(a[1], b[1]):
+                avoid.append((a[2], max(a[1], b[1]), b[0], min(a[3], b[3])))
+            if 0 < b[1] - a[3] < limit and min(a[2], b[2]) > max(a[0], b[0]):
+                avoid.append((max(a[0], b[0]), a[3], min(a[2], b[2]), b[1]))
+    avoid.append(notch)
+    boxes = [(name, component_box(c, masters)) for m in clusters.values() for name, c in m.values()]
+    misplaced = [name for name, box in boxes if any(overlap(box, a) > 1e-6 for a in avoid)]
+    check("spare places", boxes and not misplaced,
+          "%d cells in a halo, channel or the notch%s" % (len(misplaced), (", first " + misplaced[0]) if misplaced else ""))
+
+    # SPREAD
+    centres = [component_box(m["tie"][1], masters) for m in clusters.values() if "tie" in m]
+    def inside(box, area):
+        return area[0] <= (box[0] + box[2]) / 2 < area[2] and area[1] <= (box[1] + box[3]) / 2 < area[3]
+    in_short = sum(inside(b, short_arm) for b in centres)
+    in_third = sum(inside(b, third_unit) for b in centres) if third_unit else 0
+    areas = [in_short > 0, len(centres) - in_short > 0] + ([in_third > 0] if third_unit else [])
+    check("spares in both arms", all(areas),
+          "%d clusters in the short arm, %d in the tall arm%s" % (in_short, len(centres) - in_short,
+          (", %d of them in the third unit's rows" % in_third) if third_unit else ""))
+    area = sum(overlap(box, short_arm) for _, box in boxes)
+    print("      spare area in the short arm  %.1f um2" % area)
+    if third_unit:
+        print("      spare area in the third unit %.1f um2" % sum(overlap(box, third_unit) for _, box in boxes))
 
 
 def scan_chains(design, masters, settings):

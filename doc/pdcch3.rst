@@ -313,3 +313,65 @@ bounds the unit's local density and requires every one of its registers inside
 its rows. Its bound of 50% is the project's own, chosen for routability of a
 full ACS array. The densities above are those of the final layout of the first
 full pass (run 14).
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative is the block that later ECOs will land on, so its layout
+carries spare gates. Release 1.x has none. A stage of the flow after detailed
+placement puts clusters of spare gates on a square grid over the rows of both
+arms, the third unit's rows included:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Cluster
+     - ``INVx2``, ``INVx4``, ``BUFx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``,
+       ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``AO22x1`` and one ``TIELOx1``,
+       all LVT, 4.0 um of one row (1.08 um2)
+   * - Grid pitch
+     - 18.36 um in both directions (340 sites, 68 rows)
+   * - Clusters
+     - 85, so 850 spare gates and 85 tie cells
+   * - Share of the placed cells
+     - about 1% (the floorplan check bounds it to 0.8% to 1.25%)
+   * - Area
+     - 91.7 um2, 0.19% of the L area
+   * - Kept out of
+     - the notch, every macro and its 1.08 um halo, every channel under 20 um
+       between facing macros, and the placement blockages, each grown by
+       2.16 um
+
+We chose the amount and the kinds as follows:
+
+* About 1% of the cells is the usual reserve for logic ECOs. At a pitch of
+  18.36 um, every point of the rows lies within 13 um of a cluster. At SS such
+  a wire costs a few picoseconds, so a patched path keeps most of its slack.
+* The kinds cover what a logic fix usually needs: an inversion, a buffer of two
+  drives, NAND and NOR, the two complex gates, a compare and a select. The
+  library has no two-input mux, so ``AO22x1`` with the cluster's inverter on
+  the select stands in for one.
+* The clusters hold no flops. The specification asks for full scan, so every
+  flop must sit on a chain and on the clock tree. A spare flop would either
+  break full scan or load a chain and the tree with a register that serves no
+  function. Also, a clock-tree builder stops at a ``dont_touch`` flop, and a
+  flop left free would be removed as unused.
+* Each cluster has its own tie cell, so tie nets stay short and no tie cell
+  spans the die. Every spare input is tied low and every output is left open.
+  Cells and tie nets are ``dont_touch``, which keeps them from repair, resizing
+  and buffer removal in later stages.
+
+The outline, macro places and regions are unchanged, and the starting
+utilization from the netlist stays at the freeze's 51.87%. The floorplan check
+counts the spares, checks that every cluster is complete, tied and clear of
+the areas above, and states the utilization and the local densities of the
+short arm and the third unit with the spares in. Each spare sits in no compare
+point's cone, since its inputs are constant and its outputs drive nothing. The
+equivalence check of the final netlist therefore proves the netlist equal to the
+RTL with the spares in (``make pdcch3-equivalence-final``). The flow writes
+the list of spare cells (instance, kind, place) from the final DEF. A copy is
+committed with the derivative's views, and the routed picture marks every
+cluster.

@@ -9,23 +9,25 @@ PDCCH3_FLOW_SHIFT_SDC ?= constraints/shift.sdc
 PDCCH3_FLOORPLAN_CHECK_DEF ?= $(PDCCH3_FLOW_BUILD)/5_scan_stitch.def
 PDCCH3_EARLY_DIR ?= build/signoff/pdcch3-early
 
-PDCCH3_SCRIPT_NAMES := $(sort $(basename $(notdir $(wildcard flow/*.tcl pdcch3/flow/*.tcl))))
+PDCCH3_SCRIPT_NAMES := $(filter-out 7_cts,$(sort $(basename $(notdir $(wildcard flow/*.tcl pdcch3/flow/*.tcl)))))
 PDCCH3_COMMON := $(addprefix $(PDCCH3_SCRIPTS)/,common.tcl settings.tcl) $(PDCCH3_FLOW_SDC) $(wildcard constraints/*.tcl)
 PDCCH3_LATE := $(PDCCH3_SCRIPTS)/corners.tcl $(PDCCH3_FLOW_SHIFT_SDC) $(PNR_HOOK_FILES)
 PDCCH3_FLOW_ENV = FLOW_BUILD=$(PDCCH3_FLOW_BUILD) FLOW_NETLIST=$(PDCCH3_SYNTH_NETLIST) FLOW_SDC=$(PDCCH3_FLOW_SDC) \
     FLOW_SHIFT_SDC=$(PDCCH3_FLOW_SHIFT_SDC) FLOW_THREADS=$(FLOW_THREADS) $(PNR_HOOKS)
 
-.PHONY: pdcch3-scripts pdcch3-floorplan pdcch3-place-global pdcch3-place pdcch3-picture pdcch3-cts pdcch3-route \
-    pdcch3-final pdcch3-floorplan-check pdcch3-equivalence-placed pdcch3-engine-loops pdcch3-early
+.PHONY: pdcch3-scripts pdcch3-floorplan pdcch3-place-global pdcch3-place pdcch3-picture pdcch3-spares pdcch3-cts pdcch3-route \
+    pdcch3-final pdcch3-floorplan-check pdcch3-equivalence-placed pdcch3-equivalence-final pdcch3-engine-loops pdcch3-early
 
-pdcch3-scripts: $(addprefix $(PDCCH3_SCRIPTS)/,$(addsuffix .tcl,$(PDCCH3_SCRIPT_NAMES)))
+pdcch3-scripts: $(addprefix $(PDCCH3_SCRIPTS)/,$(addsuffix .tcl,$(PDCCH3_SCRIPT_NAMES) 7_cts))
 pdcch3-floorplan: $(PDCCH3_FLOW_BUILD)/1_floorplan.odb
 pdcch3-place-global: $(PDCCH3_FLOW_BUILD)/5_scan_stitch.odb
 pdcch3-place: $(PDCCH3_FLOW_BUILD)/6_place_detail.odb
 pdcch3-picture: $(PDCCH3_FLOW_BUILD)/6_place_detail.png
+pdcch3-spares: $(PDCCH3_FLOW_BUILD)/6_spares.odb
 pdcch3-cts: $(PDCCH3_FLOW_BUILD)/7_cts.odb
 pdcch3-route: $(PDCCH3_FLOW_BUILD)/9_route_detail.odb
-pdcch3-final: $(PDCCH3_FLOW_BUILD)/final.gds $(PDCCH3_FLOW_BUILD)/final.png pdcch3-views
+pdcch3-final: $(PDCCH3_FLOW_BUILD)/final.gds $(PDCCH3_FLOW_BUILD)/final.png $(PDCCH3_FLOW_BUILD)/reports/spare_cells.csv \
+    pdcch3-views
 
 # SCRIPTS
 # Each script comes from pdcch3/flow if the derivative has its own, else from flow. A script
@@ -37,6 +39,14 @@ $(PDCCH3_SCRIPTS)/$(1).tcl: $(firstword $(wildcard pdcch3/flow/$(1).tcl) flow/$(
 	@cmp -s $$< $$@ || { echo "cp $$< $$@"; cp $$< $$@; }
 endef
 $(foreach name,$(PDCCH3_SCRIPT_NAMES),$(eval $(call pdcch3_script,$(name))))
+
+# The clock tree starts from the spare cell stage. Its script is release 1.0's with the input
+# stage renamed, and the rule fails unless exactly one line changed.
+$(PDCCH3_SCRIPTS)/7_cts.tcl: flow/7_cts.tcl pdcch3/flow
+	@mkdir -p $(PDCCH3_SCRIPTS)
+	sed 's|/6_place_detail[.]odb|/6_spares.odb|' $< > $@.new
+	@test "$$(diff $< $@.new | grep -c '^>')" = 1 || { echo "7_cts.tcl: the input stage is not one line"; rm -f $@.new; exit 1; }
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 # STAGES
 define pdcch3_stage
@@ -60,7 +70,8 @@ $(eval $(call pdcch3_stage,4_place_global,$(PDCCH3_FLOW_BUILD)/3_scan_swap.odb))
 $(eval $(call pdcch3_stage,5_scan_stitch,$(PDCCH3_FLOW_BUILD)/4_place_global.odb))
 $(eval $(call pdcch3_stage,6_place_detail,$(PDCCH3_FLOW_BUILD)/5_scan_stitch.odb))
 
-$(eval $(call pdcch3_stage,7_cts,$(PDCCH3_FLOW_BUILD)/6_place_detail.odb $(PDCCH3_LATE)))
+$(eval $(call pdcch3_stage,6_spares,$(PDCCH3_FLOW_BUILD)/6_place_detail.odb))
+$(eval $(call pdcch3_stage,7_cts,$(PDCCH3_FLOW_BUILD)/6_spares.odb $(PDCCH3_LATE)))
 $(eval $(call pdcch3_stage,8_route_global,$(PDCCH3_FLOW_BUILD)/7_cts.odb $(PDCCH3_LATE)))
 $(eval $(call pdcch3_stage,9_route_detail,$(PDCCH3_FLOW_BUILD)/8_route_global.odb $(PDCCH3_LATE)))
 $(eval $(call pdcch3_stage,10_eco,$(PDCCH3_FLOW_BUILD)/9_route_detail.odb $(PDCCH3_LATE)))
@@ -89,19 +100,31 @@ $(PDCCH3_FLOW_BUILD)/final.gds: $(PDCCH3_FLOW_FINAL) flow/merge_gds.py
 	    || { grep -v 'No mapping' $(PDCCH3_FLOW_BUILD)/logs/merge_gds.log | tail -n 20; exit 1; }
 	mv $(PDCCH3_FLOW_BUILD)/partial.gds $@
 
-$(PDCCH3_FLOW_BUILD)/final.png: $(PDCCH3_FLOW_FINAL) $(PDCCH3_SCRIPTS)/picture.tcl
-	FLOW_DEF=$(PDCCH3_FLOW_BUILD)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
-	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(PDCCH3_SCRIPTS)/picture.tcl \
+# The routed picture comes from the GDS, with the spare clusters marked.
+$(PDCCH3_FLOW_BUILD)/final.png: $(PDCCH3_FLOW_BUILD)/final.gds $(PDCCH3_FLOW_BUILD)/reports/spare_cells.csv \
+        pdcch3/flow/final_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON) pdcch3/flow/final_picture.py $< $(PDCCH3_FLOW_BUILD)/reports/spare_cells.csv $@ \
 	    > $(PDCCH3_FLOW_BUILD)/logs/final_picture.log 2>&1 || { tail -n 20 $(PDCCH3_FLOW_BUILD)/logs/final_picture.log; exit 1; }
 	@test -s $@
+
+# SPARE CELL LIST
+$(PDCCH3_FLOW_BUILD)/reports/spare_cells.csv: $(PDCCH3_FLOW_FINAL) pdcch3/flow/spare_list.py
+	$(PYTHON) pdcch3/flow/spare_list.py $(PDCCH3_FLOW_BUILD)/final.def > $@.new
+	mv $@.new $@
 
 # CHECKS ON THE PLACED DESIGN
 pdcch3-floorplan-check: $(PDCCH3_FLOORPLAN_CHECK_DEF)
 	$(PYTHON) checks/floorplan_check.py $(PDCCH3_FLOORPLAN_CHECK_DEF) --settings pdcch3/flow/settings.tcl \
-	    --netlist $(PDCCH3_SYNTH_NETLIST)
+	    --netlist $(PDCCH3_SYNTH_NETLIST) $(if $(filter %/5_scan_stitch.def,$(PDCCH3_FLOORPLAN_CHECK_DEF)),,--spares)
 
 # Scan is held off and its outputs are left out, since the RTL has no chains.
 pdcch3-equivalence-placed: $(PDCCH3_FLOW_BUILD)/5_scan_stitch.v
+	$(MAKE) --no-print-directory pdcch3-equivalence PDCCH3_EQ_NETLIST=$< PDCCH3_EQ_CONSTANTS='scan_en: 0' \
+	    PDCCH3_EQ_REMOVED_PORTS=scan_out
+
+# The final netlist holds the spare cells. Their inputs are tied and their outputs drive nothing,
+# so they lie in no compare point's cone.
+pdcch3-equivalence-final: $(PDCCH3_FLOW_BUILD)/final.v
 	$(MAKE) --no-print-directory pdcch3-equivalence PDCCH3_EQ_NETLIST=$< PDCCH3_EQ_CONSTANTS='scan_en: 0' \
 	    PDCCH3_EQ_REMOVED_PORTS=scan_out
 

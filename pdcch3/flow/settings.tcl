@@ -96,6 +96,19 @@ set slvt_limit 0.28
 set setup_margin 0
 set max_wire_length 200
 
+# SPARE CELLS
+# Clusters of ten gates and their tie cell on a square grid over the rows of both arms, for
+# about 1% of the final cell count. The library has no two-input mux, so AO22 stands in.
+set spare_prefix spare
+set spare_kinds {INVx2 INVx4 BUFx2 BUFx4 NAND2x1 NOR2x1 AOI21x1 OAI21x1 XOR2x1 AO22x1}
+set spare_tie TIELOx1
+set spare_gap 0.0
+set spare_pitch_x 18.36                ;# 340 sites
+set spare_pitch_y 18.36                ;# 68 rows
+set spare_channel_limit 20.0           ;# facing macros closer than this leave a channel
+set spare_clearance 2.16               ;# eight rows
+set spare_share 0.01                   ;# of the cells placed when the spares go in
+
 # CORNERS
 # Hold is repaired at SS and FF together. The fakeram views are typical only and serve both.
 set liberty_ff [concat \
