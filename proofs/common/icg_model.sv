@@ -1,0 +1,6 @@
+// Latch-based clock gate, as the kit's ICG cell behaves
+module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  logic open_latch;
+  always_latch if (!CLK) open_latch = ENA | SE;
+  assign GCLK = CLK & open_latch;
+endmodule
