@@ -1,6 +1,27 @@
 include = ["signoff/pdcch3.limits.toml"]
 design = "pdcch3/design.json"
 
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "pdcch3/views/pdcch3_top.lef"
+built = "build/pdcch3/flow/views/pdcch3_top.lef"
+
+[[rebuilt]]
+committed = "pdcch3/views/pdcch3_top_ss.lib"
+built = "build/pdcch3/flow/views/pdcch3_top_ss.lib"
+
+[[rebuilt]]
+committed = "pdcch3/views/pdcch3_top_ff.lib"
+built = "build/pdcch3/flow/views/pdcch3_top_ff.lib"
+
+[[rebuilt]]
+committed = "pdcch3/views/pdcch3_top.v"
+built = "build/pdcch3/flow/views/pdcch3_top.v"
+
+[[rebuilt]]
+committed = "pdcch3/views/spare_cells.csv"
+built = "build/pdcch3/flow/reports/spare_cells.csv"
+
 [files]
 synth = "build/pdcch3/synth/pdcch3_top.v"
 def = "build/pdcch3/flow/final.def"
