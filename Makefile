@@ -15,6 +15,8 @@ include tools/pdcch3.mk
 include pdcch3/flow.mk
 include pdcch3/units.mk
 include pdcch3/checks.mk
+include pdcch3/handoff.mk
+include proofs/proofs.mk
 
 .PHONY: help ci function equivalence-placed early signoff
 
@@ -23,6 +25,10 @@ help:
 	@echo "make signoff   full build to GDS, then sign-off and the project's own checks"
 	@echo "make handoff   hand-off set from the last layout into build/handoff"
 	@echo "make eco-signoff  the sleep-control ECO on the release 1.0 layout, and its sign-off"
+	@echo "make pdcch3-final    the three-engine derivative to GDS, with its views and spare cell list"
+	@echo "make pdcch3-handoff  the derivative's hand-off set into build/pdcch3/handoff"
+	@echo "make pdcch3-signoff  the derivative's build, sign-off and own checks"
+	@echo "make pdcch3-proofs   kept proofs of the derivative's surviving mutants"
 
 # SIGN-OFF FUNCTION CHECKS
 FUNCTION_JOBS ?= 6
@@ -88,7 +94,7 @@ signoff: layout handoff
 
 .PHONY: pdcch3-signoff
 
-pdcch3-signoff: eco-tree pdcch3-final
+pdcch3-signoff: eco-tree pdcch3-final pdcch3-handoff
 	status=0; \
 	$(SIGNOFF) run $(PDCCH3_CONFIG) -j $(PDCCH3_SIGNOFF_JOBS) $(PDCCH3_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory pdcch3-own-checks || status=1; \

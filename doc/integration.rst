@@ -9,7 +9,8 @@ returns DCI grants and a sleep request for its receive front end.
 
 These notes are for the engineer who places the four instances. Ports,
 registers and the ring protocol are specified in the interface description.
-They describe release 1.0, and the last section gives what release 1.1 changes.
+They describe release 1.0, and the last two sections give what release 1.1 and
+the three-engine derivative change.
 Figures name the run they come from. Run 07 is the last sign-off run, on the
 layout of commit 8138a72, and "run 07 layout" marks figures that we read from
 the hand-off reports and views of that layout. Since run 06 the block gates
@@ -665,22 +666,487 @@ and the ECO's sign-off holds them equal to the ones just built.
 Three-engine derivative
 -----------------------
 
-The derivative ``pdcch3`` is not yet handed off. It is a separate block,
-``pdcch3_top``, whose views carry that name so that they cannot be mistaken
-for release 1.x's. A chip that takes it later should expect the following
-differences from release 1.1:
+The derivative is a block of its own, ``pdcch3_top``, which adds a third
+Viterbi engine with its own de-rate-matcher and survivor SRAM to release 1.1
+(the derivative's specification). Its views carry that name so that they cannot
+be mistaken for release 1.x's. Ports, clocks, modes, resets, the ring protocol
+and the bring-up sequence are those of release 1.1, and the sections above hold
+for the derivative wherever this one is silent. Figures that depend on the
+layout are read from the files of run 14, the derivative's first full pass, and
+are marked "run 14 layout". Figures from run 14's sign-off and own checks are
+marked "run 14".
 
-* an outline of 291.600 x 194.400 um with the northeast 97.200 x 97.200 um
-  cut out, against 272.970 x 181.980 um,
-* ten macros, the tenth a ``fakeram_256x64`` in the south row, so the IR
-  analysis counts 2.5 mW in each of ten SRAMs,
-* the same ports, pin edges, clocks, modes, resets and port budgets,
-* the identification register (0x0A) reading 0x49, and a DCI queue of four
-  words,
-* nine scan chains as before, the eight ``clk`` chains of 1,962 or 1,963
-  flops.
+Hand-off set
+~~~~~~~~~~~~
 
-Its views are built by ``make pdcch3-final`` under
-``build/pdcch3/flow/views``. They are not under version control and have not
-been read by a chip-level flow. The hand-off set and its timing reports come
-with the derivative's release.
+``make pdcch3-handoff`` gathers the set from the derivative's final database
+into ``build/pdcch3/handoff/``. It has the files of release 1.0's set with
+``pdcch3_top`` in place of ``pdcch_top``, and one more, the spare cell list.
+The timing reports are written by release 1.0's hand-off script, run on the
+derivative's database with the derivative's settings. On run 14 layout the five
+timing sessions took about 1.5 minutes on two threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Content
+   * - ``pdcch3_top.gds``
+     - Routed layout with the kit's cells merged and the ten SRAMs as empty
+       cells
+   * - ``pdcch3_top.lef``
+     - Abstract with the L-shaped obstructions, the signal pins and the supply
+       pins on M8 and M9
+   * - ``pdcch3_top_ss.lib``, ``pdcch3_top_ff.lib``
+     - Timing views of the ``func`` mode (see Timing views)
+   * - ``pdcch3_top.v``
+     - Final netlist without fillers and taps
+   * - ``pdcch3_top_physical.v``
+     - Final netlist with fillers, taps and supply connections, for LVS, as in
+       release 1.0
+   * - ``pdcch3_top_ss.spef``, ``pdcch3_top_ff.spef``
+     - Parasitics. The kit has one set of extraction rules, so both are the
+       same.
+   * - ``pdcch3_top_func.sdc``, ``pdcch3_top_shift.sdc``
+     - Constraints of each mode with the clock tree built
+   * - ``pdcch3_top_scan_chains.txt``
+     - Order and polarity of every flop in the nine scan chains
+   * - ``pdcch3_top_spare_cells.csv``
+     - Every spare cell and its tie cell, one a line (see Spare cells)
+   * - ``reports/``
+     - Timing for each mode at SS and FF and leakage at TT, as for release
+       1.0, with ``pins.rpt`` and ``macros.rpt``
+   * - ``MANIFEST.sha256``
+     - Checksums of the files above
+
+The target stops when the flow has written no spare cell list, and run 14
+layout has none. The views are built by ``make pdcch3-final`` under
+``build/pdcch3/flow/views``, and none has yet been read by a chip-level flow.
+
+The reports time the flow's own extraction. On run 14 layout they read the
+setup slack of ``clk`` at SS as +59.6 ps and the hold slack at FF as +10.0 ps,
+where sign-off gives +64.1 ps and +9.4 ps (run 14).
+
+Outline
+~~~~~~~
+
+The outline follows the rule of release 1.x, an L with the northeast quarter
+of the bounding box cut out, sized for the derivative's netlist. Nothing of
+the block lies in the notch on any layer, and the abstract obstructs M1 to M9,
+the device layers and the pad layer over both rectangles of the L, as in
+release 1.x.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure (frozen with the RTL)
+   * - Bounding box
+     - 291.600 x 194.400 um (56,687.0 um2)
+   * - Notch, northeast
+     - 97.200 x 97.200 um, from (194.400, 97.200) to the box corner
+   * - Tall arm (west) and short arm (southeast)
+     - 194.400 x 194.400 um and 97.200 x 97.200 um
+   * - L area
+     - 47,239.2 um2
+   * - Starting utilization
+     - 51.87%, 11,161.9 um2 of cells and 13,342.6 um2 of macros
+
+Pins
+~~~~
+
+Signal pins keep the edges of release 1.x: M4 on the west and east edges, M5
+on the south and north. Positions are pin centres along the edge from the block
+origin (run 14 layout, from the final DEF). The floorplan stage places the pins
+of each group anywhere in the group's region, so the chip must take them from
+the abstract of the block it places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 10 20
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``fft_*`` (143)
+     - West, below the bank row
+     - M4
+     - y = 80.7 to 107.8
+   * - ``sf_start``, ``sf_number`` (5)
+     - East edge of the tall arm, facing the notch
+     - M4
+     - y = 114.7 to 176.9
+   * - ``sleep_req``
+     - North edge of the short arm, facing the notch
+     - M5
+     - x = 243.0
+   * - ``clk``, ``rst_n``
+     - South, beside the inside corner
+     - M5
+     - x = 196.4 to 196.5
+   * - ``dci_*`` (82)
+     - South, under the short arm
+     - M5
+     - x = 198.9 to 229.5
+   * - ``ring_*`` (22, with ``ring_clk``)
+     - South, west half
+     - M5
+     - x = 125.4 to 145.7
+   * - ``scan_in`` (9)
+     - South, west end
+     - M5
+     - x = 2.0 to 2.8
+   * - ``scan_en``
+     - South, west half
+     - M5
+     - x = 95.7
+   * - ``scan_out`` (9), ``test_mode``
+     - South, among the ring pins
+     - M5
+     - x = 144.8 to 145.6
+   * - ``VDD``, ``VSS``
+     - Straps over the L
+     - M8, M9
+     - see Supply
+
+Macros
+~~~~~~
+
+The nine ``fakeram_256x128`` (16.72 x 84 um) stand as in release 1.x, the six
+banks along the north edge of the tall arm and three macros in the south row.
+The tenth, ``u_survivor_third``, is a ``fakeram_256x64`` (16.72 x 42 um) in the
+south row, back to back with ``u_survivor``. Both kinds have their pins on one
+long edge on M4. R0 leaves them on the west edge and MY mirrors them to the
+east. Origins are lower-left corners in the block (run 14 layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Instance
+     - Master
+     - Origin (um)
+     - Orientation
+   * - ``u_symbol_buffer.u_bank[0]``
+     - 256x128
+     - (0.540, 109.824)
+     - MY
+   * - ``u_symbol_buffer.u_bank[3]``
+     - 256x128
+     - (31.300, 109.824)
+     - R0
+   * - ``u_symbol_buffer.u_bank[1]``
+     - 256x128
+     - (48.020, 109.824)
+     - MY
+   * - ``u_symbol_buffer.u_bank[4]``
+     - 256x128
+     - (78.780, 109.824)
+     - R0
+   * - ``u_symbol_buffer.u_bank[2]``
+     - 256x128
+     - (95.500, 109.824)
+     - MY
+   * - ``u_symbol_buffer.u_bank[5]``
+     - 256x128
+     - (126.260, 109.824)
+     - R0
+   * - ``u_pilot_table``
+     - 256x128
+     - (39.660, 0.576)
+     - MY
+   * - ``u_llr_store``
+     - 256x128
+     - (72.960, 0.576)
+     - MY
+   * - ``u_survivor_third``
+     - 256x64
+     - (160.960, 0.576)
+     - R0
+   * - ``u_survivor``
+     - 256x128
+     - (177.680, 0.576)
+     - MY
+
+Supply
+~~~~~~
+
+The grid is that of release 1.x on the larger outline, with one supply pair,
+``VDD`` and ``VSS``, at 0.7 V nominal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - Rails along the rows, 0.018 um wide
+   * - M5
+     - Straps 0.12 um wide every 5.4 um over the macros' M4 supply pins, with
+       stacks of at most seven rows of cuts up to M8
+   * - M7
+     - Straps 0.544 um wide every 10.8 um, which carry the rails up to M8
+   * - M8
+     - 9 ``VDD`` and 9 ``VSS`` straps, 1.6 um wide, 21.6 um apart for each
+       net. The first ``VSS`` strap is centred at y = 5.94 um and the first
+       ``VDD`` strap at y = 16.74 um (run 14 layout).
+   * - M9
+     - 13 ``VDD`` and 14 ``VSS`` straps, 1.6 um wide, 21.6 um apart for each
+       net and 10.8 um between neighbours. The first ``VSS`` strap is centred
+       at x = 5.94 um and the first ``VDD`` strap at x = 16.74 um. Those over
+       the short arm end at y = 96.2 um, below the notch (run 14 layout).
+
+The M8 and M9 straps are the supply pins of the abstract and carry no signal.
+The chip's M9 straps must land on the block's, on the same pitch and offset.
+The static IR drop below the M9 straps is 1.08% on ``VDD`` and 1.20% on
+``VSS`` with 2.5 mW in each of the ten SRAMs (run 14), against the limit of
+3%.
+
+Timing views
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - View
+     - Corner
+     - Content
+   * - ``pdcch3_top_ss.lib``
+     - SS, 0.63 V, 100 C
+     - ``func`` mode, setup and hold arcs of every timed port
+   * - ``pdcch3_top_ff.lib``
+     - FF, 0.77 V, 0 C
+     - ``func`` mode, as at SS
+   * - ``pdcch3_top_ss.spef``, ``pdcch3_top_ff.spef``
+     - SS, FF
+     - The same parasitics
+   * - ``pdcch3_top_func.sdc``, ``pdcch3_top_shift.sdc``
+     - Both
+     - Clocks, budgets, drivers and loads of each mode
+
+Each Liberty view is written in a session of its own, and the abstract in the
+SS one. As for release 1.x, the views carry no clock uncertainty and were
+written without the driving cells of the block's constraints, so the chip adds
+its own uncertainty and drivers.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are those of release 1.1 (the derivative's sign-off limits). The
+Liberty figure, margin and hold slack are defined as in section Ports above.
+Liberty and margins are from ``make pdcch3-liberty-budgets`` in run 14's own
+checks, and the hold slack at FF from the hand-off port reports of run 14
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 11 11 11 11 10 10
+
+   * - Ports
+     - Budget (ps)
+     - Liberty SS (ps)
+     - Liberty FF (ps)
+     - Margin SS (ps)
+     - Margin FF (ps)
+     - Hold FF (ps)
+     - Hold FF at
+   * - ``fft_*``, setup
+     - 405
+     - -79.4
+     - -63.6
+     - 324.5
+     - 441.5
+     - 18.0
+     - ``fft_data[50]``
+   * - ``sf_*``, setup
+     - 460
+     - -102.5
+     - -75.1
+     - 292.6
+     - 398.0
+     - 19.0
+     - ``sf_start``
+   * - ``dci_ready``, setup
+     - 510
+     - 110.3
+     - 45.4
+     - 29.8
+     - 227.5
+     - 34.1
+     - ``dci_ready``
+   * - ``dci_valid``, ``dci_data``, clock-to-output
+     - 510
+     - 460.5
+     - 269.4
+     - 294.4
+     - 381.1
+     - 25.0
+     - ``dci_data[29]``
+   * - ``sleep_req``, clock-to-output
+     - 460
+     - 454.6
+     - 265.7
+     - 350.4
+     - 434.8
+     - 34.3
+     - ``sleep_req``
+   * - ``ring_in_*``, ``ring_rst_n``, setup
+     - 3,200
+     - 507.7
+     - 269.1
+     - 4,152.3
+     - 4,431.4
+     - 14.3
+     - ``ring_rst_n``
+   * - ``ring_out_*``, clock-to-output
+     - 3,200
+     - 263.4
+     - 147.7
+     - 4,593.0
+     - 4,677.0
+     - 57.0
+     - ``ring_out_data[1]``
+   * - ``scan_in[7:0]``, setup
+     - 406.9
+     - -108.7
+     - -77.4
+     - 351.8
+     - 453.4
+     - 14.3
+     - ``scan_in[2]``
+   * - ``scan_out[7:0]``, clock-to-output
+     - 406.9
+     - 475.5
+     - 278.0
+     - 382.5
+     - 475.6
+     - 24.8
+     - ``scan_out[4]``
+
+``dci_ready`` keeps the least margin, 29.8 ps at SS against 82.6 ps in release
+1.0 (run 07 layout). Its setup in the SS view grew from 82.9 to 110.3 ps, and
+its worst path in the block runs to the queue count of the verdict
+(``u_verdict.queue_count[2]``, hand-off reports of run 14 layout). A consumer
+that derives ``dci_ready`` from ``dci_valid`` must time that path against the
+derivative's views, not release 1.x's. The rules for chain 8, ``rst_n``,
+``scan_en``, ``test_mode``, drive and load are those of section Ports.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds spare gates for metal-only fixes, in small clusters spread
+over the rows of both arms. Their inputs are tied low by ``TIELO`` cells placed
+with them. There are no spare flops. The kinds are these.
+
+* ``INVx2``, ``INVx4``
+* ``BUFx2``, ``BUFx4``
+* ``NAND2``, ``NOR2``, ``AOI21``, ``OAI21``, ``XOR2``
+* ``AO22``, which stands in for a two-input mux because the library has none
+
+``pdcch3_top_spare_cells.csv`` lists every spare and tie cell of the hand-off
+layout with its instance name, kind and lower-left corner in um (columns
+``instance``, ``kind``, ``x_um``, ``y_um``).
+
+Scan chains
+~~~~~~~~~~~
+
+The derivative keeps the nine chains and the scan ports of release 1.x. The
+ring chain holds only the ring domain's flops, so the new flops all go to the
+eight ``clk`` chains. The four flops of the two reset synchronizers are on no
+chain. Shift, capture, polarity and the use of ``scan_en`` and ``test_mode``
+are as in section Test, with ``pdcch3_top_scan_chains.txt`` in place of
+release 1.0's list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Chain
+     - Clock
+     - Ports
+     - Flops (run 14 layout)
+   * - 0, 2, 4, 6
+     - ``clk``
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 1,962 each
+   * - 1, 3, 5, 7
+     - ``clk``
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 1,963 each
+   * - 8
+     - ``ring_clk``
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 129
+
+The chains hold 15,829 flops in all, and all nine shifted correctly in the
+project's own scan check (run 14). Every chain passes data uninverted from
+``scan_in`` to ``scan_out``.
+
+Differences from release 1.x
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The identification register (0x0A) reads 0x49, where release 1.x reads
+  0x48, so that software can tell the blocks apart.
+* The DCI queue holds four words instead of three.
+* DCI words still leave in schedule order. The candidate table fixes which
+  engine decodes each candidate from the configuration and ``N_CCE`` alone,
+  and results are taken in table order, so ``dci_ready`` can delay words but
+  never reorder them. For the same subframe and configuration both blocks send
+  the same words in the same order (interface description, section Three-engine
+  derivative).
+* Decoding is shorter, so the verdict and the sleep request come earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.x
+     - Derivative
+   * - 44 decodes at 64 and 64 bits, decoder unit bench
+     - 5,565 cycles
+     - 3,826 cycles (run 14)
+   * - Verdict after the last control RE, testbench ``worst`` run
+     - 8,401 cycles (run 07)
+     - 6,663 cycles (run 14)
+   * - Bounding box
+     - 272.970 x 181.980 um
+     - 291.600 x 194.400 um
+   * - L area
+     - 41,395.9 um2
+     - 47,239.2 um2
+   * - Macros
+     - 9
+     - 10
+   * - Placed cells
+     - 66,683 (run 10)
+     - 85,645 (run 14)
+   * - Power on the workload, TT
+     - 32.6 mW (run 10)
+     - 36.5 mW, 27.0 mW of it in the SRAMs (run 14)
+   * - Leakage at TT
+     - 1.25 mW (run 07 layout)
+     - 1.39 mW, 1.29 mW of it in the SRAMs (run 14 layout)
+   * - Worst hold slack, FF
+     - +9.5 ps (run 10)
+     - +9.4 ps (run 14)
+
+Caveats
+~~~~~~~
+
+* The SRAM caveat of release 1.x holds for all ten macros.
+* In run 14 the DRC deck ran on 120 of the die's 600 windows, and 115,362
+  markers in 16 rules that the kit's stock blocks also break were not judged.
+  The two rules that release 1.0's list lacks (``LIG.SDT.S.8`` and
+  ``V1.S.4``) are drawn inside the kit's ``DFFASRHQNx1`` cell of the reset
+  synchronizers. Release 1.0 has the same four cells, but none of its sampled
+  windows covered them.
+* The worst hold slack, +9.4 ps at FF (run 14), is above the flow's 8 ps
+  margin, but as for release 1.0 a chip-level timing that reads the block's
+  hold about 10 ps worse leaves none. The closest ports are ``ring_rst_n`` and
+  ``scan_in[2]``, at +14.3 ps (run 14 layout).
