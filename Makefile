@@ -60,12 +60,13 @@ pdcch3-function: eco-tree
 # Lanes run side by side, each writing its own build folders. Release 1.0 and 1.1 have their
 # function checks, the 1.0 flow through global placement with the checks on its netlist and DEF
 # (those three side by side) and the own benches. The derivative has its function checks, its
-# own unit benches, and its flow through global placement with the same checks. The release 1.1
+# own unit benches, its bench runs with the checker of internal states, and its flow through
+# global placement with the same checks. The release 1.1
 # copy, which the derivative reads, is made once before the lanes start.
 CI_LANE_FUNCTION := function
 CI_LANE_FLOW := synth place-global equivalence-placed+early+floorplan-check
 CI_LANE_BENCH := model-test cases-check sim units latency gated-reset liberty-budgets
-CI_LANE_ECO := eco-bench eco-units pdcch3-units
+CI_LANE_ECO := eco-bench eco-units pdcch3-units pdcch3-sim
 CI_LANE_PDCCH3_FUNCTION := pdcch3-function
 CI_LANE_PDCCH3_FLOW := pdcch3-synth pdcch3-place-global pdcch3-equivalence-placed+pdcch3-early+pdcch3-floorplan-check
 
