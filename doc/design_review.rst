@@ -463,6 +463,75 @@ specification.
        or 1,963 each.
      - ``make pdcch3-own-checks`` (scan shift through all nine chains, 15,829
        flops) and the floorplan and scan check on the derivative's final DEF
+   * - D4
+     - The bench took every ``sf_start`` of the derivative on the same phase
+       of the LLR store port's three-cycle turn, so a fault that shows only
+       when ``sf_go`` meets another de-rate-matcher's turn could fail no run.
+     - Medium
+     - The edge that takes ``sf_start`` falls on phase (seed + subframe +
+       case loads + ``dci_ready`` mode) mod 3, counted from the last ``rst_n``
+       release. A subframe started again in the same case and mode keeps its
+       phase, which the sleep-enable comparison needs. Each run prints the
+       phases that it met and fails when one is missing, except ``smallcce``,
+       ``rb6`` and ``ring``, whose sequences hold fewer than three subframes.
+       In the make build the counts must also match the port turn that the
+       bound checker reads at each ``sf_go``.
+     - ``make pdcch3-sim``, nine runs on all three phases (``marginal`` 14
+       starts on each). With ``+turn_phase=0`` the ``worst`` and
+       ``marginal`` runs fail on phases 1 and 2.
+   * - D5
+     - The derivative's phases with engines at different points (D1 order,
+       aborts and resets while the engines decode) and with a full queue
+       reached their states only through port timing, and no run showed that
+       they did. A bound checker found three that did not: with four queue
+       words the held-low subframes of ``backpressure`` (six words at most)
+       never make a result wait, the abort after round a5 met both units
+       between rounds, and the first reset found both units at step 0 of the
+       same pass, not at different steps.
+     - Medium
+     - The make build binds a checker into ``pdcch3_top`` that fails the run
+       when a phase misses the state that it names (table below). Sign-off
+       runs the bench without it, because it also runs the bench on netlists
+       and allows no bind. ``backpressure`` gains a phase that lets seven
+       words of case ``stalls`` subframe 0 leave, so that engine 1's result
+       of round a13 meets the full queue. The abort waits 120 cycles for the
+       fills, and the reset points claim both units busy.
+     - ``make pdcch3-sim`` and ``make pdcch3-sim-fourstate`` (runs
+       ``worst``, ``backpressure``, ``early`` and ``resets``). Each state
+       failed once on a bad input: a stall of 200 cycles, no fill wait,
+       resets after the last word, a claim ended before the symbols and one
+       word too many before the engine 1 stall.
+
+The checker judges each state only in the cycles in which a phase names it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - State
+     - Condition in the design
+     - Phases
+   * - ``queue stall``
+     - Queue at 4 words, and the result at its turn passes and is not taken
+     - ``worst`` held low, ``backpressure`` full queue, ``early`` abort with
+       a full queue
+   * - ``engine 1 waits``
+     - As ``queue stall``, with engine 1 at its turn
+     - ``backpressure`` second result at the full queue
+   * - ``third ahead``
+     - The third engine holds a result while the turn is the pair's
+     - ``worst``, case ``stalls`` subframes 0 and 2 with ``dci_ready`` high
+       and random
+   * - ``abort busy``
+     - ``sf_go`` while engine 0 and the third engine decode or trace back
+     - ``early`` abort with ``dci_ready`` high
+   * - ``abort full``
+     - ``sf_go`` with the queue at 4 words, a grant held and a word presented
+     - ``early`` abort with a full queue
+   * - ``reset busy``
+     - ``rst_n`` falls while engine 0 and the third engine decode or trace
+       back
+     - ``resets``, each of the three ``rst_n`` points
 
 Sign-off's mutation check on the derivative caught 28 of 30 mutants over all
 modules and 18 of 20 in control logic on the first bench. One survivor, the
@@ -472,34 +541,103 @@ every strong signal. The ``erasures`` case holds six weak-signal subframes
 whose grants on the third engine fail when a single soft value is erased, and
 the ``marginal`` run now fails on that mutant. The check then caught 28 of 30
 and 19 of 20. The other survivors change no port under any legal input
-sequence:
+sequence. Each reason has a proof kept in the project (Proofs of the
+derivative's surviving mutants, section Proofs), which builds its mutant from
+the RTL by a one-line scripted edit. ``make pdcch3-proofs`` runs them and
+fails on any other verdict, on an undecided proof and on a time-out. The
+verdicts below are those of ``make pdcch3-proofs`` on the RTL of commit
+1842006.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 25 50 25
 
    * - Mutant
      - Why no port sequence shows it
+     - Proof and verdict
    * - ``best_state``, ``!w12`` stuck at 1
      - As for release 1.x: the term decides only when the modulo compare is
        inconsistent, which needs a spread above 511, and the metrics of one
-       step lie within 432. A SAT check of the four-way search found no
-       difference at spreads of 432 and 511 and a counterexample at 512.
+       step lie within 432. The proof covers the search function, so it holds
+       in every stage and engine. The bound of 432 is the one derived in
+       ``best_state.sv`` and is not proved.
+     - ``proof-best-state`` finds no difference by SAT at spreads of 432
+       and 511, and a counterexample at 512
    * - ``serial_remainder`` clock gate enable held high in the combiner's
        cell-ID divider
      - The divider keeps stepping after ``done``, but its only reader, the
        PCFICH capture, loads once in the ``done`` cycle, when both hold the
-       same remainder, and every ``sf_go`` reloads the divider. A k-induction
-       proof of the divider, its gate and the capture with ``scan_en`` low
-       holds, and fails with ``scan_en`` free, which only test mode allows.
+       same remainder, and every ``sf_go`` reloads the divider. Only test mode
+       opens the capture's gate with ``scan_en``.
+     - ``proof-serial-remainder`` holds by k-induction (depth 8) with
+       ``scan_en`` low, and BMC finds a difference at step 3 with ``scan_en``
+       free
    * - ``hash_y_complement`` loaded in every add cycle
      - As for release 1.x: a written complement is never 0, and in the first
        add of a round any nonzero complement gives the same product. The
-       mutant fails from an all-zero power-up and passes from any other.
+       complement has no reset, so the first hash after a power-up with the
+       complement at 0 is wrong, and every other hash is right.
+     - In ``proof-hash-complement`` the cycle model gives Y for all 65,536
+       RNTIs in subframes 0 to 9 from complements 1, 2, 65536, 65537 and
+       131071, and is wrong for 65,535 RNTIs from 0
 
-The SAT, k-induction and cycle-model runs behind these reasons were made
-outside the project and are not kept in it. A second draw (``--seed 2``)
-caught 28 of 30 and 18 of 20. Its survivors (engine 0's ``step_pass`` stuck at
-1, the reset term dropped from two registers that ``sf_go`` also clears, and
-the descrambler's forwarding flag held after a write) look equivalent at the
-ports, but were not analysed in full.
+The hash mutant is therefore a real difference from one power-up state, which
+sign-off's mutant runs never start from, because they set every register to
+ones. The cycle model is written from the RTL and is not proved equal to it.
+
+A second draw (``--seed 2``, the earlier run ``mut-function-seed2`` on the same
+RTL) caught 28 of 30 and 18 of 20. Its four survivors are listed here in full.
+It was not repeated for this review, because the bench was being changed at the
+time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Mutant
+     - Analysis
+     - Proof and verdict
+   * - Engine 1's ``read_pass`` without its ``rst_n`` term
+       (``viterbi_engine``)
+     - ``read_pass`` is read only while ``soft_read`` is high, and the start
+       that raises ``soft_read`` clears it. ``sf_go`` still clears it too.
+     - ``proof-read-pass`` finds the whole engine equal to its mutant from an
+       all-zero start with every input free (no register is left after
+       signal correspondence)
+   * - ``write_valid`` of ``crs_estimator`` without its ``rst_n`` term
+     - The mutant copies ``pilot_valid`` during reset. The top's reset
+       synchronizer holds the estimator in reset for at least two edges, so
+       ``pilot_valid`` is 0 before the reset ends. The pilot table's address
+       and write data may differ while the table is idle, and the write
+       counter is cleared before it is used again.
+     - ``proof-crs-write-valid`` finds the two equal behind ``reset_sync``
+       with ``test_mode`` low. With the reset pin wired directly it fails, so
+       the proof depends on the synchronizer.
+   * - Engine 0's ``step_pass`` stuck at 1
+     - Engine 0 drives the pair's survivor port, so the mutant also writes
+       the first pass's decisions and starts a traceback after it. The
+       second pass rewrites every address, one per cycle without a gap,
+       because the soft values follow ``soft_read`` four cycles late, so that
+       traceback issues no read, and the final step restarts it.
+     - No proof. The argument needs the survivor RAM and the de-rate-matcher
+       in the miter, which was not tried.
+   * - ``forward_valid`` of ``reg_deinterleaver`` set in every cycle
+       outside reset
+     - The flag is set from the cycle after ``sf_go`` instead of from the
+       first REG write. When the first REG write of a subframe hits the word
+       of the last REG write before, the merge takes the last written data
+       instead of the word read. Whether a stale nibble survives to a decode
+       depends on the LLR store's content.
+     - No proof and no test. Open.
+
+The two mutants without a proof stay survivors of the second draw, and the
+``forward_valid`` mutant is a weakness of the bench until a case or a proof
+settles it.
+
+The ``erasures`` case comes from a search that is kept as
+``model/erasure_search.py``. It draws 600 weak subframes, erases each soft
+buffer cell of every pass of the third engine in turn, and picks the two
+subframes in which cell 120 turns a pass with the most cells, then four more by
+the number of new cells (168 of 240 cells). Run with ``--check``, it repeated
+the committed pick exactly, and the cells that it found in all 599 usable draws
+were those of the earlier search.

@@ -1039,9 +1039,13 @@ derivative's views, not release 1.x's. The rules for chain 8, ``rst_n``,
 Spare cells
 ~~~~~~~~~~~
 
-The layout holds spare gates for metal-only fixes, in small clusters spread
-over the rows of both arms. Their inputs are tied low by ``TIELO`` cells placed
-with them. There are no spare flops. The kinds are these.
+The layout holds 850 spare gates for metal-only fixes, in 85 clusters of ten
+on a grid of 18.36 um over the rows of both arms (25 clusters in the short arm,
+60 in the tall arm, 20 of them in the third unit's rows). Each cluster's inputs
+are tied low by its own ``TIELOx1``, and its outputs are open. Spares and tie
+nets are ``dont_touch``. None stands in the notch, a macro's halo or a channel
+between macros. There are no spare flops, because the specification asks for
+full scan. The kinds, one of each in every cluster, all LVT:
 
 * ``INVx2``, ``INVx4``
 * ``BUFx2``, ``BUFx4``

@@ -203,6 +203,13 @@ four reset synchronizer flops outside the chains accounts for every flop.
 Everything else (scan swap, stitching by location after global placement, no
 chain ending on a synchronizer's first stage) is as in release 1.x.
 
+The testbench takes ``sf_start`` on each phase of the LLR store port's turn,
+chosen per subframe from the run's seed, and a run with three or more
+subframes in its sequence fails when it misses a phase. In the derivative's
+make build a checker bound into the top fails a run whose phase does not reach
+the internal state that it sets up through the ports, such as a full queue
+with a passing result waiting in its engine.
+
 
 Floorplan
 ---------
