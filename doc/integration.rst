@@ -672,9 +672,13 @@ Viterbi engine with its own de-rate-matcher and survivor SRAM to release 1.1
 be mistaken for release 1.x's. Ports, clocks, modes, resets, the ring protocol
 and the bring-up sequence are those of release 1.1, and the sections above hold
 for the derivative wherever this one is silent. Figures that depend on the
-layout are read from the files of run 14, the derivative's first full pass, and
-are marked "run 14 layout". Figures from run 14's sign-off and own checks are
-marked "run 14".
+layout are read from the files of run 15, the derivative's layout with spare
+cells, and are marked "run 15 layout". Figures from run 15's sign-off are
+marked "run 15". That sign-off left out the function checks, so the bench
+figures and the scan check come from run 14, the first full pass on the same
+RTL, and are marked "run 14". So do the power on the workload, the IR drop and
+the DRC sample, which run 15's sign-off had not reported when these notes were
+updated.
 
 Hand-off set
 ~~~~~~~~~~~~
@@ -683,8 +687,8 @@ Hand-off set
 into ``build/pdcch3/handoff/``. It has the files of release 1.0's set with
 ``pdcch3_top`` in place of ``pdcch_top``, and one more, the spare cell list.
 The timing reports are written by release 1.0's hand-off script, run on the
-derivative's database with the derivative's settings. On run 14 layout the five
-timing sessions took about 1.5 minutes on two threads.
+derivative's database with the derivative's settings. On run 15 layout the five
+timing sessions took about a minute on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -720,13 +724,15 @@ timing sessions took about 1.5 minutes on two threads.
    * - ``MANIFEST.sha256``
      - Checksums of the files above
 
-The target stops when the flow has written no spare cell list, and run 14
-layout has none. The views are built by ``make pdcch3-final`` under
-``build/pdcch3/flow/views``, and none has yet been read by a chip-level flow.
+The views are built by ``make pdcch3-final`` under ``build/pdcch3/flow/views``.
+The abstract, both timing views, the netlist and the spare cell list are also
+committed under ``pdcch3/views/``, the list as ``spare_cells.csv``. Sign-off
+holds each of them equal to the one just rebuilt, and the first line of each
+names the script that wrote it. None has yet been read by a chip-level flow.
 
-The reports time the flow's own extraction. On run 14 layout they read the
-setup slack of ``clk`` at SS as +59.6 ps and the hold slack at FF as +10.0 ps,
-where sign-off gives +64.1 ps and +9.4 ps (run 14).
+The reports time the flow's own extraction. On run 15 layout they read the
+setup slack of ``clk`` at SS as +67.1 ps and the hold slack at FF as +10.0 ps,
+where sign-off gives +74.3 ps and +8.6 ps (run 15).
 
 Outline
 ~~~~~~~
@@ -759,7 +765,7 @@ Pins
 
 Signal pins keep the edges of release 1.x: M4 on the west and east edges, M5
 on the south and north. Positions are pin centres along the edge from the block
-origin (run 14 layout, from the final DEF). The floorplan stage places the pins
+origin (run 15 layout, from the final DEF). The floorplan stage places the pins
 of each group anywhere in the group's region, so the chip must take them from
 the abstract of the block it places.
 
@@ -820,7 +826,7 @@ banks along the north edge of the tall arm and three macros in the south row.
 The tenth, ``u_survivor_third``, is a ``fakeram_256x64`` (16.72 x 42 um) in the
 south row, back to back with ``u_survivor``. Both kinds have their pins on one
 long edge on M4. R0 leaves them on the west edge and MY mirrors them to the
-east. Origins are lower-left corners in the block (run 14 layout).
+east. Origins are lower-left corners in the block (run 15 layout).
 
 .. list-table::
    :header-rows: 1
@@ -893,12 +899,12 @@ The grid is that of release 1.x on the larger outline, with one supply pair,
    * - M8
      - 9 ``VDD`` and 9 ``VSS`` straps, 1.6 um wide, 21.6 um apart for each
        net. The first ``VSS`` strap is centred at y = 5.94 um and the first
-       ``VDD`` strap at y = 16.74 um (run 14 layout).
+       ``VDD`` strap at y = 16.74 um (run 15 layout).
    * - M9
      - 13 ``VDD`` and 14 ``VSS`` straps, 1.6 um wide, 21.6 um apart for each
        net and 10.8 um between neighbours. The first ``VSS`` strap is centred
        at x = 5.94 um and the first ``VDD`` strap at x = 16.74 um. Those over
-       the short arm end at y = 96.2 um, below the notch (run 14 layout).
+       the short arm end at y = 96.2 um, below the notch (run 15 layout).
 
 The M8 and M9 straps are the supply pins of the abstract and carry no signal.
 The chip's M9 straps must land on the block's, on the same pitch and offset.
@@ -939,9 +945,9 @@ Port budgets
 
 The budgets are those of release 1.1 (the derivative's sign-off limits). The
 Liberty figure, margin and hold slack are defined as in section Ports above.
-Liberty and margins are from ``make pdcch3-liberty-budgets`` in run 14's own
-checks, and the hold slack at FF from the hand-off port reports of run 14
-layout.
+Liberty and margins are from the check of ``make pdcch3-liberty-budgets`` on
+the views of run 15 layout, and the hold slack at FF from the hand-off port
+reports of run 15 layout.
 
 .. list-table::
    :header-rows: 1
@@ -957,84 +963,87 @@ layout.
      - Hold FF at
    * - ``fft_*``, setup
      - 405
-     - -79.4
-     - -63.6
-     - 324.5
-     - 441.5
-     - 18.0
-     - ``fft_data[50]``
+     - -26.6
+     - -39.7
+     - 302.9
+     - 429.7
+     - 27.2
+     - ``fft_word[0]``
    * - ``sf_*``, setup
      - 460
-     - -102.5
-     - -75.1
-     - 292.6
-     - 398.0
-     - 19.0
-     - ``sf_start``
+     - -77.2
+     - -58.7
+     - 298.6
+     - 393.7
+     - 11.7
+     - ``sf_number[0]``
    * - ``dci_ready``, setup
      - 510
-     - 110.3
-     - 45.4
-     - 29.8
-     - 227.5
-     - 34.1
+     - 88.1
+     - 34.2
+     - 83.3
+     - 250.8
+     - 29.7
      - ``dci_ready``
    * - ``dci_valid``, ``dci_data``, clock-to-output
      - 510
-     - 460.5
-     - 269.4
-     - 294.4
-     - 381.1
-     - 25.0
+     - 432.1
+     - 252.2
+     - 297.9
+     - 384.2
+     - 18.9
      - ``dci_data[29]``
    * - ``sleep_req``, clock-to-output
      - 460
-     - 454.6
-     - 265.7
-     - 350.4
-     - 434.8
-     - 34.3
+     - 431.4
+     - 252.5
+     - 348.6
+     - 433.8
+     - 32.1
      - ``sleep_req``
    * - ``ring_in_*``, ``ring_rst_n``, setup
      - 3,200
-     - 507.7
-     - 269.1
-     - 4,152.3
-     - 4,431.4
-     - 14.3
+     - 501.1
+     - 265.4
+     - 4,158.2
+     - 4,434.9
+     - 13.5
      - ``ring_rst_n``
    * - ``ring_out_*``, clock-to-output
      - 3,200
-     - 263.4
-     - 147.7
-     - 4,593.0
-     - 4,677.0
-     - 57.0
+     - 256.5
+     - 144.3
+     - 4,600.3
+     - 4,680.8
+     - 55.1
      - ``ring_out_data[1]``
    * - ``scan_in[7:0]``, setup
      - 406.9
-     - -108.7
-     - -77.4
-     - 351.8
-     - 453.4
-     - 14.3
-     - ``scan_in[2]``
+     - -76.4
+     - -58.5
+     - 350.8
+     - 446.6
+     - 13.6
+     - ``scan_in[7]``
    * - ``scan_out[7:0]``, clock-to-output
      - 406.9
-     - 475.5
-     - 278.0
-     - 382.5
-     - 475.6
-     - 24.8
+     - 451.8
+     - 264.9
+     - 381.3
+     - 474.6
+     - 22.5
      - ``scan_out[4]``
 
-``dci_ready`` keeps the least margin, 29.8 ps at SS against 82.6 ps in release
-1.0 (run 07 layout). Its setup in the SS view grew from 82.9 to 110.3 ps, and
+``dci_ready`` keeps the least margin, 83.3 ps at SS against 82.6 ps in release
+1.0 (run 07 layout). Its setup in the SS view is 88.1 ps against 82.9 ps, and
 its worst path in the block runs to the queue count of the verdict
-(``u_verdict.queue_count[2]``, hand-off reports of run 14 layout). A consumer
+(``u_verdict.queue_count[2]``, hand-off reports of run 15 layout). The margin
+moves with the layout. On run 14 layout it was 29.8 ps, with a setup of
+110.3 ps and an insertion of 337.2 ps at SS, against 305.9 ps now. A consumer
 that derives ``dci_ready`` from ``dci_valid`` must time that path against the
-derivative's views, not release 1.x's. The rules for chain 8, ``rst_n``,
-``scan_en``, ``test_mode``, drive and load are those of section Ports.
+views of the block it places, not release 1.x's. The rules for chain 8,
+``rst_n``, ``scan_en``, ``test_mode``, drive and load are those of section
+Ports.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1073,7 +1082,7 @@ release 1.0's list.
    * - Chain
      - Clock
      - Ports
-     - Flops (run 14 layout)
+     - Flops (run 15 layout)
    * - 0, 2, 4, 6
      - ``clk``
      - ``scan_in[n]``, ``scan_out[n]``
@@ -1087,9 +1096,10 @@ release 1.0's list.
      - ``scan_in[8]``, ``scan_out[8]``
      - 129
 
-The chains hold 15,829 flops in all, and all nine shifted correctly in the
-project's own scan check (run 14). Every chain passes data uninverted from
-``scan_in`` to ``scan_out``.
+The chains hold 15,829 flops in all, as on run 14 layout. The project's own
+scan check shifted all nine correctly on run 14's netlist, and every chain
+passed data uninverted from ``scan_in`` to ``scan_out`` (run 14). The check has
+not been repeated on the netlist of run 15 layout.
 
 Differences from release 1.x
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1129,16 +1139,16 @@ Differences from release 1.x
      - 10
    * - Placed cells
      - 66,683 (run 10)
-     - 85,645 (run 14)
+     - 87,036, 935 of them spare and tie cells (run 15)
    * - Power on the workload, TT
      - 32.6 mW (run 10)
      - 36.5 mW, 27.0 mW of it in the SRAMs (run 14)
    * - Leakage at TT
      - 1.25 mW (run 07 layout)
-     - 1.39 mW, 1.29 mW of it in the SRAMs (run 14 layout)
+     - 1.40 mW, 1.29 mW of it in the SRAMs (run 15 layout)
    * - Worst hold slack, FF
      - +9.5 ps (run 10)
-     - +9.4 ps (run 14)
+     - +8.6 ps (run 15)
 
 Caveats
 ~~~~~~~
@@ -1150,7 +1160,9 @@ Caveats
   ``V1.S.4``) are drawn inside the kit's ``DFFASRHQNx1`` cell of the reset
   synchronizers. Release 1.0 has the same four cells, but none of its sampled
   windows covered them.
-* The worst hold slack, +9.4 ps at FF (run 14), is above the flow's 8 ps
-  margin, but as for release 1.0 a chip-level timing that reads the block's
-  hold about 10 ps worse leaves none. The closest ports are ``ring_rst_n`` and
-  ``scan_in[2]``, at +14.3 ps (run 14 layout).
+* The worst hold slack, +8.6 ps at FF (run 15), is only just above the flow's
+  8 ps margin, and as for release 1.0 a chip-level timing that reads the
+  block's hold about 10 ps worse leaves none. Its path starts at the port
+  ``sf_number[0]``. In the hand-off port reports the closest ports are
+  ``sf_number[0]`` at +11.7 ps, ``ring_rst_n`` at +13.5 ps and ``scan_in[7]``
+  at +13.6 ps (run 15 layout).
