@@ -616,23 +616,35 @@ time.
    * - Engine 0's ``step_pass`` stuck at 1
      - Engine 0 drives the pair's survivor port, so the mutant also writes
        the first pass's decisions and starts a traceback after it. The
-       second pass rewrites every address, one per cycle without a gap,
-       because the soft values follow ``soft_read`` four cycles late, so that
-       traceback issues no read, and the final step restarts it.
-     - No proof. The argument needs the survivor RAM and the de-rate-matcher
-       in the miter, which was not tried.
+       dematcher's valid stages cannot stall, so the second pass writes in
+       the K cycles that follow. Writes take the port ahead of the
+       traceback, which therefore issues no read, and the final step
+       restarts it. The traceback reads only addresses that the second pass
+       wrote, in both halves of the word.
+     - No proof. A miter of the pair with its dematchers and a tracked word
+       of the survivor store (``proof-step-pass``, outside the proof list)
+       ends undecided, because signal correspondence times out and leaves
+       8,311 of 10,917 registers even in its faster form. A mutant that never ends a decode
+       gives a counterexample in the same miter.
    * - ``forward_valid`` of ``reg_deinterleaver`` set in every cycle
        outside reset
      - The flag is set from the cycle after ``sf_go`` instead of from the
-       first REG write. When the first REG write of a subframe hits the word
-       of the last REG write before, the merge takes the last written data
-       instead of the word read. Whether a stale nibble survives to a decode
-       depends on the LLR store's content.
-     - No proof and no test. Open.
+       first REG write, and a descrambler write no longer clears it. Only the
+       first REG write of a subframe can differ. When it hits the word of the
+       last REG write before, its other three slots come from the last word
+       of the descrambling pass before. Each of them is either rewritten by
+       its own REG write later in the subframe or lies at or above M_quad in
+       the last word, which the descrambling pass writes as 0. The store is
+       then the same at ``fe_done``, when the decoder takes it.
+     - No proof and no test. The argument needs every quadruplet below
+       M_quad to be written in each subframe, which only a miter of the whole
+       REG path with the LLR store can show. That was not tried.
 
-The two mutants without a proof stay survivors of the second draw, and the
-``forward_valid`` mutant is a weakness of the bench until a case or a proof
-settles it.
+Both mutants stay survivors of the second draw and are open weaknesses of the
+sign-off. We expect neither to reach a port, so a bench case cannot settle
+them, and each needs a proof. The
+reasoning and the runs are in the proofs' notes (Proofs of the derivative's
+surviving mutants, section Survivors without a proof).
 
 The ``erasures`` case comes from a search that is kept as
 ``model/erasure_search.py``. It draws 600 weak subframes, erases each soft

@@ -127,3 +127,27 @@ proof-crs-write-valid: | $(PDCCH3_NEEDS_TREE)
 	$(PROOF_VERDICT) "crs_estimator write_valid, rst_n term dropped" proved $(CRS_WRITE_VALID_DIR)/proof.log \
 	    | tee $(CRS_WRITE_VALID_DIR)/verdict.txt; \
 	! grep -q '^FAIL' $(CRS_WRITE_VALID_DIR)/verdict.txt
+
+# Engine 0 step_pass stuck at 1, kept outside PROOF_TARGETS because it ends undecided
+# Four expressions read the register, so no one-line edit makes this mutant. The net of the
+# second copy is tied after elaboration instead, as sign-off's mutation does, and select checks
+# that it had a driver before and has none after.
+STEP_PASS_VALUE ?= 1'1
+STEP_PASS_DIR := $(PROOFS_BUILD)/proof-step-pass
+STEP_PASS_FILES := viterbi_engine.sv best_state.sv acs_unit.sv clock_gate.sv rate_dematcher.sv
+STEP_PASS_NET := w:g_copy?1?.g_engine?0?.u_engine.step_pass %ci1
+
+.PHONY: proof-step-pass
+
+proof-step-pass: | $(PDCCH3_NEEDS_TREE)
+	rm -rf $(STEP_PASS_DIR)
+	mkdir -p $(STEP_PASS_DIR)
+	cp $(addprefix $(PROOF_RTL)/,$(STEP_PASS_FILES)) proofs/common/icg_model.sv proofs/step_pass/pair_miter.sv \
+	    $(STEP_PASS_DIR)/
+	cd $(STEP_PASS_DIR) && PROOF_TIMEOUT=$(PROOF_TIMEOUT) $(CURDIR)/$(PROOF_SEQ_EQUIV) . pair_miter clk \
+	    "read_slang --top pair_miter -G SCAN_FREE=0 $(STEP_PASS_FILES) icg_model.sv pair_miter.sv; proc; \
+	     select -assert-count 2 $(STEP_PASS_NET); connect -set \\g_copy[1].g_engine[0].u_engine.step_pass $(STEP_PASS_VALUE); \
+	     opt_clean; select -assert-count 1 $(STEP_PASS_NET); simplemap t:\$$bwmux" | tee equivalence.log
+	$(PROOF_VERDICT) "viterbi_engine step_pass of engine 0 stuck at 1" proved $(STEP_PASS_DIR)/proof.log \
+	    | tee $(STEP_PASS_DIR)/verdict.txt; \
+	! grep -q '^FAIL' $(STEP_PASS_DIR)/verdict.txt
