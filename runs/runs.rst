@@ -146,3 +146,12 @@ to the three-engine derivative ``pdcch3``.
      - 0
      - 56,687.0 um2 die, 85,645 placed cells
      - SIGNOFF PASS, 28 checks (no die-area goal yet); own checks 8 of 8; 36.5 mW
+   * - 15
+     - derivative with 850 spare gates: layout in the working build, sign-off without the function checks (``--record``)
+     - +74.3 ps (``func``), +817.6 ps (``shift``)
+     - 0
+     - +8.6 ps (FF), +25.4 ps (SS)
+     - 8 edges at global route, 35 after its repair, 6 after the final full route (each by one track, none short of tracks); detailed route clean
+     - 0
+     - 56,687.0 um2 die (goal passed), 87,036 placed cells
+     - every layout, timing and equivalence check passed; same final DEF on 4 and 8 threads; figures recorded

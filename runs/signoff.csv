@@ -16,19 +16,19 @@ pdcch,timed_endpoints,52115
 pdcch,wire_length_um,464314
 pdcch3,bench_double_pass_rounds,2
 pdcch3,bench_verdict_cycles,5267
-pdcch3,cell_area_um2,13499.3
+pdcch3,cell_area_um2,13634.7
 pdcch3,core_area_um2,56163.3
 pdcch3,die_area_um2,56687
 pdcch3,excepted_endpoints,218
 pdcch3,exceptions,10
-pdcch3,hold_slack_ns,0.009448
+pdcch3,hold_slack_ns,0.008642
 pdcch3,max_delays_ns,1.01725
 pdcch3,period_ns,1.01725
-pdcch3,power_mw,36.5167
-pdcch3,setup_slack_ns,0.064057
+pdcch3,power_mw,36.7003
+pdcch3,setup_slack_ns,0.074331
 pdcch3,synth_cells,74622
 pdcch3,timed_endpoints,66281
-pdcch3,wire_length_um,579883
+pdcch3,wire_length_um,580524
 pdcch_eco,bench_double_pass_rounds,3
 pdcch_eco,bench_verdict_cycles,6272
 pdcch_eco,cell_area_um2,10502.2
