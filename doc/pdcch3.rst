@@ -304,12 +304,12 @@ Regions
        logic that drives only ``dci_*`` and ``sleep_req``, in an exclusive
        fence
      - 40%
-     - 31.8%
+     - 32.2%
    * - Third unit
      - ``u_engine_third``, ``u_dematcher_third`` and the third survivor's read
        register
      - 50%
-     - 47.7%
+     - 48.4%
 
 The short arm keeps release 1.x's bound of 40%. A third ACS array there would
 raise it to about 50%, which is why the third engine sits in the tall arm. The
@@ -318,8 +318,8 @@ treats every region kind as a fence and puts repair buffers in no group, so
 the fence is removed after global placement, and the floorplan check then
 bounds the unit's local density and requires every one of its registers inside
 its rows. Its bound of 50% is the project's own, chosen for routability of a
-full ACS array. The densities above are those of the final layout of the first
-full pass (run 14).
+full ACS array. The densities above are those of the final layout with spare
+cells (run 15), against 31.8% and 47.7% in the first full pass (run 14).
 
 Spare cells
 ~~~~~~~~~~~
