@@ -621,11 +621,11 @@ time.
        traceback, which therefore issues no read, and the final step
        restarts it. The traceback reads only addresses that the second pass
        wrote, in both halves of the word.
-     - No proof. A miter of the pair with its dematchers and a tracked word
-       of the survivor store (``proof-step-pass``, outside the proof list)
-       ends undecided, because signal correspondence times out and leaves
-       8,311 of 10,917 registers even in its faster form. A mutant that never ends a decode
-       gives a counterexample in the same miter.
+     - ``proof-step-pass`` proves a miter of the pair with its dematchers
+       and a tracked word of the survivor store by k-induction, with
+       invariants that tie the two copies together and the decision
+       datapath cut to values shared by both. Its covers show both copies
+       ending a decode. A mutant that never ends a decode fails it.
    * - ``forward_valid`` of ``reg_deinterleaver`` set in every cycle
        outside reset
      - The flag is set from the cycle after ``sf_go`` instead of from the
@@ -636,15 +636,19 @@ time.
        its own REG write later in the subframe or lies at or above M_quad in
        the last word, which the descrambling pass writes as 0. The store is
        then the same at ``fe_done``, when the decoder takes it.
-     - No proof and no test. The argument needs every quadruplet below
-       M_quad to be written in each subframe, which only a miter of the whole
-       REG path with the LLR store can show. That was not tried.
+     - No proof and no test. ``proof-forward-valid`` (outside the proof
+       list) shows by simulation that every quadruplet below M_quad is
+       written in all 49,152 configurations. Its miter of the deinterleaver,
+       the descrambler and a kept store word, which assumes that coverage,
+       ends undecided.
 
-Both mutants stay survivors of the second draw and are open weaknesses of the
-sign-off. We expect neither to reach a port, so a bench case cannot settle
-them, and each needs a proof. The
-reasoning and the runs are in the proofs' notes (Proofs of the derivative's
-surviving mutants, section Survivors without a proof).
+The ``step_pass`` mutant is settled by its proof, which ``make
+pdcch3-proofs`` runs with the others. The ``forward_valid`` mutant stays a
+survivor of the second draw and an open weakness of the sign-off. We expect it
+not to reach a port, so a bench case cannot settle it, and it needs a proof.
+The reasoning and the runs are in the proofs' notes (Proofs of the
+derivative's surviving mutants, sections Proofs and Survivors without a
+proof).
 
 The ``erasures`` case comes from a search that is kept as
 ``model/erasure_search.py``. It draws 600 weak subframes, erases each soft

@@ -10,7 +10,8 @@ PROOF_MUTATE := proofs/common/mutate.sh
 PROOF_VERDICT := proofs/common/verdict.sh
 PROOF_SEQ_EQUIV := proofs/common/seq_equiv.sh
 
-PROOF_TARGETS := proof-best-state proof-serial-remainder proof-hash-complement proof-read-pass proof-crs-write-valid
+PROOF_TARGETS := proof-best-state proof-serial-remainder proof-hash-complement proof-read-pass proof-crs-write-valid \
+    proof-step-pass
 
 .PHONY: pdcch3-proofs $(PROOF_TARGETS)
 
@@ -128,26 +129,59 @@ proof-crs-write-valid: | $(PDCCH3_NEEDS_TREE)
 	    | tee $(CRS_WRITE_VALID_DIR)/verdict.txt; \
 	! grep -q '^FAIL' $(CRS_WRITE_VALID_DIR)/verdict.txt
 
-# Engine 0 step_pass stuck at 1, kept outside PROOF_TARGETS because it ends undecided
+# Engine 0 step_pass stuck at 1
 # Four expressions read the register, so no one-line edit makes this mutant. The net of the
 # second copy is tied after elaboration instead, as sign-off's mutation does, and select checks
-# that it had a driver before and has none after.
-STEP_PASS_VALUE ?= 1'1
+# that it had a driver before and has none after. STEP_PASS_BIT holds no quote, because the
+# formal tool parses MAKEFLAGS. The reach task must find both copies ending a
+# decode and the design reading the tracked word, so that the proof is not vacuous.
+STEP_PASS_BIT ?= 1
 STEP_PASS_DIR := $(PROOFS_BUILD)/proof-step-pass
 STEP_PASS_FILES := viterbi_engine.sv best_state.sv acs_unit.sv clock_gate.sv rate_dematcher.sv
-STEP_PASS_NET := w:g_copy?1?.g_engine?0?.u_engine.step_pass %ci1
-
-.PHONY: proof-step-pass
 
 proof-step-pass: | $(PDCCH3_NEEDS_TREE)
 	rm -rf $(STEP_PASS_DIR)
 	mkdir -p $(STEP_PASS_DIR)
 	cp $(addprefix $(PROOF_RTL)/,$(STEP_PASS_FILES)) proofs/common/icg_model.sv proofs/step_pass/pair_miter.sv \
-	    $(STEP_PASS_DIR)/
-	cd $(STEP_PASS_DIR) && PROOF_TIMEOUT=$(PROOF_TIMEOUT) $(CURDIR)/$(PROOF_SEQ_EQUIV) . pair_miter clk \
-	    "read_slang --top pair_miter -G SCAN_FREE=0 $(STEP_PASS_FILES) icg_model.sv pair_miter.sv; proc; \
-	     select -assert-count 2 $(STEP_PASS_NET); connect -set \\g_copy[1].g_engine[0].u_engine.step_pass $(STEP_PASS_VALUE); \
-	     opt_clean; select -assert-count 1 $(STEP_PASS_NET); simplemap t:\$$bwmux" | tee equivalence.log
-	$(PROOF_VERDICT) "viterbi_engine step_pass of engine 0 stuck at 1" proved $(STEP_PASS_DIR)/proof.log \
-	    | tee $(STEP_PASS_DIR)/verdict.txt; \
+	    proofs/step_pass/pair_invariants.sv $(STEP_PASS_DIR)/
+	sed -e "s/STEP_PASS_VALUE/1'$(STEP_PASS_BIT)/" proofs/step_pass/pair_invariants.sby > $(STEP_PASS_DIR)/pair_invariants.sby
+	cd $(STEP_PASS_DIR) && { timeout $(PROOF_TIMEOUT) $(SBY) -f pair_invariants.sby prove > prove.log 2>&1; \
+	    timeout $(PROOF_TIMEOUT) $(SBY) -f pair_invariants.sby reach > reach.log 2>&1; true; }
+	{ $(PROOF_VERDICT) "viterbi_engine step_pass of engine 0 stuck at 1" proved $(STEP_PASS_DIR)/prove.log; \
+	  if grep -q 'DONE (PASS, rc=0)' $(STEP_PASS_DIR)/reach.log \
+	      && [ $$(grep -c 'summary: *reached cover statement' $(STEP_PASS_DIR)/reach.log) -eq 2 ]; then \
+	    echo "PASS viterbi_engine step_pass, reach: both covers reached ($(STEP_PASS_DIR)/reach.log)"; \
+	  else \
+	    echo "FAIL viterbi_engine step_pass, reach: a cover was not reached ($(STEP_PASS_DIR)/reach.log)"; \
+	  fi; \
+	} | tee $(STEP_PASS_DIR)/verdict.txt; \
 	! grep -q '^FAIL' $(STEP_PASS_DIR)/verdict.txt
+
+# Descrambler forward_valid set in every cycle (second draw): not proved
+# The first part, the coverage that the argument needs, runs every configuration in the
+# simulator and must pass. The second part, the miter of the REG path, has not ended with pdr,
+# so the target fails and stays out of PROOF_TARGETS.
+FORWARD_VALID_MUTATION ?= /forward_valid <= 1'b0;/,/forward_valid <= 1'b1;/s/end else if (rmw_write) begin/end else if (1'b1) begin/
+FORWARD_VALID_DIR := $(PROOFS_BUILD)/proof-forward-valid
+FORWARD_VALID_FILES := reg_deinterleaver.sv llr_descrambler.sv serial_remainder.sv clock_gate.sv
+FORWARD_VALID_COVERAGE := $(addprefix $(PROOF_RTL)/,sfbc_combiner.sv reg_deinterleaver.sv serial_remainder.sv clock_gate.sv) \
+    proofs/common/icg_model.sv proofs/forward_valid/coverage_tb.sv
+
+.PHONY: proof-forward-valid
+
+proof-forward-valid: | $(PDCCH3_NEEDS_TREE)
+	rm -rf $(FORWARD_VALID_DIR)
+	mkdir -p $(FORWARD_VALID_DIR)
+	$(if $(value SIM_BENCH),,@echo "the tool layer defines no SIM_BENCH command"; exit 1)
+	printf '%s\n' $(FORWARD_VALID_COVERAGE) > $(FORWARD_VALID_DIR)/coverage.f
+	$(call SIM_BENCH,$(FORWARD_VALID_DIR)/coverage.f,coverage_tb) > $(FORWARD_VALID_DIR)/coverage.log 2>&1; \
+	grep -q '^PASS coverage' $(FORWARD_VALID_DIR)/coverage.log \
+	    || { echo "FAIL forward_valid coverage ($(FORWARD_VALID_DIR)/coverage.log)"; exit 1; }
+	cp $(addprefix $(PROOF_RTL)/,$(FORWARD_VALID_FILES)) proofs/common/icg_model.sv proofs/forward_valid/path_miter.sv \
+	    proofs/forward_valid/path.sby $(FORWARD_VALID_DIR)/
+	$(PROOF_MUTATE) $(PROOF_RTL)/reg_deinterleaver.sv reg_deinterleaver reg_deinterleaver_mutant \
+	    "$(FORWARD_VALID_MUTATION)" $(FORWARD_VALID_DIR)/reg_deinterleaver_mutant.sv
+	cd $(FORWARD_VALID_DIR) && timeout $(PROOF_TIMEOUT) $(SBY) -f path.sby pdr > proof.log 2>&1 || true
+	$(PROOF_VERDICT) "descrambler forward_valid set in every cycle" proved $(FORWARD_VALID_DIR)/proof.log \
+	    | tee $(FORWARD_VALID_DIR)/verdict.txt; \
+	! grep -q '^FAIL' $(FORWARD_VALID_DIR)/verdict.txt
