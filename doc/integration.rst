@@ -676,9 +676,7 @@ layout are read from the files of run 15, the derivative's layout with spare
 cells, and are marked "run 15 layout". Figures from run 15's sign-off are
 marked "run 15". That sign-off left out the function checks, so the bench
 figures and the scan check come from run 14, the first full pass on the same
-RTL, and are marked "run 14". So do the power on the workload, the IR drop and
-the DRC sample, which run 15's sign-off had not reported when these notes were
-updated.
+RTL, and are marked "run 14".
 
 Hand-off set
 ~~~~~~~~~~~~
@@ -908,9 +906,10 @@ The grid is that of release 1.x on the larger outline, with one supply pair,
 
 The M8 and M9 straps are the supply pins of the abstract and carry no signal.
 The chip's M9 straps must land on the block's, on the same pitch and offset.
-The static IR drop below the M9 straps is 1.08% on ``VDD`` and 1.20% on
-``VSS`` with 2.5 mW in each of the ten SRAMs (run 14), against the limit of
-3%.
+The static IR drop below the M9 straps is 1.59% on ``VDD`` and 1.02% on
+``VSS`` with 2.5 mW in each of the ten SRAMs (run 15), against the limit of
+3%. The worst ``VDD`` point is a hold buffer at the west edge below the first
+bank.
 
 Timing views
 ~~~~~~~~~~~~
@@ -1142,7 +1141,7 @@ Differences from release 1.x
      - 87,036, 935 of them spare and tie cells (run 15)
    * - Power on the workload, TT
      - 32.6 mW (run 10)
-     - 36.5 mW, 27.0 mW of it in the SRAMs (run 14)
+     - 36.7 mW, 27.0 mW of it in the SRAMs (run 15)
    * - Leakage at TT
      - 1.25 mW (run 07 layout)
      - 1.40 mW, 1.29 mW of it in the SRAMs (run 15 layout)
@@ -1154,7 +1153,7 @@ Caveats
 ~~~~~~~
 
 * The SRAM caveat of release 1.x holds for all ten macros.
-* In run 14 the DRC deck ran on 120 of the die's 600 windows, and 115,362
+* In run 15 the DRC deck ran on 120 of the die's 600 windows, and 114,919
   markers in 16 rules that the kit's stock blocks also break were not judged.
   The two rules that release 1.0's list lacks (``LIG.SDT.S.8`` and
   ``V1.S.4``) are drawn inside the kit's ``DFFASRHQNx1`` cell of the reset
