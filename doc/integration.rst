@@ -675,8 +675,8 @@ for the derivative wherever this one is silent. Figures that depend on the
 layout are read from the files of run 15, the derivative's layout with spare
 cells, and are marked "run 15 layout". Figures from run 15's sign-off are
 marked "run 15". That sign-off left out the function checks, so the bench
-figures and the scan check come from run 14, the first full pass on the same
-RTL, and are marked "run 14".
+figures and the scan check come from the release run and its own checks, and
+are marked "run 16".
 
 Hand-off set
 ~~~~~~~~~~~~
@@ -1095,10 +1095,10 @@ release 1.0's list.
      - ``scan_in[8]``, ``scan_out[8]``
      - 129
 
-The chains hold 15,829 flops in all, as on run 14 layout. The project's own
-scan check shifted all nine correctly on run 14's netlist, and every chain
-passed data uninverted from ``scan_in`` to ``scan_out`` (run 14). The check has
-not been repeated on the netlist of run 15 layout.
+The chains hold 15,829 flops in all (run 15 layout). The project's own
+scan check shifted all nine correctly on the final netlist with spare cells,
+and every chain passed data uninverted from ``scan_in`` to ``scan_out`` (run
+16).
 
 Differences from release 1.x
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1123,10 +1123,10 @@ Differences from release 1.x
      - Derivative
    * - 44 decodes at 64 and 64 bits, decoder unit bench
      - 5,565 cycles
-     - 3,826 cycles (run 14)
+     - 3,826 cycles (run 16)
    * - Verdict after the last control RE, testbench ``worst`` run
      - 8,401 cycles (run 07)
-     - 6,663 cycles (run 14)
+     - 6,664 cycles (run 16)
    * - Bounding box
      - 272.970 x 181.980 um
      - 291.600 x 194.400 um

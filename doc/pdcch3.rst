@@ -185,9 +185,11 @@ bench measures 3,826 cycles from ``fe_done`` for 44 decodes at 64 and 64 bits
 
 The verdict latency of release 1.x (specification, section Verdict latency)
 falls by the decode time saved, about 1,700 cycles. The testbench's ``worst``
-run measures 6,663 cycles against the 13,000 cycles of the specification
+run measures 6,664 cycles against the 13,000 cycles of the specification
 (8,401 with two engines), and the sleep request rises 1 cycle after the final
-CRC result in the verdict unit bench (``make pdcch3-latency``).
+CRC result in the verdict unit bench (``make pdcch3-latency``, run 16). The
+bench's phase offset of the LLR port turn (design review, D4) moved the
+``worst`` run from 6,663 cycles in run 14 by one cycle.
 
 
 Test

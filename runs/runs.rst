@@ -155,3 +155,12 @@ to the three-engine derivative ``pdcch3``.
      - 0
      - 56,687.0 um2 die (goal passed), 87,036 placed cells
      - every layout, timing and equivalence check passed; same final DEF on 4 and 8 threads; figures recorded
+   * - 16
+     - release 2.0: derivative from a clean checkout of 032116c, whole sign-off with ``--release`` on 918b370, own checks; releases 1.0 and 1.1 rebuilt in the same clone
+     - +74.3 ps (``func``), +817.6 ps (``shift``)
+     - 0
+     - +8.6 ps (FF), +25.4 ps (SS)
+     - as run 15 (same final DEF)
+     - 0
+     - 56,687.0 um2 die, 87,036 placed cells
+     - SIGNOFF PASS, 30 checks, record 17 of 17, goals 3 of 3; 1.0 and ECO final DEF and netlist equal to runs 07 and 10

@@ -22,9 +22,9 @@ third Viterbi engine with its own de-rate-matcher and a 256x64 survivor SRAM,
 so that the 44 blind decodes of a subframe finish within 4,000 cycles instead
 of 6,000, with the same ports, clocks, modes and port budgets in a larger L.
 Its specification is the document "Hummingbird-PDCCH three-engine derivative"
-([doc/pdcch3.rst](doc/pdcch3.rst)). Its RTL and outline are
-frozen, and it has run its first full pass to GDS and sign-off, but it is not
-signed off (see the derivative's status below).
+([doc/pdcch3.rst](doc/pdcch3.rst)). Its layout carries 850 spare gates for
+later ECOs. It is released as 2.0 (see the releases and the derivative's
+status below).
 
 ![Routed layout, run 07](runs/routed.png)
 
@@ -34,30 +34,34 @@ Release 1.0's figures were measured on the layout that `make layout` built
 from a clean checkout of commit 8138a72 (run 07), or on the RTL and benches of
 release 1.0. Release 1.1's were measured on the ECO of that layout, built from
 a clean checkout of the release 1.1 commit (run 11), or on the patched RTL and
-benches. Runs are listed in [runs/runs.rst](runs/runs.rst).
+benches. Release 2.0's were measured on the layout with spare cells that
+`make pdcch3-final` built from a clean checkout of commit 032116c, identical to
+the working build's of run 15, by the release run (run 16) and run 15's
+sign-off, or on the derivative's RTL and benches. Runs are listed in
+[runs/runs.rst](runs/runs.rst).
 
-| target (the specification's) | bound | release 1.0 (run 07) | release 1.1 (run 11) | derivative `pdcch3` (runs 13, 14), not signed off |
+| target (the specification's) | bound | release 1.0 (run 07) | release 1.1 (run 11) | release 2.0, derivative `pdcch3` (runs 15, 16) |
 |---|---|---|---|---|
-| clock `clk` | 983.04 MHz (1017.25 ps) | signed off at 1017.25 ps in `func` | the same | met at 1017.25 ps in `func` (run 14) |
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +70.7 ps (`func`), +872.4 ps (`shift`, 10 ns), TNS 0 | +70.7 ps, +871.7 ps, TNS 0 | +64.1 ps, +806.8 ps, TNS 0 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +25.6 ps (SS), +9.6 ps (FF), both modes | +25.6 ps, +9.5 ps | +24.6 ps (SS), +9.4 ps (FF), both modes |
-| `acs_loop` path group | reported on its own | +176.7 ps at SS, routed, propagated clocks | +176.7 ps | +152.0 ps at SS (worst in the third engine); +147.7, +146.7 and +146.9 ps for engines 0, 1 and the third by the flow's extraction |
-| port budgets (FFT 405, sf 460, DCI 510, sleep 460 ps; ring 3.2 ns) | met | all met; port-register skew 11.7 ps; Liberty arcs within budget (`make liberty-budgets`) | all met; 11.7 ps; within budget | all met; port-register skew 8.2 ps; Liberty arcs within budget (`make pdcch3-liberty-budgets`) |
-| outline (die area goal) | 49,675.0 to 49,675.2 um2 | 49,675.1 um2 (272.970 x 181.980 um, L of 41,395.9 um2) | the same, frozen | 56,687.0 um2 (291.600 x 194.400 um, L of 47,239.2 um2), frozen at the RTL freeze; not yet a locked goal |
-| starting utilization over the L | 52% at the freeze | 52.04% at the freeze (run 02); 51.59% with the netlist of 1.0 | 51.33% with the resynthesized patched RTL | 51.87% at the freeze (run 13) |
-| SLVT share of instances | <= 28% | 1.47% (`make slvt-share`) | 1.47% | 0.80% (`make pdcch3-own-checks`) |
-| static IR drop per rail, 2.5 mW per SRAM | <= 3% | VDD 1.76%, VSS 1.06% (estimate, typical-only SRAM views) | VDD 1.76%, VSS 1.06% (estimate) | VDD 1.08%, VSS 1.20% with ten SRAMs (estimate) |
-| verdict after the last control RE | <= 13,000 cycles | 8,401 cycles (bench run `worst`, `make latency`) | 8,401 cycles | 6,663 cycles (bench run `worst`, `make pdcch3-latency`) |
+| clock `clk` | 983.04 MHz (1017.25 ps) | signed off at 1017.25 ps in `func` | the same | signed off at 1017.25 ps in `func` (run 16) |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +70.7 ps (`func`), +872.4 ps (`shift`, 10 ns), TNS 0 | +70.7 ps, +871.7 ps, TNS 0 | +74.3 ps, +817.6 ps, TNS 0 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +25.6 ps (SS), +9.6 ps (FF), both modes | +25.6 ps, +9.5 ps | +25.4 ps (SS), +8.6 ps (FF), both modes |
+| `acs_loop` path group | reported on its own | +176.7 ps at SS, routed, propagated clocks | +176.7 ps | +149.1 ps at SS (worst in the third engine); +145.3, +144.1 and +142.3 ps for engines 0, 1 and the third by the flow's extraction |
+| port budgets (FFT 405, sf 460, DCI 510, sleep 460 ps; ring 3.2 ns) | met | all met; port-register skew 11.7 ps; Liberty arcs within budget (`make liberty-budgets`) | all met; 11.7 ps; within budget | all met; port-register skew 10.3 ps; Liberty arcs within budget (`make pdcch3-liberty-budgets`) |
+| outline (die area goal) | 49,675.0 to 49,675.2 um2 | 49,675.1 um2 (272.970 x 181.980 um, L of 41,395.9 um2) | the same, frozen | 56,687.0 um2 (291.600 x 194.400 um, L of 47,239.2 um2), frozen at the RTL freeze; goal 56,686.9 to 56,687.2 um2 passed |
+| starting utilization over the L | 52% at the freeze | 52.04% at the freeze (run 02); 51.59% with the netlist of 1.0 | 51.33% with the resynthesized patched RTL | 51.87% at the freeze (run 13) and with the netlist of 2.0 |
+| SLVT share of instances | <= 28% | 1.47% (`make slvt-share`) | 1.47% | 0.74% (`make pdcch3-own-checks`) |
+| static IR drop per rail, 2.5 mW per SRAM | <= 3% | VDD 1.76%, VSS 1.06% (estimate, typical-only SRAM views) | VDD 1.76%, VSS 1.06% (estimate) | VDD 1.59%, VSS 1.02% with ten SRAMs (estimate) |
+| verdict after the last control RE | <= 13,000 cycles | 8,401 cycles (bench run `worst`, `make latency`) | 8,401 cycles | 6,664 cycles (bench run `worst`, `make pdcch3-latency`) |
 | sleep request after the final CRC result | <= 4 cycles | 2 cycles (verdict unit bench, `make latency`) | 2 cycles | 1 cycle (verdict unit bench, three engines) |
 | 44 decodes with two engines | <= 6,000 cycles | 5,565 cycles (decoder unit bench, `make units`) | 5,565 cycles | not applicable |
 | 44 decodes with three engines | <= 4,000 cycles | not applicable | not applicable | 3,826 cycles (decoder unit bench, `make pdcch3-latency`) |
-| placed standard cells | about 49,000 (estimate) | 66,662 placed, 56,789 synthesized | 66,683 placed (21 added by the ECO, none moved); 56,920 when the patched RTL is synthesized | 85,645 placed, 74,622 synthesized (plan 75,000) |
+| placed standard cells | about 49,000 (estimate) | 66,662 placed, 56,789 synthesized | 66,683 placed (21 added by the ECO, none moved); 56,920 when the patched RTL is synthesized | 87,036 placed, 935 of them spare gates and tie cells; 74,622 synthesized (plan 75,000) |
 | layers | signals M1 to M7, power M8 and M9 | 0 signal wire above M7 | the same | 0 signal wire above M7 (floorplan check) |
-| DRC and LVS | clean | 0 markers beyond stock blocks, LVS clean | 0 markers beyond stock blocks, LVS clean | 0 markers beyond stock blocks (115,362 stock markers not judged), LVS clean |
+| DRC and LVS | clean | 0 markers beyond stock blocks, LVS clean | 0 markers beyond stock blocks, LVS clean | 0 markers beyond stock blocks (114,919 stock markers in 16 rules not judged), LVS clean |
 | coverage, lines and branches | >= 90% | 99.9% and 99.1% | 99.9% and 99.1% | 99.7% and 99.0% |
-| mutants, all and control | >= 85% and >= 70% | 96.7% (29 of 30) and 90% (18 of 20) | 96.7% (29 of 30) and 90% (18 of 20) | 93.3% (28 of 30) and 90% (18 of 20) in run 14; 93.3% and 95% (19 of 20) with the `erasures` case |
-| full scan and clock gating | throughout | 9 chains, 12,328 flops; 58 clock gates over 10,102 of 12,332 register bits, the SRAM clocks included (`make scan-shift`, `make gated-reset`) | 9 chains, 12,332 flops; 58 gates over 10,102 of 12,336 bits | 9 chains, 15,829 flops; 68 clock gates over 12,858 register bits |
-| power, workload at TT | not bounded | 32.6 mW, 24.4 mW of it in the SRAMs (estimate) | 32.6 mW, 24.4 mW in the SRAMs (estimate) | 36.5 mW, 27.0 mW of it in the SRAMs (estimate) |
+| mutants, all and control | >= 85% and >= 70% | 96.7% (29 of 30) and 90% (18 of 20) | 96.7% (29 of 30) and 90% (18 of 20) | 93.3% (28 of 30) and 95% (19 of 20); the survivors' kept proofs in `make pdcch3-proofs` |
+| full scan and clock gating | throughout | 9 chains, 12,328 flops; 58 clock gates over 10,102 of 12,332 register bits, the SRAM clocks included (`make scan-shift`, `make gated-reset`) | 9 chains, 12,332 flops; 58 gates over 10,102 of 12,336 bits | 9 chains, 15,829 flops; 68 clock gates over 12,858 register bits; no spare flops |
+| power, workload at TT | not bounded | 32.6 mW, 24.4 mW of it in the SRAMs (estimate) | 32.6 mW, 24.4 mW in the SRAMs (estimate) | 36.7 mW, 27.0 mW of it in the SRAMs (estimate) |
 
 The figures of both releases and of the derivative are in `runs/signoff.csv`. Release 1.0's record
 is [runs/07_closure_signoff.rst](runs/07_closure_signoff.rst), and the ECO's
@@ -69,6 +73,7 @@ is [runs/09_sleep_ctrl_eco.rst](runs/09_sleep_ctrl_eco.rst).
 |---|---|---|---|
 | 1.0 | 045e895 | the block as frozen | run 07 (`make signoff` from a clean checkout, SIGNOFF PASS), run 08 (`--release`, SIGNOFF PASS) |
 | 1.1 | b0d624b | 1.0 with `SLEEP_CTRL`, made as an ECO on the final database of 1.0 | run 11 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS for both configurations) |
+| 2.0 | tag v2.0 | the three-engine derivative `pdcch3` (top `pdcch3_top`) with spare cells, its views and hand-off set | run 15 (closure, figures recorded), run 16 (`make pdcch3-signoff PDCCH3_SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS, 30 checks, and own checks 8 of 8) |
 
 Release 1.0 was signed off by run 07, in which `make signoff SIGNOFF_FLAGS=--record`
 rebuilt every result to GDS from a clean checkout and ran the whole sign-off and
@@ -94,6 +99,15 @@ signs it off, then builds the ECO and signs it off, and runs the own checks on
 both. The ECO's record is [runs/09_sleep_ctrl_eco.rst](runs/09_sleep_ctrl_eco.rst),
 the release run's [runs/11_release.rst](runs/11_release.rst), and its
 abstract and timing views are committed under `eco/views/`.
+
+Release 2.0 is the three-engine derivative, with its own sign-off
+configuration ([signoff/pdcch3.toml](signoff/pdcch3.toml)) and locked limits,
+which hold its frozen outline as the die-area goal. Its release commit is the
+one tagged v2.0, which adds the record of the release run (run 16). That run
+built the layout from a clean checkout of 032116c and ran the release sign-off
+on 918b370. Later commits change only documents, proofs and run records, and no
+input of the layout or the sign-off changed after 032116c apart from the
+record of run 15.
 
 ## Status
 
@@ -169,21 +183,24 @@ Open items and known weaknesses:
   capture through the new flops was not simulated, only compared with
   `scan_en` held low.
 
-### Three-engine derivative
+### Three-engine derivative (release 2.0)
 
-The derivative `pdcch3` is **not signed off**: it has run its first full pass,
-and its closure and release come next. In run 14 a clean checkout built its
-layout to GDS (`make pdcch3-final`), and `make pdcch3-signoff` ran the whole
-`signoff run signoff/pdcch3.toml` and the derivative's own checks on it:
-`SIGNOFF PASS pdcch3: 28 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults, record`, with the record then written to `runs/signoff.csv`, and
-the own checks passed, 8 of 8 with the unit benches (scan shift through nine
-chains of 15,829 flops, four-state outputs, SLVT 0.80%, clock skew, latency with
-the 4,000-cycle decode bound, floorplan and scan, gated reset, Liberty arcs
-against the port budgets). The outline is not yet among the derivative's locked
-limits, so the die-area goal is not judged. [signoff/pending](signoff/pending)
-lists no miss of the derivative. The record is
-[runs/14_pdcch3_first_pass.rst](runs/14_pdcch3_first_pass.rst).
+The derivative `pdcch3` is **signed off** as release 2.0. In run 16 a clean
+clone of commit 032116c with an empty build folder built its layout with the
+spare cells to GDS, views and hand-off set (`make eco-tree pdcch3-final
+pdcch3-handoff`, 884 s), with final DEF, netlist, views and spare list equal
+byte for byte to run 15's and to the committed views. On commit 918b370, which
+adds only run 15's record, proofs and documents, `make pdcch3-signoff
+PDCCH3_SIGNOFF_FLAGS=--release` ran the whole `signoff run
+signoff/pdcch3.toml --release` and the derivative's own checks:
+`SIGNOFF PASS pdcch3: 30 passed; not applicable: frozen, antenna, levels, faults`, with the die-area goal and the record (17 of 17 figures) among the checks passed, and the own checks passed, 8 of 8 with the unit benches. The figures in the table come from run 16 and from run 15's
+sign-off on the same layout, whose figures are recorded in `runs/signoff.csv`.
+[signoff/pending](signoff/pending) lists no miss. The records are
+[runs/15_pdcch3_spares.rst](runs/15_pdcch3_spares.rst) and
+[runs/16_pdcch3_release.rst](runs/16_pdcch3_release.rst). From the same clone,
+release 1.0 and the ECO rebuilt to final DEF and netlist equal to runs 07 and
+10 by sha256. Their sign-off was not run again and rests on those bytes and on
+runs 11 and 12.
 
 **RTL freeze.** The derivative's RTL was frozen at commit cf35c13 (its own
 modules in `pdcch3/rtl/`, with release 1.1's units). No run called for a later
@@ -191,35 +208,50 @@ RTL change. The outline was frozen with it: a bounding box of 291.600 x
 194.400 um (die area 56,687.0 um2) with the northeast 97.200 x 97.200 um notch
 cut out, an L area of 47,239.2 um2, and a starting utilization of 51.87% with
 the netlist of the freeze (run 13). The derivation is in the derivative's
-specification, section Outline.
+specification, section Outline, which also gives the spare cells: 85 clusters
+of ten gates (two inverters, two buffers, NAND2, NOR2, AOI21, OAI21, XOR2 and
+AO22 in place of a mux) with a tie cell each, on an 18.36 um grid over both
+arms, no flops because of full scan. The spare list, abstract, Liberty views
+and netlist are committed under `pdcch3/views/`, and sign-off holds them equal
+to the rebuild. `make pdcch3-handoff` gathers the hand-off set.
 
 Open items and known weaknesses of the derivative:
 
-- It is not signed off, and its release (views under version control, the
-  hand-off set, the die-area goal in its locked limits, a release run) is the
-  next step. It has no hand-off set target yet, only its views.
-- The third unit's local density is 47.7% against the project's own bound of
+- Global routing leaves six gcell edges one track over the 25% derated
+  capacity (none short of tracks), all beside M7 straps whose via stacks to
+  the rails take tracks on M3 to M6. The final full route removed the 35 that
+  the incremental updates after hold repair left. The power grid is release
+  1.x's and was not changed (run 15).
+- The third unit's local density is 48.4% against the project's own bound of
   50%, and the netlist may grow by only about 0.5% of its area before the
   floorplan check's utilization bound fails.
+- The worst hold slack at FF is +8.6 ps on the port path `sf_number[0]`, 0.6
+  ps above the flow's 8 ps margin. A chip-level timing that reads a block's
+  hold a few picoseconds worse than the block alone leaves about that much.
 - The table gives the pair 15 rounds and the third engine 15, not the plan's
   15 and 14, because the size change after candidate 21 leaves the pair one
   round alone. 44 decodes take 3,826 cycles against 4,000.
 - The sleep request is timed from the last result's turn in the table, so a
   last result that is ready before the other unit's earlier round waits for
   it.
-- The bench sets up "engines at different points" and "queue full" by timing
-  against the model's words, since it cannot look inside the block. In
-  three-engine mode `sf_start` always falls on the same phase of the LLR
-  port's three-cycle turn.
-- The 3-engine expected words equal the 2-engine ones by construction; only
-  the table's schedule order ties them.
-- Three mutants survive sign-off's draw. The design review (section
-  Three-engine derivative) gives for each why no port sequence shows it, from
-  SAT, k-induction and cycle-model runs that are not kept in the project. The
-  survivors of a second draw were not analysed in full. The weak-signal
-  subframes of the `erasures` case were chosen by a search whose script is not
-  kept; the model's self-test fails if they lose their property.
+- The bench's checker of internal states (design review D5) runs in `make
+  pdcch3-sim` and in CI, not in sign-off, whose bench allows no bind and also
+  runs on netlists. Its phases reach their states by port timing, which the
+  checker confirms for the current cases and seeds.
+- Three survivors of sign-off's draw and three of a second draw have kept
+  proofs (`make pdcch3-proofs`, six proofs; the sequential ones start from
+  all-zero registers with `scan_en` low, not from sign-off's all-ones start). One survivor of the second draw, the descrambler's
+  `forward_valid` set in every cycle, has none and stays open: the coverage
+  that its argument needs passes for all 49,152 configurations, but the miter
+  of the REG path ends undecided (`make proof-forward-valid`, which fails).
+  The hash mutant differs from the design only when a register without reset
+  powers up at zero.
+- Sign-off's RTL check rests 1,320 of 48,933 compare points on random cycles.
+- Sign-off's DRC ran the deck on 120 of the die's 600 windows, and does not
+  judge 114,919 markers in 16 rules that stock blocks also break.
 - The SRAM views are typical only, so figures that touch them are estimates.
+- No chip-level flow has read the views. Only their Liberty port arcs were
+  checked, against the port budgets (`make pdcch3-liberty-budgets`).
 
 ## Layout of the repository
 
@@ -236,7 +268,8 @@ Open items and known weaknesses of the derivative:
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
 | `views/` | committed abstract and timing views of the routed block, rebuilt by `make layout` and held equal by sign-off |
 | `eco/` | release 1.1: the sleep-control patch, its layout ECO stage, make targets, picture script and committed views |
-| `pdcch3/` | the three-engine derivative: its design file, its own RTL modules (top, scheduler, verdict, ring), unit bench lists, layout settings and the scripts that differ from release 1.0's, and its make targets |
+| `pdcch3/` | the three-engine derivative: its design file, its own RTL modules (top, scheduler, verdict, ring), unit bench lists, layout settings and the scripts that differ from release 1.0's (among them the spare cell stage), its committed views and spare cell list (`pdcch3/views/`), and its make targets |
+| `proofs/` | kept proofs of the derivative's surviving mutants, each building its mutant from the RTL by a scripted edit |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
@@ -246,8 +279,10 @@ Open items and known weaknesses of the derivative:
   signs the design off.
 - The synthesis, place-and-route, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), with their versions.
-- OpenROAD (pictures, own timing checks), KLayout (GDS merge), Verilator, Yosys
-  (gated-register and scan checks), Python 3 (standard library only), GNU make,
+- OpenROAD (pictures, own timing checks), KLayout and its Python module (GDS
+  merge, the derivative's routed picture), Verilator, Yosys (gated-register and
+  scan checks, mutant proofs), SymbiYosys with its solvers (mutant proofs),
+  Python 3 (standard library only), GNU make,
   and the ASAP7 kit with the OpenROAD flow scripts' platform files
   (`$FLOW_HOME/platforms/asap7`).
 
@@ -273,9 +308,13 @@ Open items and known weaknesses of the derivative:
 | `make pdcch3-function` | the derivative's `signoff run --only lock,design,bench,coverage,mutants` |
 | `make pdcch3-units` | the derivative's decoder and verdict unit benches with three engines |
 | `make pdcch3-latency` | the derivative's verdict, sleep-request and 44-decode bounds |
-| `make pdcch3-synth`, `pdcch3-place-global`, `pdcch3-final` | the derivative's synthesis, flow through global placement, and layout to GDS with views |
+| `make pdcch3-synth`, `pdcch3-place-global`, `pdcch3-final` | the derivative's synthesis, flow through global placement, and layout to GDS with spare cells, views, spare cell list and picture |
 | `make pdcch3-floorplan-check` | the floorplan and scan check on the derivative's placed DEF |
-| `make pdcch3-signoff` | the derivative's layout, whole sign-off run and own checks (also the last part of `make signoff`) |
+| `make pdcch3-sim` | the derivative's bench runs in Verilator with the checker of internal states |
+| `make pdcch3-equivalence-final` | the derivative's final netlist, spare cells included, against its RTL |
+| `make pdcch3-handoff` | the derivative's hand-off set (GDS, LEF, Liberty, netlists, SPEF, SDC by mode, timing reports, scan chains, spare cells) into `build/pdcch3/handoff/` |
+| `make pdcch3-proofs` | the kept proofs of the derivative's surviving mutants |
+| `make pdcch3-signoff` | the derivative's layout, hand-off set, whole sign-off run and own checks (also the last part of `make signoff`) |
 
 `make ci` first makes the release 1.1 copy, then runs six lanes side by side,
 each with its own build folders and a pinned thread count. The first runs
@@ -288,11 +327,12 @@ equivalence check of that flow's netlist against the RTL, `signoff run
 model's self-tests and case check, the bench in Verilator, the unit benches,
 the latency bounds, the gated-register reset check and the Liberty arcs against
 the port budgets. The fourth runs the ECO configuration's `--only
-lock,design,bench` and the unit benches in the patched copy, and the
-derivative's unit benches. The fifth runs the derivative's `--only
+lock,design,bench` and the unit benches in the patched copy, the
+derivative's unit benches and its bench runs with the checker of internal
+states. The fifth runs the derivative's `--only
 lock,design,bench,coverage,mutants`, and the sixth the derivative's synthesis
 and flow through global placement with the same three checks as the second.
-It ends with a line `N passed, N failed`. A clean clone of commit 54dc682 with an empty HOME ran `bash .ci/run` in 14 min 56 s on an idle machine (22 passed, 0 failed), and one of c03c20d in 16 min 52 s while the derivative's whole sign-off shared the machine. The lanes that set the time are the two function lanes (12 and 15 minutes on the idle machine).
+It ends with a line `N passed, N failed`. A clean clone of commit 918b370 with an empty HOME ran `bash .ci/run` in 16 min 51 s (23 passed, 0 failed) while the derivative's release run shared the machine, and one of d1ffa0a in 16 min 16 s (23 passed) beside run 15's sign-off. The lanes that set the time are the two function lanes (15 and 17 minutes in the first).
 
 `build/` should be a link to a folder outside the checkout (for example under
 `/var/cache`); every result can be rebuilt from committed files.
