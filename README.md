@@ -332,7 +332,7 @@ derivative's unit benches and its bench runs with the checker of internal
 states. The fifth runs the derivative's `--only
 lock,design,bench,coverage,mutants`, and the sixth the derivative's synthesis
 and flow through global placement with the same three checks as the second.
-It ends with a line `N passed, N failed`. A clean clone of commit 918b370 with an empty HOME ran `bash .ci/run` in 16 min 51 s (23 passed, 0 failed) while the derivative's release run shared the machine, and one of d1ffa0a in 16 min 16 s (23 passed) beside run 15's sign-off. The lanes that set the time are the two function lanes (15 and 17 minutes in the first).
+It ends with a line `N passed, N failed`. A clean clone of the release commit (tag v2.0) with an empty HOME ran `bash .ci/run` in 15 min 25 s on an idle machine (23 passed, 0 failed), and one of 918b370 in 16 min 51 s while the release run shared the machine. The lanes that set the time are the two function lanes (13 and 15 minutes on the idle machine).
 
 `build/` should be a link to a folder outside the checkout (for example under
 `/var/cache`); every result can be rebuilt from committed files.
