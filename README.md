@@ -73,7 +73,7 @@ is [runs/09_sleep_ctrl_eco.rst](runs/09_sleep_ctrl_eco.rst).
 |---|---|---|---|
 | 1.0 | 045e895 | the block as frozen | run 07 (`make signoff` from a clean checkout, SIGNOFF PASS), run 08 (`--release`, SIGNOFF PASS) |
 | 1.1 | b0d624b | 1.0 with `SLEEP_CTRL`, made as an ECO on the final database of 1.0 | run 11 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS for both configurations) |
-| 2.0 | tag v2.0 | the three-engine derivative `pdcch3` (top `pdcch3_top`) with spare cells, its views and hand-off set | run 15 (closure, figures recorded), run 16 (`make pdcch3-signoff PDCCH3_SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS, 30 checks, and own checks 8 of 8) |
+| 2.0 | 2717dc9 | the three-engine derivative `pdcch3` (top `pdcch3_top`) with spare cells, its views and hand-off set | run 15 (closure, figures recorded), run 16 (`make pdcch3-signoff PDCCH3_SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS, 30 checks, and own checks 8 of 8) |
 
 Release 1.0 was signed off by run 07, in which `make signoff SIGNOFF_FLAGS=--record`
 rebuilt every result to GDS from a clean checkout and ran the whole sign-off and
@@ -102,8 +102,8 @@ abstract and timing views are committed under `eco/views/`.
 
 Release 2.0 is the three-engine derivative, with its own sign-off
 configuration ([signoff/pdcch3.toml](signoff/pdcch3.toml)) and locked limits,
-which hold its frozen outline as the die-area goal. Its release commit is the
-one tagged v2.0, which adds the record of the release run (run 16). That run
+which hold its frozen outline as the die-area goal. Its release commit is
+2717dc9, which adds the record of the release run (run 16). That run
 built the layout from a clean checkout of 032116c and ran the release sign-off
 on 918b370. Later commits change only documents, proofs and run records, and no
 input of the layout or the sign-off changed after 032116c apart from the
@@ -332,7 +332,7 @@ derivative's unit benches and its bench runs with the checker of internal
 states. The fifth runs the derivative's `--only
 lock,design,bench,coverage,mutants`, and the sixth the derivative's synthesis
 and flow through global placement with the same three checks as the second.
-It ends with a line `N passed, N failed`. A clean clone of the release commit (tag v2.0) with an empty HOME ran `bash .ci/run` in 15 min 25 s on an idle machine (23 passed, 0 failed), and one of 918b370 in 16 min 51 s while the release run shared the machine. The lanes that set the time are the two function lanes (13 and 15 minutes on the idle machine).
+It ends with a line `N passed, N failed`. A clean clone of the release commit 2717dc9 with an empty HOME ran `bash .ci/run` in 15 min 25 s on an idle machine (23 passed, 0 failed), and one of 918b370 in 16 min 51 s while the release run shared the machine. The lanes that set the time are the two function lanes (13 and 15 minutes on the idle machine).
 
 `build/` should be a link to a folder outside the checkout (for example under
 `/var/cache`); every result can be rebuilt from committed files.
