@@ -17,6 +17,8 @@ include pdcch3/units.mk
 include pdcch3/checks.mk
 include pdcch3/handoff.mk
 include proofs/proofs.mk
+include eco/pdcch3_eco.mk
+include eco/readback_checks.mk
 
 .PHONY: help ci function equivalence-placed early signoff
 
@@ -61,19 +63,21 @@ pdcch3-function: eco-tree
 # function checks, the 1.0 flow through global placement with the checks on its netlist and DEF
 # (those three side by side) and the own benches. The derivative has its function checks, its
 # own unit benches, its bench runs with the checker of internal states, and its flow through
-# global placement with the same checks. The release 1.1
-# copy, which the derivative reads, is made once before the lanes start.
+# global placement with the same checks. Release 2.1 has sign-off's bench on its changed RTL.
+# The release 1.1 copy, which the derivative reads, and the release 2.1 copy are made once
+# before the lanes start.
 CI_LANE_FUNCTION := function
 CI_LANE_FLOW := synth place-global equivalence-placed+early+floorplan-check
 CI_LANE_BENCH := model-test cases-check sim units latency gated-reset liberty-budgets
 CI_LANE_ECO := eco-bench eco-units pdcch3-units pdcch3-sim
 CI_LANE_PDCCH3_FUNCTION := pdcch3-function
 CI_LANE_PDCCH3_FLOW := pdcch3-synth pdcch3-place-global pdcch3-equivalence-placed+pdcch3-early+pdcch3-floorplan-check
+CI_LANE_PDCCH3_ECO := pdcch3-eco-bench
 
 ci:
-	@$(MAKE) --no-print-directory eco-tree
+	@$(MAKE) --no-print-directory eco-tree pdcch3-eco-tree
 	@bash checks/run_steps.sh "$(CI_LANE_FUNCTION)" "$(CI_LANE_FLOW)" "$(CI_LANE_BENCH)" "$(CI_LANE_ECO)" \
-	    "$(CI_LANE_PDCCH3_FUNCTION)" "$(CI_LANE_PDCCH3_FLOW)"
+	    "$(CI_LANE_PDCCH3_FUNCTION)" "$(CI_LANE_PDCCH3_FLOW)" "$(CI_LANE_PDCCH3_ECO)"
 
 # FULL BUILD AND SIGN-OFF
 # Release 1.0 is built and signed off first, then the sleep-control ECO on its final database,
