@@ -15,10 +15,6 @@ committed = "pdcch3/views/pdcch3_top_ff.lib"
 built = "build/pdcch3/flow/views/pdcch3_top_ff.lib"
 
 [[rebuilt]]
-committed = "pdcch3/views/pdcch3_top.v"
-built = "build/pdcch3/flow/views/pdcch3_top.v"
-
-[[rebuilt]]
 committed = "pdcch3/views/spare_cells.csv"
 built = "build/pdcch3/flow/reports/spare_cells.csv"
 
