@@ -31,6 +31,9 @@ help:
 	@echo "make pdcch3-handoff  the derivative's hand-off set into build/pdcch3/handoff"
 	@echo "make pdcch3-signoff  the derivative's build, sign-off and own checks"
 	@echo "make pdcch3-proofs   kept proofs of the derivative's surviving mutants"
+	@echo "make pdcch3-eco-layout   release 2.1, the metal-only read-back change on the release 2.0 layout"
+	@echo "make pdcch3-eco-handoff  release 2.1's hand-off set into build/pdcch3-eco/tree/build/pdcch3/handoff"
+	@echo "make pdcch3-eco-signoff  release 2.1's layout, sign-off and own checks"
 
 # SIGN-OFF FUNCTION CHECKS
 FUNCTION_JOBS ?= 6
@@ -81,8 +84,8 @@ ci:
 
 # FULL BUILD AND SIGN-OFF
 # Release 1.0 is built and signed off first, then the sleep-control ECO on its final database,
-# then the three-engine derivative. The own checks run even when the sign-off command fails, and
-# any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change
+# then the three-engine derivative, then the read-back ECO on the derivative's final layout. The
+# own checks run even when the sign-off command fails, and any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change
 # that moves the main figures. The derivative's sign-off runs with fewer jobs, because its
 # timing and extraction take twice the memory of release 1.0's.
 SIGNOFF_FLAGS ?=
@@ -95,6 +98,7 @@ signoff: layout handoff
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	$(MAKE) --no-print-directory pdcch3-signoff || status=1; \
+	$(MAKE) --no-print-directory pdcch3-eco-signoff || status=1; \
 	exit $$status
 
 .PHONY: pdcch3-signoff

@@ -108,10 +108,9 @@ PDCCH3_ECO_MASKS := M1 V1 M2 V2 M3 V3 M4
 
 .PHONY: pdcch3-eco-masks
 
-pdcch3-eco-masks: $(PDCCH3_ECO_LAYERS)
+pdcch3-eco-masks:
+	@test -f $(PDCCH3_ECO_LAYERS) || { echo "no layer list $(PDCCH3_ECO_LAYERS): make pdcch3-eco-layout first"; exit 1; }
 	@$(PYTHON) eco/check_masks.py $(PDCCH3_ECO_LAYERS) $(PDCCH3_ECO_MASKS)
-
-$(PDCCH3_ECO_LAYERS): | pdcch3-eco-layout
 
 # DRC AROUND THE CHANGE
 # The flow's own deck runs on every 10 um window that a changed net crosses, in release 2.0's GDS
@@ -124,7 +123,9 @@ PDCCH3_ECO_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 
 .PHONY: pdcch3-eco-drc
 
-pdcch3-eco-drc: | pdcch3-eco-layout
+pdcch3-eco-drc:
+	@test -f $(PDCCH3_ECO_FLOW)/final.gds -a -f $(PDCCH3_FLOW_BUILD)/final.gds \
+	    || { echo "no layouts to compare: make pdcch3-eco-layout first"; exit 1; }
 	rm -rf $(PDCCH3_ECO_DRC_DIR)
 	$(KLAYOUT_PYTHON) eco/readback_drc.py --first $(PDCCH3_FLOW_BUILD)/final.gds --second $(PDCCH3_ECO_FLOW)/final.gds \
 	    --def $(PDCCH3_ECO_FLOW)/final.def --nets $(PDCCH3_ECO_TREE)/$(PDCCH3_ECO_WORK)/nets.txt \
@@ -141,7 +142,8 @@ pdcch3-eco-drc: | pdcch3-eco-layout
 pdcch3-eco-synth: pdcch3-eco-tree
 	$(PDCCH3_ECO_MAKE) pdcch3-synth
 
-pdcch3-eco-equivalence: pdcch3-eco-synth | pdcch3-eco-layout
+pdcch3-eco-equivalence: pdcch3-eco-synth
+	@test -f $(PDCCH3_ECO_FLOW)/final.v || { echo "no ECO netlist: make pdcch3-eco-layout first"; exit 1; }
 	$(PDCCH3_ECO_MAKE) pdcch3-equivalence PDCCH3_EQ_NETLIST=build/pdcch3/flow/final.v PDCCH3_EQ_CONSTANTS='scan_en: 0' \
 	    PDCCH3_EQ_REMOVED_PORTS=scan_out
 
@@ -159,7 +161,7 @@ pdcch3-eco-handoff: pdcch3-eco-layout
 	grep -c . $(PDCCH3_ECO_HANDOFF)/MANIFEST.sha256
 
 # SIGN-OFF AND OWN CHECKS
-# Sign-off runs in the copy, whose design file names the changed RTL and bench; its lock check
+# The checks read the files of the last make pdcch3-eco-layout. Sign-off runs in the copy, whose design file names the changed RTL and bench; its lock check
 # runs from the project's root, beside the locked files. The own checks are release 2.0's, on
 # release 2.1's files in the copy, and those of the change itself.
 PDCCH3_ECO_SIGNOFF_FLAGS ?=
@@ -188,7 +190,7 @@ pdcch3-eco-function: pdcch3-eco-tree
 	cd $(PDCCH3_ECO_TREE) && $(SIGNOFF) run $(PDCCH3_ECO_CONFIG) --only design,bench,coverage,mutants \
 	    --out build/signoff/pdcch3-eco-function -j $(PDCCH3_FUNCTION_JOBS)
 
-pdcch3-eco-own-checks: pdcch3-eco-layout
+pdcch3-eco-own-checks:
 	status=0; \
 	$(PDCCH3_ECO_MAKE) pdcch3-units || status=1; \
 	$(PDCCH3_ECO_MAKE) own-checks $(PDCCH3_ECO_CHECK_ARGS) || status=1; \
@@ -211,6 +213,6 @@ pdcch3-eco-signoff: pdcch3-eco-handoff pdcch3-eco-synth
 # abstract is release 2.0's, which sign-off holds equal to the one built.
 .PHONY: pdcch3-eco-views
 
-pdcch3-eco-views: pdcch3-eco-layout
+pdcch3-eco-views:
 	mkdir -p eco/readback_views
 	cp $(PDCCH3_ECO_FLOW)/views/pdcch3_top_ss.lib $(PDCCH3_ECO_FLOW)/views/pdcch3_top_ff.lib $(PDCCH3_ECO_SPARES) eco/readback_views/
