@@ -377,6 +377,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--spares", action="store_true", help="the DEF comes after the spare cell stage")
+    parser.add_argument("--used-spares", help="change list (cell, pin, net) of a metal ECO that wires spare gates")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -648,15 +649,24 @@ def main():
 
     # SPARE CELLS
     if args.spares:
+        used = set()
+        if args.used_spares:
+            for line in open(args.used_spares):
+                fields = line.split("#", 1)[0].split()
+                if len(fields) == 3 and fields[1] == "Y":
+                    used.add(fields[0])
+            if not used:
+                fatal("%s names no spare output" % args.used_spares)
         spare_cells(design, masters, settings, boxes, notch, (arm_x, 0.0, width, arm_y),
-                    (llr[2], 0.0, third[0], llr[3]) if third_unit and len(banks) == 6 and len(role) == roles else None)
+                    (llr[2], 0.0, third[0], llr[3]) if third_unit and len(banks) == 6 and len(role) == roles else None,
+                    used)
 
     # SCAN CHAINS
     scan_chains(design, masters, settings)
     sys.exit(1 if failures else 0)
 
 
-def spare_cells(design, masters, settings, macro_boxes, notch, short_arm, third_unit):
+def spare_cells(design, masters, settings, macro_boxes, notch, short_arm, third_unit, used=frozenset()):
     missing = [name for name in SPARE_SETTINGS if name not in settings]
     if missing:
         fatal("settings lack %s" % missing)
@@ -687,26 +697,42 @@ def spare_cells(design, masters, settings, macro_boxes, notch, short_arm, third_
 
     # CONNECTIONS
     # Every input sits on its cluster's tie net, which the tie cell alone drives, and no output
-    # drives anything.
+    # drives anything. A spare gate that a metal ECO wired has every input on a driven net other
+    # than the tie net, and its output drives a load.
+    def driven(net, member):
+        return any(m != member and (m[0] == "PIN" or (m[0] in design.components and masters[
+            design.components[m[0]][0]].pins.get(m[1], ("",))[0] == "OUTPUT")) for m in design.nets.get(net, []))
+
     bad = []
+    wired = 0
     for tag, members in clusters.items():
         tie_name = members.get("tie", (None,))[0]
         low_net = design.net_of.get((tie_name, "L")) if tie_name else None
         for kind, (name, component) in members.items():
             if kind == "tie":
                 continue
+            wired += name in used
             for pin, (direction, use) in masters[component[0]].pins.items():
                 if use not in ("SIGNAL", "CLOCK"):
                     continue
                 net = design.net_of.get((name, pin))
+                if name in used:
+                    if direction == "INPUT" and (net is None or net == low_net or not driven(net, (name, pin))):
+                        bad.append("%s/%s of the ECO not driven" % (name, pin))
+                    if direction == "OUTPUT" and (net is None or len(design.nets.get(net, [])) < 2):
+                        bad.append("%s/%s of the ECO drives nothing" % (name, pin))
+                    continue
                 if direction == "INPUT" and (net is None or net != low_net):
                     bad.append("%s/%s not tied" % (name, pin))
                 if direction == "OUTPUT" and net is not None and len(design.nets.get(net, [])) > 1:
                     bad.append("%s/%s drives %s" % (name, pin, net))
+    if wired != len(used):
+        bad.append("%d of %d spare gates of the ECO found" % (wired, len(used)))
         if low_net is not None and any(m[0] not in (c[0] for c in members.values()) for m in design.nets[low_net]):
             bad.append("tie net %s leaves its cluster" % low_net)
     check("spare inputs tied, outputs open", clusters and not bad,
-          "%d faults%s" % (len(bad), (", first " + bad[0]) if bad else ""))
+          "%d faults%s%s" % (len(bad), (", first " + bad[0]) if bad else "",
+                             ", %d spare gates wired by the ECO" % wired if used else ""))
 
     # PLACES
     # No spare in the notch, a macro's halo or a channel between two facing macros.

@@ -175,7 +175,7 @@ PDCCH3_ECO_CHECK_ARGS = CHECKS_BUILD=build/pdcch3/checks CHECK_RTL="$(PDCCH3_ECO
     CLOCK_SPEF_FAST=build/pdcch3/flow/final_ff.spef CLOCK_SETTINGS=pdcch3/flow/settings.tcl \
     LATENCY_BENCH=tb/pdcch_tb.sv LATENCY_UNIT_FILES=pdcch3/unit/verdict_tb.f \
     LATENCY_DECODE_LOG=build/pdcch3/units/logs/decoder_tb.log LATENCY_DECODE_LIMIT=$(PDCCH3_DECODE_LIMIT) \
-    PDCCH3_FLOORPLAN_CHECK_DEF=build/pdcch3/flow/final.def \
+    PDCCH3_FLOORPLAN_CHECK_DEF=build/pdcch3/flow/final.def PDCCH3_FLOORPLAN_CHECK_FLAGS="--used-spares $(PDCCH3_ECO_CHANGES)" \
     OWN_CHECKS="scan-shift xcheck slvt-share clock-skew latency pdcch3-floorplan-check gated-reset pdcch3-liberty-budgets" \
     OWN_CHECKS_FLAGS="-o build/pdcch3/flow/11_final.odb"
 PDCCH3_ECO_OWN := pdcch3-eco-masks pdcch3-eco-drc pdcch3-eco-equivalence pdcch3-eco-lockstep proof-readback-ring

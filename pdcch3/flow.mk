@@ -7,6 +7,7 @@ PDCCH3_SCRIPTS := build/pdcch3/scripts
 PDCCH3_FLOW_SDC ?= constraints/func.sdc
 PDCCH3_FLOW_SHIFT_SDC ?= constraints/shift.sdc
 PDCCH3_FLOORPLAN_CHECK_DEF ?= $(PDCCH3_FLOW_BUILD)/5_scan_stitch.def
+PDCCH3_FLOORPLAN_CHECK_FLAGS ?=
 PDCCH3_EARLY_DIR ?= build/signoff/pdcch3-early
 
 PDCCH3_SCRIPT_NAMES := $(filter-out 7_cts,$(sort $(basename $(notdir $(wildcard flow/*.tcl pdcch3/flow/*.tcl)))))
@@ -115,7 +116,8 @@ $(PDCCH3_FLOW_BUILD)/reports/spare_cells.csv: $(PDCCH3_FLOW_FINAL) pdcch3/flow/s
 # CHECKS ON THE PLACED DESIGN
 pdcch3-floorplan-check: $(PDCCH3_FLOORPLAN_CHECK_DEF)
 	$(PYTHON) checks/floorplan_check.py $(PDCCH3_FLOORPLAN_CHECK_DEF) --settings pdcch3/flow/settings.tcl \
-	    --netlist $(PDCCH3_SYNTH_NETLIST) $(if $(filter %/5_scan_stitch.def,$(PDCCH3_FLOORPLAN_CHECK_DEF)),,--spares)
+	    --netlist $(PDCCH3_SYNTH_NETLIST) $(if $(filter %/5_scan_stitch.def,$(PDCCH3_FLOORPLAN_CHECK_DEF)),,--spares) \
+	    $(PDCCH3_FLOORPLAN_CHECK_FLAGS)
 
 # Scan is held off and its outputs are left out, since the RTL has no chains.
 pdcch3-equivalence-placed: $(PDCCH3_FLOW_BUILD)/5_scan_stitch.v
