@@ -29,6 +29,21 @@ pdcch3,setup_slack_ns,0.074331
 pdcch3,synth_cells,74622
 pdcch3,timed_endpoints,66281
 pdcch3,wire_length_um,580524
+pdcch3_eco,bench_double_pass_rounds,2
+pdcch3_eco,bench_verdict_cycles,5267
+pdcch3_eco,cell_area_um2,13634.7
+pdcch3_eco,core_area_um2,56163.3
+pdcch3_eco,die_area_um2,56687
+pdcch3_eco,excepted_endpoints,218
+pdcch3_eco,exceptions,10
+pdcch3_eco,hold_slack_ns,0.008642
+pdcch3_eco,max_delays_ns,1.01725
+pdcch3_eco,period_ns,1.01725
+pdcch3_eco,power_mw,36.7004
+pdcch3_eco,setup_slack_ns,0.074331
+pdcch3_eco,synth_cells,74494
+pdcch3_eco,timed_endpoints,66281
+pdcch3_eco,wire_length_um,580711
 pdcch_eco,bench_double_pass_rounds,3
 pdcch_eco,bench_verdict_cycles,6272
 pdcch_eco,cell_area_um2,10502.2
