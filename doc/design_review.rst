@@ -657,3 +657,77 @@ subframes in which cell 120 turns a pass with the most cells, then four more by
 the number of new cells (168 of 240 cells). Run with ``--check``, it repeated
 the committed pick exactly, and the cells that it found in all 599 usable draws
 were those of the earlier search.
+
+Metal-only ECO on release 2.0
+-----------------------------
+
+The plan of release 2.1, a metal-only change on release 2.0 with its spare
+gates, was reviewed in the same way. The plan then under review kept the front
+end awake in subframes 0 and 5. The review found four faults, M1 to M4, and
+estimated that the planned gates fit the spare clusters and the period, and
+that holding V4 and up is plausible only for nets that need no upper-layer
+wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A configured block with the sleep enable set accepts a subframe
+       numbered 0 in which no candidate passes. The specification asks for a
+       sleep request for the rest of that subframe within 4 cycles of the
+       final CRC result, and the planned block never raises it, in one
+       subframe in five. No spare register could make the change optional.
+     - High
+     - The change moves to the ring's read-back, which no requirement fixes.
+       ``CONTROL[2]`` reads the waiting host apply, ``CONTROL[3]`` that a host
+       apply has been taken since the last ring reset, and ``ID`` reads 0x4A.
+     - Bench run ``ring`` on 2.1: a register script from the model's ring
+       node (26 reads with the model's values) with reads of ``CONTROL``
+       while an apply waits behind a busy handshake, just after it starts,
+       after a ring reset alone (bit 3 clear, no re-apply after a following
+       ``clk`` reset), after a ``clk`` reset alone with its re-apply, in the
+       first ring cycle after each reset, and reads of ``ID``. Every
+       ``CONTROL`` read of the twelve runs is checked against the bench's
+       reference of the two bits. Ring node unit bench with a held handshake.
+   * - M2
+     - With subframe 4's last failing result taken in the cycle in which
+       ``activate`` is high, the planned set term passes while ``sf_num``
+       still holds 4, so ``sleep_req`` is high for the first cycle of
+       subframe 5.
+     - Medium
+     - None needed after M1, since the change no longer touches the ``clk``
+       domain. Release 2.0's ``sleep_req`` is high in that same cycle in every
+       subframe that slept, which the interface states (low from edge
+       t + 2).
+     - The bench case of ``sf_start`` in the cycle of the last result stays
+       in 2.1's bench. ``make pdcch3-eco-lockstep``: release 2.0 bound beside
+       2.1 in all twelve runs, every output compared in every cycle, only
+       answers to reads of ``CONTROL`` and ``ID`` exempt.
+       ``make proof-readback-ring``: the two ring nodes by k-induction.
+   * - M3
+     - The rebuilt 2.0 layout was accepted because its views equal the
+       committed ones, but the abstract, the Liberty files and the netlist
+       record no cell place or wire. A rebuild that routed one net
+       differently on V4 passes ``frozen`` against itself, and the new lower
+       masks would then not meet 2.0's upper ones.
+     - High
+     - The sha256 of release 2.0's final DEF and netlist are kept as text
+       with the change, and the change's first step stops unless the rebuild
+       matches them. Sign-off's decks hold each GDS to its DEF.
+     - The start step seen to fail on a changed DEF. The release run's log of
+       the match.
+   * - M4
+     - Sign-off's DRC checks a fifth of the die's 10 um windows (120 of 600
+       in 2.0), so a spacing error on new M2 or M3 wiring in an unsampled
+       window would pass.
+     - High
+     - The record lists the windows that the changed nets cross and which
+       sign-off sampled. The flow's own deck runs on each of those windows in
+       2.0's and 2.1's layout and fails on a marker that only 2.1 has.
+     - ``make pdcch3-eco-drc`` in the release run, with sign-off's DRC folder.

@@ -723,10 +723,13 @@ timing sessions took about a minute on four threads.
      - Checksums of the files above
 
 The views are built by ``make pdcch3-final`` under ``build/pdcch3/flow/views``.
-The abstract, both timing views, the netlist and the spare cell list are also
-committed under ``pdcch3/views/``, the list as ``spare_cells.csv``. Sign-off
-holds each of them equal to the one just rebuilt, and the first line of each
-names the script that wrote it. None has yet been read by a chip-level flow.
+The abstract, both timing views and the spare cell list are also committed
+under ``pdcch3/views/``, the list as ``spare_cells.csv``. Sign-off holds each of
+them equal to the one just rebuilt, and the first line of each names the script
+that wrote it. The gate netlist is no longer committed, as the project commits
+no netlists. Its sha256 in release 2.0 is 9e31df28c777582e3736b65cba83af5a7e3663b6c3b39c9d0cb6764b0fa07ce9
+(run 16), and the hand-off manifest lists it. None of the views has yet been
+read by a chip-level flow.
 
 The reports time the flow's own extraction. On run 15 layout they read the
 setup slack of ``clk`` at SS as +67.1 ps and the hold slack at FF as +10.0 ps,
@@ -1103,8 +1106,8 @@ and every chain passed data uninverted from ``scan_in`` to ``scan_out`` (run
 Differences from release 1.x
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The identification register (0x0A) reads 0x49, where release 1.x reads
-  0x48, so that software can tell the blocks apart.
+* The identification register (0x0A) reads 0x49, 0x4A in release 2.1, where
+  release 1.x reads 0x48, so that software can tell the blocks apart.
 * The DCI queue holds four words instead of three.
 * DCI words still leave in schedule order. The candidate table fixes which
   engine decodes each candidate from the configuration and ``N_CCE`` alone,
@@ -1165,3 +1168,66 @@ Caveats
   ``sf_number[0]``. In the hand-off port reports the closest ports are
   ``sf_number[0]`` at +11.7 ps, ``ring_rst_n`` at +13.5 ps and ``scan_in[7]``
   at +13.6 ps (run 15 layout).
+
+Release 2.1: apply state in CONTROL
+-----------------------------------
+
+Release 2.1 is a metal-only change of release 2.0. It is the same block with
+the same name, ports, pins, abstract, outline, cells, clock tree and scan
+chains, and only the masks M1, V1, M2, V2, M3, V3 and M4 differ. A chip that
+holds release 2.0 takes release 2.1 by swapping the GDS, the timing views, the
+netlist and the parasitics. The abstract is byte for byte release 2.0's.
+
+Software
+~~~~~~~~
+
+Software tells the releases apart by the identification register (0x0A):
+0x48 for release 1.x, 0x49 for release 2.0 and 0x4A for release 2.1. Only
+with 0x4A may it read meaning into bits 2 and 3 of ``CONTROL``, which release
+2.0 reads as 0.
+
+* ``CONTROL[2]`` reads 1 from byte 2 of a host apply until that apply starts.
+  Once it reads 0, the set has gone to the transfer register, so the host may
+  write the shadow set for the next apply without waiting for ``CONTROL[0]``.
+  This also holds while the ``clk`` domain is in reset, where ``CONTROL[0]``
+  stays 1.
+* ``CONTROL[3]`` reads 1 once a host apply has been taken since the last ring
+  reset. While it reads 1, a ``clk`` reset is followed by the automatic
+  re-apply of the last host apply. After a ring reset it reads 0, and a
+  ``clk`` reset then leaves the block unconfigured until the host writes and
+  applies its set again.
+
+Writes, every other register and every ``clk``-domain port behave as in
+release 2.0, cycle for cycle. The interface description gives the details
+(section Apply handshake).
+
+Hand-off set
+~~~~~~~~~~~~
+
+``make pdcch3-eco-handoff`` writes release 2.0's set from the release 2.1
+layout into ``build/pdcch3-eco/tree/build/pdcch3/handoff``, with two
+differences:
+
+* ``pdcch3_top_spare_cells.csv`` has a fifth column, ``state``, which reads
+  ``used`` for the eight spare gates of the change, ``tie`` for the 85 tie
+  cells and ``free`` for the 842 spare gates that later changes may use. The
+  used gates are ``spare_x117_y083_nand2x1``, ``nor2x1``, ``aoi21x1``,
+  ``oai21x1``, ``invx2``, ``xor2x1`` and ``ao22x1``, and
+  ``spare_x136_y083_ao22x1``.
+* ``pdcch3_top_masks.csv`` lists the GDS layers that differ from release
+  2.0, with the shapes that each release holds alone. A via is a cell of its
+  own in the GDS, so its layers count through the via cells that moved.
+
+The timing views and the marked spare list are committed under
+``eco/readback_views/``, and sign-off holds them and release 2.0's abstract
+equal to the ones just built. The netlist is not committed.
+
+Timing
+~~~~~~
+
+The change adds two gate levels to the ring's read-back into
+``ring_out_data[3:0]``, inside the ring domain, whose 8 ns period leaves
+several nanoseconds of setup slack there. The worst paths of the change read
++4,251.5 ps of setup at SS and +40.5 ps of hold at FF by the flow's own
+extraction (run 17). No other path of the block changes, and its worst slacks
+are those of release 2.0.

@@ -32,7 +32,7 @@ for the derivative wherever this one is silent.
    * - ``NUM_ENGINES``
      - 3
    * - Identification register (0x0A)
-     - 0x49 (release 1.x reads 0x48)
+     - 0x49, and 0x4A in release 2.1 (release 1.x reads 0x48)
    * - Macros
      - ten: the nine ``fakeram_256x128`` of release 1.1 and ``u_survivor_third``
    * - DCI queue
@@ -384,3 +384,122 @@ RTL with the spares in (``make pdcch3-equivalence-final``). The flow writes
 the list of spare cells (instance, kind, place) from the final DEF. A copy is
 committed with the derivative's views, and the routed picture marks every
 cluster.
+
+Release 2.1
+-----------
+
+Release 2.1 is the first metal-only change of the derivative, made on
+release 2.0's final layout with its spare gates, as it would be on wafers held
+before metallization. Software could not tell whether an apply that it asked
+for was still waiting behind a busy handshake, nor whether a ring reset had
+dropped the record of its last apply, after which a ``clk`` reset is no longer
+re-applied. Release 2.1 reads both from registers that the ring node already
+has:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Release 2.1
+   * - ``CONTROL`` (0x09)
+     - Read [0] apply in progress and [1] configured, as in 2.0. [2] reads 1
+       while a host apply waits to start (``apply_waiting``), [3] reads 1 once
+       a host apply has been taken since the last ring reset (``applied``).
+       [7:4] read 0. Writes are unchanged.
+   * - ``ID`` (0x0A)
+     - 0x4A, the derivative's first metal revision (0x49 in 2.0)
+
+Nothing else changes. Every ``clk``-domain port, and the ring for every access
+other than a read of ``CONTROL`` or ``ID``, behave cycle for cycle as in 2.0,
+and every requirement and figure of release 2.0 still holds. The change lies in
+the read-back, which no requirement fixes. The interface description gives the
+use of the two bits (section Apply handshake).
+
+The derivative's RTL stays frozen at 2.0. The change to the ring node, the
+model, the cases, the benches and the interface description is a patch that
+make applies on top of the release 1.1 copy from which 2.0 is built. The
+changed RTL is synthesized only to give equivalence its reference, and that
+netlist is never laid out.
+
+Layout of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The change is eight spare gates of the two clusters nearest the ring's read
+logic, wired in metal into the next state of ``ring_out_data[3:0]``. The
+read selects reuse release 2.0's decode of the address (``address`` is not
+``CONTROL``, is not ``ID``), its ``execute_read`` and the released ring reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Spare gate
+     - Kind
+     - Function
+   * - ``spare_x117_y083_nand2x1``
+     - NAND2
+     - ``select_n`` = not (``execute_read`` and ring reset released)
+   * - ``spare_x117_y083_nor2x1``
+     - NOR2
+     - ``control`` = ``CONTROL`` read taken
+   * - ``spare_x117_y083_aoi21x1``
+     - AOI21
+     - ``id`` = ``ID`` read taken (both A inputs on one net)
+   * - ``spare_x117_y083_oai21x1``, ``spare_x117_y083_invx2``
+     - OAI21, INV
+     - bit 0 cleared when ``id``
+   * - ``spare_x117_y083_xor2x1``
+     - XOR2
+     - bit 1 set when ``id``. Release 2.0 reads 0 there whenever ``id`` is
+       high, so the exclusive OR sets it.
+   * - ``spare_x117_y083_ao22x1``
+     - AO22
+     - bit 2 or'd with ``control`` and ``apply_waiting``
+   * - ``spare_x136_y083_ao22x1``
+     - AO22
+     - bit 3 or'd with ``control`` and ``applied``
+
+No instance is added, removed, moved or resized, fill stays, and no register
+is added, so the base layers, the clock tree and the scan chains are those of
+2.0. Used spares keep their names. The other inputs of both clusters stay on
+their tie cells, and no input of a used gate floats. Twenty nets are routed
+again: the eight new ones, the ten release 2.0 nets that gain a pin of the
+change or hand a register input over to it, and the tie nets of the two
+clusters.
+
+The changed nets are routed in a scratch copy of release 2.0's DEF, in which
+every other net is fixed special wiring, and their wiring is spliced back into
+release 2.0's DEF, whose other lines stay as they were. New wires lie on M2
+and M3, with pin access on M1. Three of the rerouted nets had M4 segments in
+2.0, which go, so the masks that change are M1, V1, M2, V2, M3, V3 and M4.
+Every wire and via from V4 up is release 2.0's, and sign-off's frozen check
+holds them so. The first try routed up to M4 and gave four markers of the M4
+rule on the parallel run of wires on adjacent tracks (M4.S.5) near the two
+clusters, which the router does not know. The second keeps new wiring off M4.
+
+The start of the change is release 2.0's final DEF and netlist, rebuilt by
+make from the committed sources. The stage stops unless both equal release
+2.0's by sha256, which the change keeps as text. The abstract of 2.1 equals
+2.0's byte for byte, and the timing views keep every arc within its port
+budget.
+
+Checks of the change
+~~~~~~~~~~~~~~~~~~~~
+
+* Sign-off runs with a configuration of its own, with the derivative's limits,
+  a frozen table that keeps ports, pins, pin order, outline, placement, base
+  layers and clock tree and holds V4 to M9, and the change's own goals: no cell
+  added, removed, moved or resized, and at most 20 nets rerouted.
+* Equivalence compares the ECO's netlist with the synthesis of the changed RTL,
+  and sign-off's ``rtl`` check with the changed RTL.
+* A lockstep bench binds release 2.0's design beside 2.1's top and compares
+  every output port in every cycle of its clock over the twelve bench runs.
+  Only a byte that answers a read of ``CONTROL`` or ``ID`` may differ, in
+  bits [3:2] or [1:0]. A proof on the ring node shows the same for every input
+  sequence.
+* Sign-off's DRC samples windows of the die, so the flow's own deck also runs
+  on every 10 um window that a changed net crosses, in 2.0's layout and in
+  2.1's, and fails on a marker that only 2.1 has.
+* The list of GDS layers that differ from 2.0 is written with the hand-off set
+  and must name only M1 to M4 and the vias between them.
