@@ -157,8 +157,9 @@ PDCCH3_ECO_HANDOFF := $(PDCCH3_ECO_TREE)/build/pdcch3/handoff
 pdcch3-eco-handoff: pdcch3-eco-layout
 	$(PDCCH3_ECO_MAKE) pdcch3-handoff PDCCH3_SPARE_HEADER=instance,kind,x_um,y_um,state
 	cp $(PDCCH3_ECO_LAYERS) $(PDCCH3_ECO_HANDOFF)/pdcch3_top_masks.csv
-	cd $(PDCCH3_ECO_HANDOFF) && sha256sum pdcch3_top_masks.csv >> MANIFEST.sha256
-	grep -c . $(PDCCH3_ECO_HANDOFF)/MANIFEST.sha256
+	cd $(PDCCH3_ECO_HANDOFF) && { grep -v ' pdcch3_top_masks.csv$$' MANIFEST.sha256; sha256sum pdcch3_top_masks.csv; } \
+	    > MANIFEST.new && mv MANIFEST.new MANIFEST.sha256
+	@echo "$$(grep -c . $(PDCCH3_ECO_HANDOFF)/MANIFEST.sha256) files in $(PDCCH3_ECO_HANDOFF)/MANIFEST.sha256"
 
 # SIGN-OFF AND OWN CHECKS
 # The checks read the files of the last make pdcch3-eco-layout. Sign-off runs in the copy, whose design file names the changed RTL and bench; its lock check
