@@ -695,6 +695,7 @@ wire.
        first ring cycle after each reset, and reads of ``ID``. Every
        ``CONTROL`` read of the twelve runs is checked against the bench's
        reference of the two bits. Ring node unit bench with a held handshake.
+       Passed in run 17 and in run 18's sign-off bench (16 of 16).
    * - M2
      - With subframe 4's last failing result taken in the cycle in which
        ``activate`` is high, the planned set term passes while ``sf_num``
@@ -709,7 +710,8 @@ wire.
        in 2.1's bench. ``make pdcch3-eco-lockstep``: release 2.0 bound beside
        2.1 in all twelve runs, every output compared in every cycle, only
        answers to reads of ``CONTROL`` and ``ID`` exempt.
-       ``make proof-readback-ring``: the two ring nodes by k-induction.
+       ``make proof-readback-ring``: the two ring nodes by k-induction. Both
+       passed in runs 17 and 18.
    * - M3
      - The rebuilt 2.0 layout was accepted because its views equal the
        committed ones, but the abstract, the Liberty files and the netlist
@@ -720,8 +722,8 @@ wire.
      - The sha256 of release 2.0's final DEF and netlist are kept as text
        with the change, and the change's first step stops unless the rebuild
        matches them. Sign-off's decks hold each GDS to its DEF.
-     - The start step seen to fail on a changed DEF. The release run's log of
-       the match.
+     - The start step seen to fail on a changed DEF (run 17). The release
+       run's log of the match (run 18: ``final.def: OK``, ``final.v: OK``).
    * - M4
      - Sign-off's DRC checks a fifth of the die's 10 um windows (120 of 600
        in 2.0), so a spacing error on new M2 or M3 wiring in an unsampled
@@ -730,4 +732,6 @@ wire.
      - The record lists the windows that the changed nets cross and which
        sign-off sampled. The flow's own deck runs on each of those windows in
        2.0's and 2.1's layout and fails on a marker that only 2.1 has.
-     - ``make pdcch3-eco-drc`` in the release run, with sign-off's DRC folder.
+     - ``make pdcch3-eco-drc`` in the release run, with sign-off's DRC
+       folder (run 18: five windows crossed, one sampled by sign-off, no
+       marker only in 2.1).

@@ -726,9 +726,13 @@ The views are built by ``make pdcch3-final`` under ``build/pdcch3/flow/views``.
 The abstract, both timing views and the spare cell list are also committed
 under ``pdcch3/views/``, the list as ``spare_cells.csv``. Sign-off holds each of
 them equal to the one just rebuilt, and the first line of each names the script
-that wrote it. The gate netlist is no longer committed, as the project commits
-no netlists. Its sha256 in release 2.0 is 9e31df28c777582e3736b65cba83af5a7e3663b6c3b39c9d0cb6764b0fa07ce9
-(run 16), and the hand-off manifest lists it. None of the views has yet been
+that wrote it. The gate netlist ``pdcch3_top.v`` is no longer committed, as the
+project commits no netlists. Its sha256 in release 2.0 is
+2173e367a2b1b54ea2dc127e9924ff911b09f4630aeb04365878f9ffe20fea80, which the
+hand-off manifest lists (rebuilt equal in run 18). It is written from the final
+stage's netlist, whose sha256 is
+9e31df28c777582e3736b65cba83af5a7e3663b6c3b39c9d0cb6764b0fa07ce9 (run 16) and
+which release 2.1 checks before its change. None of the views has yet been
 read by a chip-level flow.
 
 The reports time the flow's own extraction. On run 15 layout they read the
