@@ -5,8 +5,9 @@ One row per run that decided something. Slacks are at SS (0.63 V, 100 C) with 5%
 OCV and 30 ps setup uncertainty; hold is the worst of SS and FF. Records are in
 this folder under the run's number. Runs 01 to 08 belong to release 1.0, runs 09
 to 11 to release 1.1, the sleep-control ECO on the final database of release 1.0.
-Run 12 rebuilt both releases beside the derivative, and runs from 13 on belong
-to the three-engine derivative ``pdcch3``.
+Run 12 rebuilt both releases beside the derivative, runs 13 to 16 belong to
+the three-engine derivative ``pdcch3`` (release 2.0), and runs 17 and 18 to
+release 2.1, the read-back change in metal on release 2.0's final layout.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +165,21 @@ to the three-engine derivative ``pdcch3``.
      - 0
      - 56,687.0 um2 die, 87,036 placed cells
      - SIGNOFF PASS, 30 checks, record 17 of 17, goals 3 of 3; 1.0 and ECO final DEF and netlist equal to runs 07 and 10
+   * - 17
+     - release 2.1: read-back change with eight spare gates on release 2.0's final DEF in the working build, changed nets on M2 and M3, sign-off of the recorded figures (``--record``) and own checks
+     - +74.3 ps (``func``), +817.6 ps (``shift``)
+     - 0
+     - +8.6 ps (FF), +25.4 ps (SS)
+     - 20 nets rerouted in a scratch DEF, no router marker on them
+     - 0 markers new against release 2.0 in the 5 crossed windows (flow deck); 4 of M4.S.5 in the first attempt on M4
+     - 56,687.0 um2 die, 87,036 placed cells (none added, removed, moved or resized)
+     - frozen 17 of 17, goals 8 of 8, slacks equal to run 16; own checks passed after the floorplan check learned the change list; figures recorded
+   * - 18
+     - release 2.1: release 2.0 and the ECO from a clean clone of 078b43b, whole sign-off with ``--release``, own checks; releases 1.0 and 1.1 rebuilt in the same clone
+     - +74.3 ps (``func``), +817.6 ps (``shift``)
+     - 0
+     - +8.6 ps (FF), +25.4 ps (SS)
+     - as run 17 (same final DEF)
+     - 0 beyond stock blocks; flow deck on the 5 crossed windows, 0 new markers (sign-off sampled 1 of them)
+     - 56,687.0 um2 die, 87,036 placed cells (none added, removed, moved or resized)
+     - SIGNOFF PASS, 30 checks, frozen 17 of 17, goals 8 of 8, record 17 of 17; own checks passed; 2.0, 1.0 and ECO final DEF and netlist equal to runs 16, 07 and 10

@@ -24,7 +24,10 @@ of 6,000, with the same ports, clocks, modes and port budgets in a larger L.
 Its specification is the document "Hummingbird-PDCCH three-engine derivative"
 ([doc/pdcch3.rst](doc/pdcch3.rst)). Its layout carries 850 spare gates for
 later ECOs. It is released as 2.0 (see the releases and the derivative's
-status below).
+status below). Release 2.1 is the first metal-only change of the derivative,
+made with eight of those spare gates: `CONTROL` also reads whether a host
+apply waits to start and whether one has been taken since the last ring
+reset, and `ID` reads 0x4A.
 
 ![Routed layout, run 07](runs/routed.png)
 
@@ -37,31 +40,34 @@ a clean checkout of the release 1.1 commit (run 11), or on the patched RTL and
 benches. Release 2.0's were measured on the layout with spare cells that
 `make pdcch3-final` built from a clean checkout of commit 032116c, identical to
 the working build's of run 15, by the release run (run 16) and run 15's
-sign-off, or on the derivative's RTL and benches. Runs are listed in
+sign-off, or on the derivative's RTL and benches. Release 2.1's were measured
+on the ECO of release 2.0's layout that a clean clone of commit 078b43b built
+and signed off with `--release` (run 18), equal to the working build's of run
+17, or on the patched RTL and benches. Runs are listed in
 [runs/runs.rst](runs/runs.rst).
 
-| target (the specification's) | bound | release 1.0 (run 07) | release 1.1 (run 11) | release 2.0, derivative `pdcch3` (runs 15, 16) |
-|---|---|---|---|---|
-| clock `clk` | 983.04 MHz (1017.25 ps) | signed off at 1017.25 ps in `func` | the same | signed off at 1017.25 ps in `func` (run 16) |
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +70.7 ps (`func`), +872.4 ps (`shift`, 10 ns), TNS 0 | +70.7 ps, +871.7 ps, TNS 0 | +74.3 ps, +817.6 ps, TNS 0 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +25.6 ps (SS), +9.6 ps (FF), both modes | +25.6 ps, +9.5 ps | +25.4 ps (SS), +8.6 ps (FF), both modes |
-| `acs_loop` path group | reported on its own | +176.7 ps at SS, routed, propagated clocks | +176.7 ps | +149.1 ps at SS (worst in the third engine); +145.3, +144.1 and +142.3 ps for engines 0, 1 and the third by the flow's extraction |
-| port budgets (FFT 405, sf 460, DCI 510, sleep 460 ps; ring 3.2 ns) | met | all met; port-register skew 11.7 ps; Liberty arcs within budget (`make liberty-budgets`) | all met; 11.7 ps; within budget | all met; port-register skew 10.3 ps; Liberty arcs within budget (`make pdcch3-liberty-budgets`) |
-| outline (die area goal) | 49,675.0 to 49,675.2 um2 | 49,675.1 um2 (272.970 x 181.980 um, L of 41,395.9 um2) | the same, frozen | 56,687.0 um2 (291.600 x 194.400 um, L of 47,239.2 um2), frozen at the RTL freeze; goal 56,686.9 to 56,687.2 um2 passed |
-| starting utilization over the L | 52% at the freeze | 52.04% at the freeze (run 02); 51.59% with the netlist of 1.0 | 51.33% with the resynthesized patched RTL | 51.87% at the freeze (run 13) and with the netlist of 2.0 |
-| SLVT share of instances | <= 28% | 1.47% (`make slvt-share`) | 1.47% | 0.74% (`make pdcch3-own-checks`) |
-| static IR drop per rail, 2.5 mW per SRAM | <= 3% | VDD 1.76%, VSS 1.06% (estimate, typical-only SRAM views) | VDD 1.76%, VSS 1.06% (estimate) | VDD 1.59%, VSS 1.02% with ten SRAMs (estimate) |
-| verdict after the last control RE | <= 13,000 cycles | 8,401 cycles (bench run `worst`, `make latency`) | 8,401 cycles | 6,664 cycles (bench run `worst`, `make pdcch3-latency`) |
-| sleep request after the final CRC result | <= 4 cycles | 2 cycles (verdict unit bench, `make latency`) | 2 cycles | 1 cycle (verdict unit bench, three engines) |
-| 44 decodes with two engines | <= 6,000 cycles | 5,565 cycles (decoder unit bench, `make units`) | 5,565 cycles | not applicable |
-| 44 decodes with three engines | <= 4,000 cycles | not applicable | not applicable | 3,826 cycles (decoder unit bench, `make pdcch3-latency`) |
-| placed standard cells | about 49,000 (estimate) | 66,662 placed, 56,789 synthesized | 66,683 placed (21 added by the ECO, none moved); 56,920 when the patched RTL is synthesized | 87,036 placed, 935 of them spare gates and tie cells; 74,622 synthesized (plan 75,000) |
-| layers | signals M1 to M7, power M8 and M9 | 0 signal wire above M7 | the same | 0 signal wire above M7 (floorplan check) |
-| DRC and LVS | clean | 0 markers beyond stock blocks, LVS clean | 0 markers beyond stock blocks, LVS clean | 0 markers beyond stock blocks (114,919 stock markers in 16 rules not judged), LVS clean |
-| coverage, lines and branches | >= 90% | 99.9% and 99.1% | 99.9% and 99.1% | 99.7% and 99.0% |
-| mutants, all and control | >= 85% and >= 70% | 96.7% (29 of 30) and 90% (18 of 20) | 96.7% (29 of 30) and 90% (18 of 20) | 93.3% (28 of 30) and 95% (19 of 20); the survivors' kept proofs in `make pdcch3-proofs` |
-| full scan and clock gating | throughout | 9 chains, 12,328 flops; 58 clock gates over 10,102 of 12,332 register bits, the SRAM clocks included (`make scan-shift`, `make gated-reset`) | 9 chains, 12,332 flops; 58 gates over 10,102 of 12,336 bits | 9 chains, 15,829 flops; 68 clock gates over 12,858 register bits; no spare flops |
-| power, workload at TT | not bounded | 32.6 mW, 24.4 mW of it in the SRAMs (estimate) | 32.6 mW, 24.4 mW in the SRAMs (estimate) | 36.7 mW, 27.0 mW of it in the SRAMs (estimate) |
+| target (the specification's) | bound | release 1.0 (run 07) | release 1.1 (run 11) | release 2.0, derivative `pdcch3` (runs 15, 16) | release 2.1 (runs 17, 18) |
+|---|---|---|---|---|---|
+| clock `clk` | 983.04 MHz (1017.25 ps) | signed off at 1017.25 ps in `func` | the same | signed off at 1017.25 ps in `func` (run 16) | signed off at 1017.25 ps in `func` (run 18) |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +70.7 ps (`func`), +872.4 ps (`shift`, 10 ns), TNS 0 | +70.7 ps, +871.7 ps, TNS 0 | +74.3 ps, +817.6 ps, TNS 0 | +74.3 ps, +817.6 ps, TNS 0 (equal to 2.0); ring read paths +4,251.5 ps by the flow's extraction |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +25.6 ps (SS), +9.6 ps (FF), both modes | +25.6 ps, +9.5 ps | +25.4 ps (SS), +8.6 ps (FF), both modes | +25.4 ps (SS), +8.6 ps (FF), both modes; ring read paths +81.4 ps (SS), +40.5 ps (FF) by the flow's extraction |
+| `acs_loop` path group | reported on its own | +176.7 ps at SS, routed, propagated clocks | +176.7 ps | +149.1 ps at SS (worst in the third engine); +145.3, +144.1 and +142.3 ps for engines 0, 1 and the third by the flow's extraction | +149.1 ps at SS (third engine) |
+| port budgets (FFT 405, sf 460, DCI 510, sleep 460 ps; ring 3.2 ns) | met | all met; port-register skew 11.7 ps; Liberty arcs within budget (`make liberty-budgets`) | all met; 11.7 ps; within budget | all met; port-register skew 10.3 ps; Liberty arcs within budget (`make pdcch3-liberty-budgets`) | all met; LEF equal to 2.0's byte for byte; Liberty arcs within budget (`pdcch3-liberty-budgets` in `make pdcch3-eco-own-checks`) |
+| outline (die area goal) | 49,675.0 to 49,675.2 um2 | 49,675.1 um2 (272.970 x 181.980 um, L of 41,395.9 um2) | the same, frozen | 56,687.0 um2 (291.600 x 194.400 um, L of 47,239.2 um2), frozen at the RTL freeze; goal 56,686.9 to 56,687.2 um2 passed | the same, frozen (die-area goal passed) |
+| starting utilization over the L | 52% at the freeze | 52.04% at the freeze (run 02); 51.59% with the netlist of 1.0 | 51.33% with the resynthesized patched RTL | 51.87% at the freeze (run 13) and with the netlist of 2.0 | as 2.0 (no cell added or moved) |
+| SLVT share of instances | <= 28% | 1.47% (`make slvt-share`) | 1.47% | 0.74% (`make pdcch3-own-checks`) | 0.74% |
+| static IR drop per rail, 2.5 mW per SRAM | <= 3% | VDD 1.76%, VSS 1.06% (estimate, typical-only SRAM views) | VDD 1.76%, VSS 1.06% (estimate) | VDD 1.59%, VSS 1.02% with ten SRAMs (estimate) | VDD 1.59%, VSS 1.02% (estimate) |
+| verdict after the last control RE | <= 13,000 cycles | 8,401 cycles (bench run `worst`, `make latency`) | 8,401 cycles | 6,664 cycles (bench run `worst`, `make pdcch3-latency`) | 6,664 cycles |
+| sleep request after the final CRC result | <= 4 cycles | 2 cycles (verdict unit bench, `make latency`) | 2 cycles | 1 cycle (verdict unit bench, three engines) | 1 cycle |
+| 44 decodes with two engines | <= 6,000 cycles | 5,565 cycles (decoder unit bench, `make units`) | 5,565 cycles | not applicable | not applicable |
+| 44 decodes with three engines | <= 4,000 cycles | not applicable | not applicable | 3,826 cycles (decoder unit bench, `make pdcch3-latency`) | 3,826 cycles |
+| placed standard cells | about 49,000 (estimate) | 66,662 placed, 56,789 synthesized | 66,683 placed (21 added by the ECO, none moved); 56,920 when the patched RTL is synthesized | 87,036 placed, 935 of them spare gates and tie cells; 74,622 synthesized (plan 75,000) | 87,036 placed, none added, removed, moved or resized; 8 spare gates used, 842 free; 74,494 when the changed RTL is synthesized |
+| layers | signals M1 to M7, power M8 and M9 | 0 signal wire above M7 | the same | 0 signal wire above M7 (floorplan check) | 0 signal wire above M7; masks M1 to M4 and V1 to V3 change, V4 and up equal to 2.0's |
+| DRC and LVS | clean | 0 markers beyond stock blocks, LVS clean | 0 markers beyond stock blocks, LVS clean | 0 markers beyond stock blocks (114,919 stock markers in 16 rules not judged), LVS clean | 0 markers beyond stock blocks (114,919 stock markers not judged); 0 new markers in the 5 windows that the change crosses (flow deck); LVS clean |
+| coverage, lines and branches | >= 90% | 99.9% and 99.1% | 99.9% and 99.1% | 99.7% and 99.0% | 99.7% and 99.0% (patched RTL) |
+| mutants, all and control | >= 85% and >= 70% | 96.7% (29 of 30) and 90% (18 of 20) | 96.7% (29 of 30) and 90% (18 of 20) | 93.3% (28 of 30) and 95% (19 of 20); the survivors' kept proofs in `make pdcch3-proofs` | 93.3% (28 of 30) and 95% (19 of 20), no survivor in the ring node |
+| full scan and clock gating | throughout | 9 chains, 12,328 flops; 58 clock gates over 10,102 of 12,332 register bits, the SRAM clocks included (`make scan-shift`, `make gated-reset`) | 9 chains, 12,332 flops; 58 gates over 10,102 of 12,336 bits | 9 chains, 15,829 flops; 68 clock gates over 12,858 register bits; no spare flops | as 2.0: 9 chains, 15,829 flops; 68 clock gates |
+| power, workload at TT | not bounded | 32.6 mW, 24.4 mW of it in the SRAMs (estimate) | 32.6 mW, 24.4 mW in the SRAMs (estimate) | 36.7 mW, 27.0 mW of it in the SRAMs (estimate) | 36.7 mW, 27.0 mW of it in the SRAMs (estimate) |
 
 The figures of both releases and of the derivative are in `runs/signoff.csv`. Release 1.0's record
 is [runs/07_closure_signoff.rst](runs/07_closure_signoff.rst), and the ECO's
@@ -74,6 +80,7 @@ is [runs/09_sleep_ctrl_eco.rst](runs/09_sleep_ctrl_eco.rst).
 | 1.0 | 045e895 | the block as frozen | run 07 (`make signoff` from a clean checkout, SIGNOFF PASS), run 08 (`--release`, SIGNOFF PASS) |
 | 1.1 | b0d624b | 1.0 with `SLEEP_CTRL`, made as an ECO on the final database of 1.0 | run 11 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS for both configurations) |
 | 2.0 | 2717dc9 | the three-engine derivative `pdcch3` (top `pdcch3_top`) with spare cells, its views and hand-off set | run 15 (closure, figures recorded), run 16 (`make pdcch3-signoff PDCCH3_SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS, 30 checks, and own checks 8 of 8) |
+| 2.1 | @COMMIT21@ | 2.0 with `CONTROL` bits 2 and 3 and ID 0x4A, made in metal (M1 to M4) with eight spare gates of 2.0; abstract equal to 2.0's | run 17 (ECO in the working build, figures recorded), run 18 (`make pdcch3-eco-signoff PDCCH3_ECO_SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS, 30 checks, frozen 17 of 17, goals 8 of 8, and own checks all passed) |
 
 Release 1.0 was signed off by run 07, in which `make signoff SIGNOFF_FLAGS=--record`
 rebuilt every result to GDS from a clean checkout and ran the whole sign-off and
@@ -99,6 +106,27 @@ signs it off, then builds the ECO and signs it off, and runs the own checks on
 both. The ECO's record is [runs/09_sleep_ctrl_eco.rst](runs/09_sleep_ctrl_eco.rst),
 the release run's [runs/11_release.rst](runs/11_release.rst), and its
 abstract and timing views are committed under `eco/views/`.
+
+Release 2.1 is a metal-only change on release 2.0's final layout, on wafers
+that could be held before metallization. Release 2.0's RTL, scripts and
+design file stay as they are, so `make` still rebuilds 2.0 exactly. The change
+to the RTL, model, cases, benches and interface description is the patch
+[eco/control_readback.patch](eco/control_readback.patch), which make applies
+on top of the release 1.1 copy, into `build/pdcch3-eco/tree`. The ECO stage
+(`make pdcch3-eco-layout`, rules in [eco/pdcch3_eco.mk](eco/pdcch3_eco.mk))
+stops unless the rebuilt 2.0 final DEF and netlist match the sha256 kept in
+[eco/release20.sha256](eco/release20.sha256), wires the eight spare gates
+that [eco/control_readback.eco](eco/control_readback.eco) lists, routes the
+20 changed nets on M2 and M3 in a scratch DEF where every other net is fixed,
+and splices their wiring into 2.0's DEF. The masks that change are M1, V1, M2,
+V2, M3, V3 and M4 (M4 and V3 only lose the old segments of three rerouted
+nets); V4 to M9, the base layers, the clock tree and the scan chains are
+2.0's. Its sign-off configuration is
+[signoff/pdcch3_eco.toml](signoff/pdcch3_eco.toml), with the derivative's
+locked limits, a frozen table that holds V4 to M9 against 2.0's final DEF, and
+goals of no cell added, removed, moved or resized and at most 20 nets
+rerouted. The records are [runs/17_pdcch3_readback_eco.rst](runs/17_pdcch3_readback_eco.rst)
+and [runs/18_readback_release.rst](runs/18_readback_release.rst).
 
 Release 2.0 is the three-engine derivative, with its own sign-off
 configuration ([signoff/pdcch3.toml](signoff/pdcch3.toml)) and locked limits,
@@ -211,9 +239,14 @@ the netlist of the freeze (run 13). The derivation is in the derivative's
 specification, section Outline, which also gives the spare cells: 85 clusters
 of ten gates (two inverters, two buffers, NAND2, NOR2, AOI21, OAI21, XOR2 and
 AO22 in place of a mux) with a tie cell each, on an 18.36 um grid over both
-arms, no flops because of full scan. The spare list, abstract, Liberty views
-and netlist are committed under `pdcch3/views/`, and sign-off holds them equal
-to the rebuild. `make pdcch3-handoff` gathers the hand-off set.
+arms, no flops because of full scan. The spare list, abstract and Liberty
+views are committed under `pdcch3/views/`, and sign-off holds them equal to
+the rebuild. The hand-off's gate netlist was committed with release 2.0 and
+is no longer, since the project commits no netlists. Its sha256
+(`2173e367...`) is in release 2.0's hand-off manifest, and it rebuilt equal in
+run 18. The final stage's netlist from which it is written (`9e31df28...`) is
+in run 16's record and is the start that release 2.1 checks.
+`make pdcch3-handoff` gathers the hand-off set.
 
 Open items and known weaknesses of the derivative:
 
@@ -253,6 +286,59 @@ Open items and known weaknesses of the derivative:
 - No chip-level flow has read the views. Only their Liberty port arcs were
   checked, against the port budgets (`make pdcch3-liberty-budgets`).
 
+### Release 2.1 (metal-only change on release 2.0)
+
+Release 2.1 is **signed off**. Its release commit is @COMMIT21@, which adds the
+record of the release run (run 18). In that run a clean clone of commit
+078b43b with an empty build folder, on a machine set up anew, rebuilt release
+2.0 (`make eco-tree pdcch3-final pdcch3-handoff`, 943 s), with final DEF and
+netlist equal to run 16's by sha256, and made the ECO with its hand-off set
+and the changed RTL's synthesis (`make pdcch3-eco-layout pdcch3-eco-handoff
+pdcch3-eco-synth`, 439 s), with final DEF `f6361452...` and netlist
+`73fcbd46...` equal to the working build's of run 17, and the views, marked
+spare list and picture equal to the committed ones. `make pdcch3-eco-signoff
+PDCCH3_ECO_SIGNOFF_FLAGS=--release` then ran `--only lock` from the project
+root (PASS), the whole `signoff run signoff/pdcch3_eco.toml --release` in the
+patched copy (SIGNOFF PASS, 30 checks, frozen 17 of 17, goals 8 of 8, record
+17 of 17, 5,646 s) and the own checks (all passed); the make ended with exit
+status 0. Release 2.0's sign-off was not run again; it rests on the equal
+bytes of its final DEF and netlist and on run 16. In the same clone, releases
+1.0 and 1.1 rebuilt to final DEF and netlist equal to runs 07 and 10 by sha256
+(`make layout eco-layout`, 894 s, beside release 2.0's rebuild). The table's
+figures for 2.1 come from run 18, and those that the record holds also from
+run 17. The record is [runs/18_readback_release.rst](runs/18_readback_release.rst),
+with the report excerpt [runs/18_release.txt](runs/18_release.txt).
+
+![Release 2.1: used spare gates (yellow) and rerouted nets (red) on M2 and M3, run 17](runs/pdcch3_readback.png)
+
+Open items and known weaknesses of release 2.1:
+
+- Those of release 2.0 above hold unchanged, since the layout is 2.0's but
+  for the M1 to M4 wiring of 20 nets, and every slack is the same.
+- Sign-off's RTL check rests 1,385 of 48,933 compare points on random cycles
+  (run 18). The ECO's own equivalence check proves the final netlist against
+  the changed RTL's synthesis in full.
+- The change lies on spare gates of two clusters, 8 of 850. The remaining
+  842 free gates and 85 tie cells are listed in the marked spare list.
+- The masks M4 and V3 change only because three rerouted nets lose M4
+  segments that release 2.0 had; the new wires lie on M2 and M3. A change
+  that kept those nets' old wiring and added a branch would have left M4 and
+  V3 as 2.0's, and was not tried.
+- The net functions that the change reuses were found by simulating release
+  2.0's netlist with biased random states. The equivalence checks, not that
+  search, prove the result.
+- The flow's DRC deck ran on the five windows that the changed nets cross, in
+  both releases, with a margin of 1.5 um; sign-off's DRC sampled one of
+  them (13_08) in run 18. No crossed window went unchecked by both.
+- The lockstep bench runs in two-state simulation from an all-zero start,
+  and compares no scan path. The ring node proof is RTL against RTL; the
+  netlist rests on the equivalence checks.
+- The model treats the apply handshake as events, not cycles, so the
+  certainty of a read in the first ring cycle after a reset rests on the
+  handshake taking at least four ring cycles, which the simulations show but
+  no proof covers.
+- As in release 2.0, the views have not been read by a chip-level flow.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -267,9 +353,9 @@ Open items and known weaknesses of the derivative:
 | `signoff/` | sign-off configuration, the specification's locked limits, pending list |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
 | `views/` | committed abstract and timing views of the routed block, rebuilt by `make layout` and held equal by sign-off |
-| `eco/` | release 1.1: the sleep-control patch, its layout ECO stage, make targets, picture script and committed views |
+| `eco/` | release 1.1: the sleep-control patch, its layout ECO stage, make targets, picture script and committed views; release 2.1: the read-back patch, the change list, release 2.0's sha256, the DEF edit and splice, routing and final scripts, layer, DRC and spare list scripts, lockstep bench and committed views (`eco/readback_views/`) |
 | `pdcch3/` | the three-engine derivative: its design file, its own RTL modules (top, scheduler, verdict, ring), unit bench lists, layout settings and the scripts that differ from release 1.0's (among them the spare cell stage), its committed views and spare cell list (`pdcch3/views/`), and its make targets |
-| `proofs/` | kept proofs of the derivative's surviving mutants, each building its mutant from the RTL by a scripted edit |
+| `proofs/` | kept proofs of the derivative's surviving mutants, each building its mutant from the RTL by a scripted edit, and the proof of release 2.1's ring node against 2.0's |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
@@ -300,7 +386,7 @@ Open items and known weaknesses of the derivative:
 | `make layout` | everything from the netlist to the routed GDS and hand-off views |
 | `make handoff` | the hand-off set (GDS, LEF, Liberty, netlists, SPEF, SDC, timing reports) from the last layout into `build/handoff/` |
 | `make liberty-budgets` | the committed timing views' port arcs against the port budgets |
-| `make signoff` | a full build from a clean checkout, the hand-off set, the whole sign-off run and the project's own checks, for release 1.0, then for the ECO, then for the derivative (`SIGNOFF_FLAGS=--record` renews the record of 1.0 and the ECO, `--release` applies the release bars; `PDCCH3_SIGNOFF_FLAGS` does the same for the derivative) |
+| `make signoff` | a full build from a clean checkout, the hand-off set, the whole sign-off run and the project's own checks, for release 1.0, then for the ECO, then for the derivative, then for release 2.1 (`SIGNOFF_FLAGS=--record` renews the record of 1.0 and the ECO, `--release` applies the release bars; `PDCCH3_SIGNOFF_FLAGS` and `PDCCH3_ECO_SIGNOFF_FLAGS` do the same for the derivative and release 2.1) |
 | `make eco-layout` | the patched copy in `build/eco/tree` and the ECO stage on the final database of release 1.0, with GDS, views and a picture of the new cells |
 | `make eco-handoff` | the hand-off set of release 1.1 into `build/eco/tree/build/handoff/` |
 | `make eco-signoff` | the ECO's whole sign-off, own checks, unit benches and equivalence proof |
@@ -314,9 +400,14 @@ Open items and known weaknesses of the derivative:
 | `make pdcch3-equivalence-final` | the derivative's final netlist, spare cells included, against its RTL |
 | `make pdcch3-handoff` | the derivative's hand-off set (GDS, LEF, Liberty, netlists, SPEF, SDC by mode, timing reports, scan chains, spare cells) into `build/pdcch3/handoff/` |
 | `make pdcch3-proofs` | the kept proofs of the derivative's surviving mutants |
-| `make pdcch3-signoff` | the derivative's layout, hand-off set, whole sign-off run and own checks (also the last part of `make signoff`) |
+| `make pdcch3-signoff` | the derivative's layout, hand-off set, whole sign-off run and own checks (also part of `make signoff`) |
+| `make pdcch3-eco-layout` | release 2.1: the patched copy in `build/pdcch3-eco/tree`, the check of the start against release 2.0's sha256, the ECO stage, GDS, views, marked spare list, picture and the list of GDS layers that differ from 2.0 |
+| `make pdcch3-eco-handoff` | release 2.1's hand-off set with the marked spare list and the layer list (`pdcch3_top_masks.csv`) |
+| `make pdcch3-eco-bench` | the release 2.1 configuration's `--only lock,design,bench` in the patched copy |
+| `make pdcch3-eco-own-checks` | release 2.0's own checks on release 2.1's files, the mask check, DRC of the windows that the change crosses against 2.0 (`make pdcch3-eco-drc`), equivalence with the changed RTL, the lockstep bench and the ring node proof |
+| `make pdcch3-eco-signoff` | release 2.1's layout, hand-off set, whole sign-off run and own checks (the last part of `make signoff`; `PDCCH3_ECO_SIGNOFF_FLAGS=--release` applies the release bars) |
 
-`make ci` first makes the release 1.1 copy, then runs six lanes side by side,
+`make ci` first makes the release 1.1 and 2.1 copies, then runs seven lanes side by side,
 each with its own build folders and a pinned thread count. The first runs
 `signoff run --only lock,design,bench,coverage,mutants` for release 1.0 (6
 jobs). The second runs synthesis and the flow through global placement, which
@@ -330,9 +421,10 @@ the port budgets. The fourth runs the ECO configuration's `--only
 lock,design,bench` and the unit benches in the patched copy, the
 derivative's unit benches and its bench runs with the checker of internal
 states. The fifth runs the derivative's `--only
-lock,design,bench,coverage,mutants`, and the sixth the derivative's synthesis
-and flow through global placement with the same three checks as the second.
-It ends with a line `N passed, N failed`. A clean clone of the release commit 2717dc9 with an empty HOME ran `bash .ci/run` in 15 min 25 s on an idle machine (23 passed, 0 failed), and one of 918b370 in 16 min 51 s while the release run shared the machine. The lanes that set the time are the two function lanes (13 and 15 minutes on the idle machine).
+lock,design,bench,coverage,mutants`, the sixth the derivative's synthesis
+and flow through global placement with the same three checks as the second,
+and the seventh release 2.1's `--only lock,design,bench` on the changed RTL.
+It ends with a line `N passed, N failed`. A clean clone of 078b43b, the commit from which release 2.1 was built (run 18), with an empty HOME ran `bash .ci/run` in 12 min 11 s (731 s, 24 passed, 0 failed) while release 2.1's sign-off shared the machine; the slowest lane was the derivative's function lane (726 s), and release 2.1's bench lane took 102 s. A clean clone of the release commit 2717dc9 with an empty HOME ran `bash .ci/run` in 15 min 25 s on an idle machine (23 passed, 0 failed), and one of 918b370 in 16 min 51 s while the release run shared the machine. The lanes that set the time are the two function lanes (13 and 15 minutes on the idle machine).
 
 `build/` should be a link to a folder outside the checkout (for example under
 `/var/cache`); every result can be rebuilt from committed files.
