@@ -80,7 +80,7 @@ is [runs/09_sleep_ctrl_eco.rst](runs/09_sleep_ctrl_eco.rst).
 | 1.0 | 045e895 | the block as frozen | run 07 (`make signoff` from a clean checkout, SIGNOFF PASS), run 08 (`--release`, SIGNOFF PASS) |
 | 1.1 | b0d624b | 1.0 with `SLEEP_CTRL`, made as an ECO on the final database of 1.0 | run 11 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS for both configurations) |
 | 2.0 | 2717dc9 | the three-engine derivative `pdcch3` (top `pdcch3_top`) with spare cells, its views and hand-off set | run 15 (closure, figures recorded), run 16 (`make pdcch3-signoff PDCCH3_SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS, 30 checks, and own checks 8 of 8) |
-| 2.1 | @COMMIT21@ | 2.0 with `CONTROL` bits 2 and 3 and ID 0x4A, made in metal (M1 to M4) with eight spare gates of 2.0; abstract equal to 2.0's | run 17 (ECO in the working build, figures recorded), run 18 (`make pdcch3-eco-signoff PDCCH3_ECO_SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS, 30 checks, frozen 17 of 17, goals 8 of 8, and own checks all passed) |
+| 2.1 | 83f521b | 2.0 with `CONTROL` bits 2 and 3 and ID 0x4A, made in metal (M1 to M4) with eight spare gates of 2.0; abstract equal to 2.0's | run 17 (ECO in the working build, figures recorded), run 18 (`make pdcch3-eco-signoff PDCCH3_ECO_SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS, 30 checks, frozen 17 of 17, goals 8 of 8, and own checks all passed) |
 
 Release 1.0 was signed off by run 07, in which `make signoff SIGNOFF_FLAGS=--record`
 rebuilt every result to GDS from a clean checkout and ran the whole sign-off and
@@ -288,7 +288,7 @@ Open items and known weaknesses of the derivative:
 
 ### Release 2.1 (metal-only change on release 2.0)
 
-Release 2.1 is **signed off**. Its release commit is @COMMIT21@, which adds the
+Release 2.1 is **signed off**. Its release commit is 83f521b, which adds the
 record of the release run (run 18). In that run a clean clone of commit
 078b43b with an empty build folder, on a machine set up anew, rebuilt release
 2.0 (`make eco-tree pdcch3-final pdcch3-handoff`, 943 s), with final DEF and
