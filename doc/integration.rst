@@ -1233,5 +1233,6 @@ The change adds two gate levels to the ring's read-back into
 ``ring_out_data[3:0]``, inside the ring domain, whose 8 ns period leaves
 several nanoseconds of setup slack there. The worst paths of the change read
 +4,251.5 ps of setup at SS and +40.5 ps of hold at FF by the flow's own
-extraction (run 17). No other path of the block changes, and its worst slacks
-are those of release 2.0.
+extraction (runs 17 and 18). No other path of the block changes, and its
+worst slacks are those of release 2.0: sign-off of release 2.1 (run 18) reads
+setup +74.3 ps at SS and hold +8.6 ps at FF, as run 16.
