@@ -424,7 +424,7 @@ states. The fifth runs the derivative's `--only
 lock,design,bench,coverage,mutants`, the sixth the derivative's synthesis
 and flow through global placement with the same three checks as the second,
 and the seventh release 2.1's `--only lock,design,bench` on the changed RTL.
-It ends with a line `N passed, N failed`. A clean clone of 078b43b, the commit from which release 2.1 was built (run 18), with an empty HOME ran `bash .ci/run` in 12 min 11 s (731 s, 24 passed, 0 failed) while release 2.1's sign-off shared the machine; the slowest lane was the derivative's function lane (726 s), and release 2.1's bench lane took 102 s. A clean clone of the release commit 2717dc9 with an empty HOME ran `bash .ci/run` in 15 min 25 s on an idle machine (23 passed, 0 failed), and one of 918b370 in 16 min 51 s while the release run shared the machine. The lanes that set the time are the two function lanes (13 and 15 minutes on the idle machine).
+It ends with a line `N passed, N failed`. A clean clone of 078b43b, the commit from which release 2.1 was built (run 18), with an empty HOME ran `bash .ci/run` in 12 min 11 s (731 s, 24 passed, 0 failed) while release 2.1's sign-off shared the machine; the slowest lane was the derivative's function lane (726 s), and release 2.1's bench lane took 102 s. A clean clone of 6427eff, which names the release, ran it in 12 min 3 s (723 s, 24 passed, 0 failed) on an idle machine, with the same slowest lane (719 s) and the bench lane of 2.1 at 90 s. A clean clone of the release commit 2717dc9 with an empty HOME ran `bash .ci/run` in 15 min 25 s on an idle machine (23 passed, 0 failed), and one of 918b370 in 16 min 51 s while the release run shared the machine. The lanes that set the time are the two function lanes (13 and 15 minutes on the idle machine).
 
 `build/` should be a link to a folder outside the checkout (for example under
 `/var/cache`); every result can be rebuilt from committed files.
