@@ -12,6 +12,7 @@ include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
 include tools/pdcch3.mk
+include tools/pdcch_fast.mk
 include pdcch3/flow.mk
 include pdcch3/units.mk
 include pdcch3/checks.mk
@@ -19,6 +20,9 @@ include pdcch3/handoff.mk
 include proofs/proofs.mk
 include eco/pdcch3_eco.mk
 include eco/readback_checks.mk
+include pdcch_fast/flow.mk
+include pdcch_fast/units.mk
+include pdcch_fast/checks.mk
 
 .PHONY: help ci function equivalence-placed early signoff
 

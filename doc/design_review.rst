@@ -735,3 +735,73 @@ wire.
      - ``make pdcch3-eco-drc`` in the release run, with sign-off's DRC
        folder (run 18: five windows crossed, one sampled by sign-off, no
        marker only in 2.1).
+
+Faster speed grade
+------------------
+
+The plan of the speed grade ``pdcch_fast``, release 1.1's block at
+1105.92 MHz, was reviewed in the same way, with release 1.x's run records for
+figures. The plan then under review kept release 1.x's outline and pin places.
+The review found three faults, F1 to F3, each fixed in the plan and carried by
+the speed grade's specification. It estimated that release 1.1's testbench
+should pass a correct retimed design at the new period, that ``acs_loop`` keeps
+about +63 ps and the other port paths more than 180 ps, and that the IR drop
+(about 2%) and the SLVT share stay well inside their limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - In release 1.0 the path from ``dci_ready`` to the verdict's queue count
+       and the load of the DCI output register used 394.7 ps of its
+       1017.25 - 510 - 30 = 477.25 ps (82.6 ps to spare in run 07, and 29.8 ps
+       on the derivative's run 14 layout). At 904.224 ps it gets 364.2 ps, about 30 ps too
+       few before anything else changes. The port budget, the period and the
+       protocol are fixed, and a registered ready or a skid word would break
+       the specification and the testbench.
+     - High
+     - The verdict forms its next queue count, head, ``dci_valid`` and output
+       word for both values of ``dci_ready`` from registers and the pushes,
+       and ``dci_ready`` only selects. A registered ``queue_filled`` replaces
+       the compare and enables the output register's clock gate. Queue depth
+       and port cycles are those of release 1.1. The path aims at about
+       310 ps.
+     - The ``dci_ready`` path's slack at the first placement and at sign-off,
+       and its Liberty arc against the 510 ps budget
+       (``make pdcch-fast-liberty-budgets``), to be reported by runs 19 and
+       20.
+   * - F2
+     - Release 1.1's synthesized netlist fills 51.33% of release 1.x's L
+       (8,608 um2 of cells beside 12,640 um2 of macros), and starting
+       utilization is fixed at 52%, so the same outline leaves about 345 um2
+       for whatever the faster clock adds. Splitting the combiner's
+       multipliers alone adds 480 to 640 flip-flops (140 to 190 um2), before
+       resizing and the spread of synthesis at the shorter period.
+     - High
+     - The speed grade gets an L of its own by release 1.x's rule, sized for
+       52% with its netlist at its RTL freeze and then frozen as a die-area
+       goal. Pins keep release 1.1's names, edges, order and layers, and their
+       positions scale with the outline. Each RTL change is costed in cell
+       area at trial synthesis.
+     - The floorplan check's starting utilization at the RTL freeze and the
+       die-area goal at the release run. The cell area of each RTL change at
+       trial synthesis (run 19's table).
+   * - F3
+     - Release 1.x's unit bench file lists name its own verdict and Viterbi
+       engine, so the unit benches that the latency checks read (sleep
+       request within 4 cycles, 44 decodes within 6,000) would test release
+       1.x's units, and a stage added to a retimed unit would never be held
+       to those bounds.
+     - Medium
+     - The speed grade has unit file lists of its own that name its retimed
+       files, and its latency check reads those runs with the two-engine
+       bound of 6,000 cycles.
+     - The speed grade's unit file lists (``pdcch_fast/unit``) and its latency
+       check (``make pdcch-fast-latency``), to be seen failing once on a bound
+       that it misses (run 19).

@@ -1236,3 +1236,88 @@ several nanoseconds of setup slack there. The worst paths of the change read
 extraction (runs 17 and 18). No other path of the block changes, and its
 worst slacks are those of release 2.0: sign-off of release 2.1 (run 18) reads
 setup +74.3 ps at SS and hold +8.6 ps at FF, as run 16.
+
+Speed grade for 1105.92 MHz
+---------------------------
+
+The speed grade is a block of its own, ``pdcch_fast_top``, with the function,
+ports, registers and pin plan of release 1.1, closed at 1105.92 MHz for a chip
+whose baseband runs at 36 times the sample rate (the speed grade's
+specification). Its views carry that name so that they cannot be mistaken for
+release 1.x's. Modes, resets, the ring protocol and the bring-up sequence are
+those of release 1.1, and the sections above hold for the speed grade wherever
+this one is silent. Its identification register reads 0x48, as in release 1.x,
+so software sees release 1.1.
+
+Pins
+~~~~
+
+The pins keep the names, edges, order and layers of release 1.1 (section Pins
+above), so the chip's routing plan for the four instances carries over. Their
+positions are release 1.1's, scaled with the outline and rounded to the nearest
+track. The outline is sized for the speed grade's own netlist at its RTL freeze
+and may therefore be larger than release 1.x's. The trial synthesis of the
+current RTL rounds to release 1.x's outline, in which every pin would keep its
+place, but the chip must take the positions from the abstract of the block it
+places.
+
+Clocks
+~~~~~~
+
+``clk`` runs at 1105.92 MHz (904.224 ps). ``ring_clk`` stays at 125 MHz (8 ns),
+and both clocks run at 100 MHz in the ``shift`` mode, as in release 1.x.
+Insertion delays and skew will come with the first layout.
+
+The external budgets of the ports are release 1.1's in picoseconds, so the
+consumer must still present ``dci_ready`` at the pin within 510 ps of the
+``clk`` edge, and the block now has 364.2 ps behind it. The test ports of the
+``clk`` chains have 40% of the period in the ``func`` mode, 361.7 ps instead of
+406.9 ps. A bound that the interface description gives in cycles holds in
+cycles at the new period. The bound for a short ``rst_n`` pulse in section
+Resets above, three ``ring_clk`` cycles plus four ``clk`` cycles, is 27.6 ns
+instead of 28 ns.
+
+Latency
+~~~~~~~
+
+The verdict takes one cycle more than in release 1.1, because the combiner
+gained a pipeline stage, and arrives 948.6 ns, or 11.1%, sooner in time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Speed grade
+   * - ``clk`` period
+     - 1017.252 ps
+     - 904.224 ps
+   * - Verdict after the last control RE, testbench ``worst`` run
+     - 8,401 cycles, 8,545.9 ns
+     - 8,402 cycles, 7,597.3 ns (current RTL)
+   * - Verdict bound
+     - 13,000 cycles, 13,224.3 ns
+     - 13,000 cycles, 11,754.9 ns
+   * - Sleep request after the final CRC result, bound
+     - 4 cycles
+     - 4 cycles
+   * - 44 decodes with two engines, bound
+     - 6,000 cycles
+     - 6,000 cycles
+
+Power
+~~~~~
+
+Power on the workload at TT, leakage and the static IR drop will be reported
+from the first full pass of the layout, beside release 1.1's. The IR limit of
+3% per rail with 2.5 mW in each SRAM is unchanged, and so is the SRAM caveat of
+release 1.x.
+
+Status
+~~~~~~
+
+The speed grade is not released. Its layout, views and sign-off are still to
+come, so the figures above are those that its specification fixes and those
+of the testbench on the current RTL, in which all twelve runs pass. Until the
+release the chip can plan with release 1.1's pin plan and the budgets above.

@@ -1,0 +1,306 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_libraries
+read_verilog $::env(FLOW_NETLIST)
+link_design $top
+read_checked_sdc $::env(FLOW_SDC)
+stop_on_errors "SDC $::env(FLOW_SDC)"
+source $rc_file
+set block [ord::get_db_block]
+
+# OUTLINE
+# The L is the frozen bounding box less its northeast notch. Its height must be a whole number
+# of row pairs and the notch must stand on the site grid, or rows and pins lose their alignment.
+foreach lib [[ord::get_db] getLibs] {
+    set site_master [$lib findSite $site]
+    if {$site_master ne "NULL" && $site_master ne ""} break
+}
+set row_height [micron [$site_master getHeight]]
+set site_width [micron [$site_master getWidth]]
+set width $die_width
+set height $die_height
+set arm_x [expr {$width - $notch_width}]
+set arm_y [expr {$height - $notch_height}]
+foreach {name value step} [list H $height [expr {2 * $row_height}] "notch height" $notch_height $row_height \
+        "notch x" [expr {$arm_x - $core_margin}] $site_width] {
+    set steps [expr {$value / $step}]
+    if {abs($steps - round($steps)) > 1e-6} {
+        stage_error [format "outline %s of %.3f um is off its %.3f um grid" $name $value $step]
+    }
+}
+stop_on_errors "outline"
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set l_area [expr {$width * $height - $notch_width * $notch_height}]
+puts [format "outline W %.3f um H %.3f um, L area %.1f um2" $width $height $l_area]
+puts [format "cells %.1f um2, macros %.1f um2, utilization %.2f%% (%.0f%% at the freeze)" $cell_area $macro_area \
+    [expr {100.0 * ($cell_area + $macro_area) / $l_area}] [expr {100.0 * $utilization}]]
+
+set outline [list 0 0 $width 0 $width $arm_y $arm_x $arm_y $arm_x $height 0 $height]
+set m $core_margin
+set core [list $m $m [expr {$width - $m}] $m [expr {$width - $m}] [expr {$arm_y - $m}] \
+    [expr {$arm_x - $m}] [expr {$arm_y - $m}] [expr {$arm_x - $m}] [expr {$height - $m}] $m [expr {$height - $m}]]
+initialize_floorplan -die_area $outline -core_area $core -site $site
+source $tracks_file
+set_routing_layers -signal $signal_layers
+
+# MACROS
+set banks {}
+set south {}
+foreach inst [block_macros] {
+    set name [$inst getName]
+    if {[$inst getMaster] ne [[ord::get_db] findMaster $macro_master]} {
+        stage_error "unexpected macro $name ([[$inst getMaster] getName])"
+    } elseif {[regexp {^u_symbol_buffer\..*u_bank\D*(\d+)} $name -> index]} {
+        dict set banks $index $inst
+    } elseif {[regexp {^u_(pilot_table|llr_store|survivor)\.} $name -> role]} {
+        dict set south $role $inst
+    } else {
+        stage_error "macro $name has no place in the floorplan"
+    }
+}
+if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5} || [dict size $south] != 3} {
+    puts "ERROR: expected six symbol buffer banks, pilot table, LLR store and survivor"
+    exit 1
+}
+set macro_master_db [[ord::get_db] findMaster $macro_master]
+set macro_width [micron [$macro_master_db getWidth]]
+set macro_height [micron [$macro_master_db getHeight]]
+if {$height - 2 * $m < 2 * $macro_height} {
+    puts [format "ERROR: H of %.3f um leaves no room between the bank row and the south macros" $height]
+    exit 1
+}
+
+# Banks p and p + 3 hold the same word lane of both symbols and share one channel. The west bank
+# of a pair is mirrored so that both pin edges face the channel, and the pairs abut back to back.
+set pair_width [expr {2 * $macro_width + $bank_channel}]
+
+# Macros snap to the M4 track pitch so that their pins stay on tracks, down at the north edge
+# and up at the south edge to stay inside the rows.
+set bank_y [expr {floor(($height - $m - $macro_height) / $pin_track_pitch) * $pin_track_pitch}]
+set south_y [expr {ceil($m / $pin_track_pitch) * $pin_track_pitch}]
+for {set pair 0} {$pair < 3} {incr pair} {
+    set x [expr {$m + $pair * $pair_width}]
+    place_macro -macro_name [[dict get $banks $pair] getName] -location [list $x $bank_y] -orientation MY
+    place_macro -macro_name [[dict get $banks [expr {$pair + 3}]] getName] \
+        -location [list [expr {$x + $macro_width + $bank_channel}] $bank_y] -orientation R0
+}
+
+# Survivor and LLR store stand at the inside corner with their pins facing east. The pilot
+# table stands under the back-to-back join of the first two pairs, clear of the channel mouths.
+set survivor_x [expr {$arm_x - $macro_width}]
+set llr_x [expr {$survivor_x - $dematch_channel - $macro_width}]
+set pilot_x [expr {$m + $pair_width - $macro_width / 2.0}]
+place_macro -macro_name [[dict get $south survivor] getName] -location [list $survivor_x $south_y] -orientation MY
+place_macro -macro_name [[dict get $south llr_store] getName] -location [list $llr_x $south_y] -orientation MY
+place_macro -macro_name [[dict get $south pilot_table] getName] -location [list $pilot_x $south_y] -orientation MY
+
+# KEEP-OUTS
+# Rows in a gap under the limit would get no tap cell, so every such gap between two macros,
+# or between a macro and an edge of the rows, is closed by a hard placement blockage. Edges
+# are taken as boxes of no width, so one test covers both kinds of gap.
+set macro_boxes [lmap inst [block_macros] { box_um [$inst getBBox] }]
+set edge_boxes {}
+foreach {x0 y0} $core {x1 y1} [concat [lrange $core 2 end] [lrange $core 0 1]] {
+    lappend edge_boxes [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+}
+set keepouts {}
+foreach low [concat $macro_boxes $edge_boxes] {
+    foreach high [concat $macro_boxes $edge_boxes] {
+        if {$low eq $high || ($low ni $macro_boxes && $high ni $macro_boxes)} continue
+        lassign $low x0 y0 x1 y1
+        lassign $high u0 v0 u1 v1
+        if {$u0 - $x1 > 0 && $u0 - $x1 < $keepout_limit && $v0 < $y1 && $y0 < $v1} {
+            lappend keepouts [list $x1 [expr {max($y0, $v0)}] $u0 [expr {min($y1, $v1)}]]
+        }
+        if {$v0 - $y1 > 0 && $v0 - $y1 < $keepout_limit && $u0 < $x1 && $x0 < $u1} {
+            lappend keepouts [list [expr {max($x0, $u0)}] $y1 [expr {min($x1, $u1)}] $v0]
+        }
+    }
+}
+set keepouts [lsort -unique [lmap box $keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x1 - $x0 < 0.001 || $y1 - $y0 < 0.001} continue
+    set box
+}]]
+foreach keepout $keepouts {
+    puts [format "keep-out %.3f %.3f %.3f %.3f" {*}$keepout]
+    create_blockage -region $keepout
+}
+
+# NOTCH
+# The die polygon already leaves the notch without rows. Routing obstructions on every layer
+# also keep wires, vias and straps out of it for tools that read only the bounding box. They
+# stand back from the inner edges by notch_inset so that pins on those edges keep their spacing.
+lassign [notch_box] notch_x0 notch_y0 notch_x1 notch_y1
+set inset [dbu $notch_inset]
+foreach layer_name $routing_obstruction_layers {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbObstruction_create $block $layer [expr {$notch_x0 + $inset}] [expr {$notch_y0 + $inset}] $notch_x1 $notch_y1
+}
+
+# REGIONS
+# Only registers keep their names through synthesis, so a gate joins a region when every
+# register, macro or port that its output reaches belongs there.
+proc member {inst patterns ports} {
+    global membership
+    if {[dict exists $membership $inst]} { return [dict get $membership $inst] }
+    set master [$inst getMaster]
+    set inside 0
+    if {[$master isSequential] && ![$master isBlock]} {
+        foreach pattern $patterns {
+            if {[regexp $pattern [$inst getName]]} { set inside 1 }
+        }
+    } elseif {![$master isBlock]} {
+        dict set membership $inst 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set inside 1
+            foreach bterm [[$iterm getNet] getBTerms] {
+                if {![string_match_any $ports [$bterm getName]]} { set inside 0 }
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {$load eq $iterm || ![$load isInputSignal]} continue
+                if {![member [$load getInst] $patterns $ports]} { set inside 0 }
+            }
+            if {!$inside} break
+        }
+    }
+    dict set membership $inst $inside
+    return $inside
+}
+
+proc string_match_any {patterns name} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+proc make_region {name type box patterns ports} {
+    global membership
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
+    $region setRegionType $type
+    set group [odb::dbGroup_create $region $name]
+    set membership {}
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] eq "NULL" && [member $inst $patterns $ports]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "region $name: $count cells"
+    if {$count == 0} { stage_error "no cell matches the patterns of region $name" }
+}
+
+# The engines, the survivor's read register and the verdict fill the short arm alone, so their
+# fence is exclusive and is made first.
+make_region short_arm EXCLUSIVE [list $arm_x $m [expr {$width - $m}] [expr {$arm_y - $m}]] \
+    $short_arm_cells $short_arm_ports
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+set stray_taps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_cell} continue
+    set box [box_um [$inst getBBox]]
+    foreach keepout $keepouts {
+        if {[boxes_overlap $box $keepout]} {
+            odb::dbInst_destroy $inst
+            incr stray_taps
+            break
+        }
+    }
+}
+puts "taps removed from keep-outs: $stray_taps"
+
+# SUPPLY NETS
+add_global_connection -net $power_net -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+# PINS
+# Every pin keeps the name, edge, layer and order that it has in release 1.1's abstract. Its
+# place along the edge scales with the outline and is rounded to the nearest track, which
+# keeps the order. The perpendicular coordinate stays on the new edge.
+set plan_file $pin_plan_lef
+set channel [open $plan_file]
+set plan_text [read $channel]
+close $channel
+if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $plan_text -> plan_width plan_height]} {
+    stage_error "no SIZE in the pin plan $plan_file"
+}
+stop_on_errors "pin plan"
+set scale_x [expr {$width / $plan_width}]
+set scale_y [expr {$height / $plan_height}]
+set plan_arm_x [expr {$plan_width - $notch_width / $scale_x}]
+set plan_arm_y [expr {$plan_height - $notch_height / $scale_y}]
+
+proc on_track {value} {
+    global pin_track_pitch pin_track_offset
+    expr {round(($value - $pin_track_offset) / $pin_track_pitch) * $pin_track_pitch + $pin_track_offset}
+}
+
+proc near {a b} { expr {abs($a - $b) < 0.001} }
+
+set placed_pins 0
+foreach {match name body} [regexp -all -inline {\n  PIN (\S+)\n(.*?)\n  END \1} $plan_text] {
+    if {[regexp {USE (POWER|GROUND)} $body]} continue
+    if {![regexp {LAYER (\S+) ;\s+RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $body -> layer x0 y0 x1 y1]} {
+        stage_error "pin $name has no rectangle in the pin plan"
+        continue
+    }
+    if {[llength [get_ports -quiet $name]] != 1} {
+        stage_error "pin $name of the pin plan is not a port of $top"
+        continue
+    }
+    set pin_w [expr {$x1 - $x0}]
+    set pin_h [expr {$y1 - $y0}]
+    set center_x [on_track [expr {($x0 + $x1) / 2.0 * $scale_x}]]
+    set center_y [on_track [expr {($y0 + $y1) / 2.0 * $scale_y}]]
+    if {[near $y0 0]} {
+        set location [list $center_x [expr {$pin_h / 2.0}]]
+    } elseif {[near $x0 0]} {
+        set location [list [expr {$pin_w / 2.0}] $center_y]
+    } elseif {[near $x1 $plan_arm_x] && $y0 >= $plan_arm_y} {
+        set location [list [expr {$arm_x - $pin_w / 2.0}] $center_y]
+    } elseif {[near $y1 $plan_arm_y] && $x0 >= $plan_arm_x} {
+        set location [list $center_x [expr {$arm_y - $pin_h / 2.0}]]
+    } elseif {[near $x1 $plan_width]} {
+        set location [list [expr {$width - $pin_w / 2.0}] $center_y]
+    } elseif {[near $y1 $plan_height]} {
+        set location [list $center_x [expr {$height - $pin_h / 2.0}]]
+    } else {
+        stage_error "pin $name of the pin plan lies on no edge"
+        continue
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size [list $pin_w $pin_h]
+    incr placed_pins
+}
+set port_count [llength [get_ports *]]
+puts "pins placed from the pin plan: $placed_pins of $port_count ports"
+if {$placed_pins != $port_count} { stage_error "the pin plan places $placed_pins of $port_count ports" }
+stop_on_errors "pins"
+
+# REPORT
+report_design_area
+set channel [open $build_dir/reports/outline.txt w]
+puts $channel [format "width_um %.3f\nheight_um %.3f\nl_area_um2 %.1f\ncell_area_um2 %.1f\nmacro_area_um2 %.1f\nutilization_pct %.2f" \
+    $width $height $l_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
+close $channel
+
+finish_stage 1_floorplan
