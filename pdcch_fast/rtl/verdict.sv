@@ -176,25 +176,31 @@ module verdict #(
     return (index == INDEX_BITS'(DEPTH - 1)) ? '0 : index + 1'b1;
   endfunction
 
-  logic                  queue_filled;
-  logic [COUNT_BITS-1:0] count_pushed;
-  logic                  pop_if_held;
-  logic [COUNT_BITS-1:0] count_if_ready;
-  logic [COUNT_BITS-1:0] count_if_held;
-  logic [INDEX_BITS-1:0] head_if_ready;
-  logic [INDEX_BITS-1:0] head_if_held;
-  logic [79:0]           head_word;
-  logic [79:0]           data_if_held;
+  // Synthesis would share the two counts' subtractor and move the select ahead of it, so both
+  // candidates are kept as wires.
+  logic                             queue_filled;
+  logic [COUNT_BITS-1:0]            count_pushed;
+  logic                             pop_if_held;
+  (* keep *) logic [COUNT_BITS-1:0] count_if_ready;
+  (* keep *) logic [COUNT_BITS-1:0] count_if_held;
+  (* keep *) logic                  filled_if_ready;
+  (* keep *) logic                  filled_if_held;
+  (* keep *) logic [INDEX_BITS-1:0] head_if_ready;
+  (* keep *) logic [INDEX_BITS-1:0] head_if_held;
+  logic [79:0]                      head_word;
+  logic [79:0]                      data_if_held;
 
   assign queue_free      = COUNT_BITS'(DEPTH) - queue_count;
   assign queue_tail_next = advance(queue_tail);
 
-  assign count_pushed   = queue_count + COUNT_BITS'(push_now ? pushes : 2'd0);
-  assign pop_if_held    = ~dci_valid & queue_filled;
-  assign count_if_ready = count_pushed - COUNT_BITS'(queue_filled);
-  assign count_if_held  = count_pushed - COUNT_BITS'(pop_if_held);
-  assign head_if_ready  = queue_filled ? advance(queue_head) : queue_head;
-  assign head_if_held   = pop_if_held ? advance(queue_head) : queue_head;
+  assign count_pushed    = queue_count + COUNT_BITS'(push_now ? pushes : 2'd0);
+  assign pop_if_held     = ~dci_valid & queue_filled;
+  assign count_if_ready  = count_pushed - COUNT_BITS'(queue_filled);
+  assign count_if_held   = count_pushed - COUNT_BITS'(pop_if_held);
+  assign filled_if_ready = count_if_ready != '0;
+  assign filled_if_held  = count_if_held != '0;
+  assign head_if_ready   = queue_filled ? advance(queue_head) : queue_head;
+  assign head_if_held    = pop_if_held ? advance(queue_head) : queue_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -206,7 +212,7 @@ module verdict #(
       // dci_ready selects in the same cycle, so a word taken on an edge is replaced on that
       // edge and is never sent twice.
       queue_count  <= dci_ready ? count_if_ready : count_if_held;
-      queue_filled <= dci_ready ? (count_if_ready != '0) : (count_if_held != '0);
+      queue_filled <= dci_ready ? filled_if_ready : filled_if_held;
       queue_head   <= dci_ready ? head_if_ready : head_if_held;
       if (push_now && pushes == 2'd1) begin
         queue_tail <= queue_tail_next;
