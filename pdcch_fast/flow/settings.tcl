@@ -21,15 +21,15 @@ set lvt_suffix _ASAP7_75t_L
 set slvt_suffix _ASAP7_75t_SL
 
 # FLOORPLAN
-# The outline is sized for 52% utilization by the synthesized netlist, with H rounded to whole
-# row pairs as in release 1.0. The floorplan stage only reports the utilization that a new
-# netlist gives in it.
-set die_width 272.970                  ;# bounding box
-set die_height 181.980                 ;# 337 row pairs
-set notch_width 90.990                 ;# northeast corner, W/3 x H/2
-set notch_height 90.990
-set utilization 0.52
-set frozen_netlist_area 21539.4        ;# cells and macros of the trial synthesis, um2
+# The outline was frozen at the RTL freeze, sized for 52% utilization by the netlist of the
+# freeze with H rounded to whole row pairs as in release 1.0. The floorplan stage only reports
+# the utilization that a new netlist gives in it.
+set die_width 273.780                  ;# bounding box
+set die_height 182.520                 ;# 338 row pairs
+set notch_width 91.260                 ;# northeast corner, W/3 x H/2
+set notch_height 91.260
+set utilization 0.52                   ;# at the freeze
+set frozen_netlist_area 21662.9        ;# cells and macros at the freeze, um2
 set aspect_ratio 1.5                   ;# bounding box W / H
 set core_margin 0.54                   ;# two rows, 10 sites
 set macro_master fakeram_256x128
