@@ -38,6 +38,8 @@ help:
 	@echo "make pdcch3-eco-layout   release 2.1, the metal-only read-back change on the release 2.0 layout"
 	@echo "make pdcch3-eco-handoff  release 2.1's hand-off set into build/pdcch3-eco/tree/build/pdcch3/handoff"
 	@echo "make pdcch3-eco-signoff  release 2.1's layout, sign-off and own checks"
+	@echo "make pdcch-fast-final    the speed grade for 1105.92 MHz to GDS, with its views"
+	@echo "make pdcch-fast-signoff  the speed grade's build, sign-off and own checks"
 
 # SIGN-OFF FUNCTION CHECKS
 FUNCTION_JOBS ?= 6
@@ -65,14 +67,26 @@ pdcch3-function: eco-tree
 	$(SIGNOFF) run $(PDCCH3_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/pdcch3-function \
 	    -j $(PDCCH3_FUNCTION_JOBS)
 
+# SPEED GRADE: FUNCTION CHECKS
+# The speed grade's design file names units of the release 1.1 copy, so the copy is made first.
+FAST_CONFIG := signoff/pdcch_fast.toml
+FAST_FUNCTION_JOBS ?= 6
+
+.PHONY: pdcch-fast-function
+
+pdcch-fast-function: eco-tree
+	$(SIGNOFF) run $(FAST_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/pdcch_fast-function \
+	    -j $(FAST_FUNCTION_JOBS)
+
 # CONTINUOUS INTEGRATION
 # Lanes run side by side, each writing its own build folders. Release 1.0 and 1.1 have their
 # function checks, the 1.0 flow through global placement with the checks on its netlist and DEF
 # (those three side by side) and the own benches. The derivative has its function checks, its
 # own unit benches, its bench runs with the checker of internal states, and its flow through
 # global placement with the same checks. Release 2.1 has sign-off's bench on its changed RTL.
-# The release 1.1 copy, which the derivative reads, and the release 2.1 copy are made once
-# before the lanes start.
+# The speed grade has its function checks, its unit benches with the latency check, and its flow
+# through global placement with the same checks. The release 1.1 copy, which the derivative and
+# the speed grade read, and the release 2.1 copy are made once before the lanes start.
 CI_LANE_FUNCTION := function
 CI_LANE_FLOW := synth place-global equivalence-placed+early+floorplan-check
 CI_LANE_BENCH := model-test cases-check sim units latency gated-reset liberty-budgets
@@ -80,11 +94,15 @@ CI_LANE_ECO := eco-bench eco-units pdcch3-units pdcch3-sim
 CI_LANE_PDCCH3_FUNCTION := pdcch3-function
 CI_LANE_PDCCH3_FLOW := pdcch3-synth pdcch3-place-global pdcch3-equivalence-placed+pdcch3-early+pdcch3-floorplan-check
 CI_LANE_PDCCH3_ECO := pdcch3-eco-bench
+CI_LANE_FAST_FUNCTION := pdcch-fast-function
+CI_LANE_FAST_FLOW := pdcch-fast-synth pdcch-fast-place-global pdcch-fast-equivalence-placed+pdcch-fast-early+pdcch-fast-floorplan-check
+CI_LANE_FAST_BENCH := pdcch-fast-latency
 
 ci:
 	@$(MAKE) --no-print-directory eco-tree pdcch3-eco-tree
 	@bash checks/run_steps.sh "$(CI_LANE_FUNCTION)" "$(CI_LANE_FLOW)" "$(CI_LANE_BENCH)" "$(CI_LANE_ECO)" \
-	    "$(CI_LANE_PDCCH3_FUNCTION)" "$(CI_LANE_PDCCH3_FLOW)" "$(CI_LANE_PDCCH3_ECO)"
+	    "$(CI_LANE_PDCCH3_FUNCTION)" "$(CI_LANE_PDCCH3_FLOW)" "$(CI_LANE_PDCCH3_ECO)" \
+	    "$(CI_LANE_FAST_FUNCTION)" "$(CI_LANE_FAST_FLOW)" "$(CI_LANE_FAST_BENCH)"
 
 # FULL BUILD AND SIGN-OFF
 # Release 1.0 is built and signed off first, then the sleep-control ECO on its final database,
@@ -103,6 +121,19 @@ signoff: layout handoff
 	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	$(MAKE) --no-print-directory pdcch3-signoff || status=1; \
 	$(MAKE) --no-print-directory pdcch3-eco-signoff || status=1; \
+	exit $$status
+
+# The speed grade is built and signed off by its own target, outside make signoff, until it is
+# released.
+FAST_SIGNOFF_FLAGS ?=
+FAST_SIGNOFF_JOBS ?= 4
+
+.PHONY: pdcch-fast-signoff
+
+pdcch-fast-signoff: eco-tree pdcch-fast-final
+	status=0; \
+	$(SIGNOFF) run $(FAST_CONFIG) -j $(FAST_SIGNOFF_JOBS) $(FAST_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory pdcch-fast-own-checks || status=1; \
 	exit $$status
 
 .PHONY: pdcch3-signoff
