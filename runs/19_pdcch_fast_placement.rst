@@ -66,7 +66,7 @@ Cost of each RTL change
      - +39.4 ps
      - -92.5 ps
    * - T3
-     - T2 with the select's candidates kept (commit f09c5f1, run 20)
+     - T2 with the select's candidates kept (commit f09c5f1, laid out in run 21)
      - 61,584
      - 12,732
      - 9,022.6 um2

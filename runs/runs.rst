@@ -6,8 +6,10 @@ OCV and 30 ps setup uncertainty; hold is the worst of SS and FF. Records are in
 this folder under the run's number. Runs 01 to 08 belong to release 1.0, runs 09
 to 11 to release 1.1, the sleep-control ECO on the final database of release 1.0.
 Run 12 rebuilt both releases beside the derivative, runs 13 to 16 belong to
-the three-engine derivative ``pdcch3`` (release 2.0), and runs 17 and 18 to
-release 2.1, the read-back change in metal on release 2.0's final layout.
+the three-engine derivative ``pdcch3`` (release 2.0), runs 17 and 18 to
+release 2.1, the read-back change in metal on release 2.0's final layout, and
+runs 19 to 21 to the speed grade ``pdcch_fast`` at 904.224 ps, which is not
+released.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +185,30 @@ release 2.1, the read-back change in metal on release 2.0's final layout.
      - 0 beyond stock blocks; flow deck on the 5 crossed windows, 0 new markers (sign-off sampled 1 of them)
      - 56,687.0 um2 die, 87,036 placed cells (none added, removed, moved or resized)
      - SIGNOFF PASS, 30 checks, frozen 17 of 17, goals 8 of 8, record 17 of 17; own checks passed; 2.0, 1.0 and ECO final DEF and netlist equal to runs 16, 07 and 10
+   * - 19
+     - speed grade: trial syntheses T0 to T3 and detailed placement of T2 (RTL 4e9d706) in release 1.x's outline
+     - +60.2 ps (ideal clocks), ``dci_ready`` +111.7 ps
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 49,675.1 um2 die (272.970 x 181.980 um), 59,793 synthesized and 61,504 placed cells
+     - placed timing met; cost of each RTL change in cell area; latency and pin plan checks seen failing
+   * - 20
+     - speed grade: first full pass of T2 to GDS, whole sign-off and own checks
+     - +24.3 ps (``func``), +748.8 ps (``shift``), worst ``dci_ready``
+     - 0
+     - +9.3 ps (FF), +24.5 ps (SS)
+     - 3 tracks on 3 gcell edges after repair; detailed route left only the 12 notch pin markers
+     - 0 beyond stock blocks
+     - 49,675.1 um2 die, 69,617 placed cells
+     - SIGNOFF FAIL on ``record`` only (28 passed); own checks 8 of 9, ``dci_ready`` Liberty arc 5.4 ps short; RTL change f09c5f1
+   * - 21
+     - speed grade at the RTL freeze (f09c5f1) in the frozen outline: layout to GDS, whole sign-off (``--record``) and own checks
+     - +75.9 ps (``func``, worst ``dci_ready``), +748.3 ps (``shift``)
+     - 0
+     - +9.2 ps (FF), +25.4 ps (SS)
+     - 22 tracks on 22 gcell edges after repair; detailed route left only the 12 notch pin markers
+     - 0 beyond stock blocks
+     - 49,970.3 um2 die (273.780 x 182.520 um), 61,584 synthesized and 70,870 placed cells
+     - SIGNOFF PASS, 28 checks, figures recorded; own checks 9 of 9; 33.9 mW; same DEF on 4 and 6 threads
