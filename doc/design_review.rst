@@ -774,8 +774,12 @@ about +63 ps and the other port paths more than 180 ps, and that the IR drop
        310 ps.
      - The ``dci_ready`` path's slack at the first placement and at sign-off,
        and its Liberty arc against the 510 ps budget
-       (``make pdcch-fast-liberty-budgets``), to be reported by runs 19 and
-       20.
+       (``make pdcch-fast-liberty-budgets``). Run 19: +111.7 ps placed
+       (252.5 ps used). Run 20: +24.3 ps at sign-off, and the Liberty arc
+       5.4 ps short, because synthesis had moved the select ahead of a shared
+       subtractor. The candidates are kept as wires since (commit f09c5f1).
+       Run 21: +196.1 ps placed, +75.9 ps at sign-off, and the Liberty
+       arc within its share with 40.5 ps to spare (323.7 of 364.2 ps).
    * - F2
      - Release 1.1's synthesized netlist fills 51.33% of release 1.x's L
        (8,608 um2 of cells beside 12,640 um2 of macros), and starting
@@ -791,7 +795,11 @@ about +63 ps and the other port paths more than 180 ps, and that the IR drop
        area at trial synthesis.
      - The floorplan check's starting utilization at the RTL freeze and the
        die-area goal at the release run. The cell area of each RTL change at
-       trial synthesis (run 19's table).
+       trial synthesis (run 19's table: +121.9 um2 for the period, +158.5 um2
+       for the products, +10.7 um2 for the select and +123.5 um2 with its
+       kept candidates). At the freeze the L grows by one row pair to
+       41,641.9 um2 (273.780 x 182.520 um), at 52.02% (run 21). The die-area
+       goal awaits the limits.
    * - F3
      - Release 1.x's unit bench file lists name its own verdict and Viterbi
        engine, so the unit benches that the latency checks read (sleep
@@ -803,5 +811,8 @@ about +63 ps and the other port paths more than 180 ps, and that the IR drop
        files, and its latency check reads those runs with the two-engine
        bound of 6,000 cycles.
      - The speed grade's unit file lists (``pdcch_fast/unit``) and its latency
-       check (``make pdcch-fast-latency``), to be seen failing once on a bound
-       that it misses (run 19).
+       check (``make pdcch-fast-latency``), in CI. Seen failing in run 19 on a
+       copy of the retimed verdict whose sleep request waits three more
+       cycles (5 cycles against 4), and with the decode bound set to 5,000
+       (5,565 cycles). Passed on the frozen RTL: sleep 2 cycles, 44 decodes
+       in 5,565 cycles (run 21).

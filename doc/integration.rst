@@ -1253,20 +1253,23 @@ Pins
 ~~~~
 
 The pins keep the names, edges, order and layers of release 1.1 (section Pins
-above), so the chip's routing plan for the four instances carries over. Their
-positions are release 1.1's, scaled with the outline and rounded to the nearest
-track. The outline is sized for the speed grade's own netlist at its RTL freeze
-and may therefore be larger than release 1.x's. The trial synthesis of the
-current RTL rounds to release 1.x's outline, in which every pin would keep its
-place, but the chip must take the positions from the abstract of the block it
-places.
+above), so the chip's routing plan for the four instances carries over. The
+outline is sized for the speed grade's own netlist at its RTL freeze, a
+bounding box of 273.780 x 182.520 um with a 91.260 um notch, one row pair
+larger than release 1.x's. The pin positions are release 1.1's scaled by
+1.00297 in both directions and rounded to the nearest track, within 0.024 um
+of the scaled place (run 21). The chip must take the positions from the
+speed grade's own abstract.
 
 Clocks
 ~~~~~~
 
 ``clk`` runs at 1105.92 MHz (904.224 ps). ``ring_clk`` stays at 125 MHz (8 ns),
 and both clocks run at 100 MHz in the ``shift`` mode, as in release 1.x.
-Insertion delays and skew will come with the first layout.
+On the frozen layout (run 21) the ``clk`` insertion is 317.8 to 342.4 ps at SS
+(mean 330.2 ps, 24.7 ps of skew) and 193.1 to 207.1 ps at FF, and the
+``ring_clk`` insertion 73.0 ps at SS and 41.9 ps at FF (the project's clock
+skew check).
 
 The external budgets of the ports are release 1.1's in picoseconds, so the
 consumer must still present ``dci_ready`` at the pin within 510 ps of the
@@ -1295,7 +1298,7 @@ gained a pipeline stage, and arrives 948.6 ns, or 11.1%, sooner in time.
      - 904.224 ps
    * - Verdict after the last control RE, testbench ``worst`` run
      - 8,401 cycles, 8,545.9 ns
-     - 8,402 cycles, 7,597.3 ns (current RTL)
+     - 8,402 cycles, 7,597.3 ns (runs 19 to 21)
    * - Verdict bound
      - 13,000 cycles, 13,224.3 ns
      - 13,000 cycles, 11,754.9 ns
@@ -1309,15 +1312,19 @@ gained a pipeline stage, and arrives 948.6 ns, or 11.1%, sooner in time.
 Power
 ~~~~~
 
-Power on the workload at TT, leakage and the static IR drop will be reported
-from the first full pass of the layout, beside release 1.1's. The IR limit of
-3% per rail with 2.5 mW in each SRAM is unchanged, and so is the SRAM caveat of
-release 1.x.
+The frozen layout (run 21) draws 33.9 mW on the testbench's workload at TT,
+24.5 mW of it in the SRAMs and 1.29 mW of leakage, against 32.6 mW and
+24.4 mW for release 1.1 at its own clock. The logic's share rises with the
+clock, and the SRAM share rests on the typical-only views and the fixed
+2.5 mW each, so both are estimates. Static IR drop is 1.98% on VDD and 0.94%
+on VSS, against the limit of 3% per rail, with 2.5 mW in each SRAM
+(estimate).
 
 Status
 ~~~~~~
 
-The speed grade is not released. Its layout, views and sign-off are still to
-come, so the figures above are those that its specification fixes and those
-of the testbench on the current RTL, in which all twelve runs pass. Until the
-release the chip can plan with release 1.1's pin plan and the budgets above.
+The speed grade is not released. Its RTL and outline are frozen (commit
+f09c5f1), its frozen layout passed sign-off (run 21, SIGNOFF PASS with 28 checks), and its
+outline joins its limits as a die-area goal before closure and release 3.0.
+Until then the chip can plan with this outline, the pin plan above and the
+budgets of release 1.1. The views have not been read by a chip-level flow.

@@ -6,14 +6,16 @@ The speed grade ``pdcch_fast`` (top module and hand-off block
 1105.92 MHz instead of 983.04 MHz. The modem's next chip clocks its baseband at
 36 times the 30.72 Msps sample rate rather than 32 times. The block keeps the
 function, ports, registers and pin plan of release 1.1, and its outputs are
-bit-exact against the same reference model. The verdict takes the same number
-of cycles, so it arrives about 11% sooner in time, and the front end sleeps
-longer in each subframe. Only the internal pipelining of two units changes,
+bit-exact against the same reference model. The verdict takes one cycle more
+than in release 1.1, so it arrives about 11% sooner in time, and the front end
+sleeps longer in each subframe. Only the internal pipelining of two units changes,
 the SFBC combiner and the verdict.
 
-The outline is sized from the synthesized netlist at the speed grade's RTL
-freeze and frozen with it (section Outline). Releases 1.0, 1.1, 2.0 and 2.1
-stay as they are and keep building.
+The speed grade's RTL is frozen at commit f09c5f1, and its outline is sized
+from the synthesized netlist of the freeze and frozen with it (section
+Outline). A later RTL change needs a reason from a report, a review or a
+failing test. Releases 1.0, 1.1, 2.0 and 2.1 stay as they are and keep
+building.
 
 This document states only what differs from the specification of release 1.1
 (Hummingbird-PDCCH specification) and its interface description, which hold
@@ -161,6 +163,10 @@ selects between them:
      - word at the head
      - ``dci_data`` while ``dci_valid`` is high, else the word at the head
 
+The candidates of the count, the filled flag and the head are kept as wires
+in the RTL. Without that, synthesis shared one subtractor between the two
+counts and moved the select ahead of it, so six gates followed the pin.
+
 ``queue_filled`` is a new register that equals ``queue_count != 0``, and it
 replaces that compare on the path from ``dci_ready``. An assertion in the
 verdict checks that the two agree in every cycle. The clock gate of the DCI
@@ -222,12 +228,38 @@ row pairs (0.54 um), as in release 1.0. The outline is then frozen as a
 die-area goal among the limits of the speed grade, and a later netlist is
 placed in it at whatever utilization it gives.
 
-The speed grade adds cells, so its L may be larger than release 1.x's. Trial
-synthesis of the current RTL gives 8,899.1 um2 of cells beside 12,640.3 um2 of
-macros (LEF areas). At 52% that needs an L of 41,421.9 um2, so ``H`` is
-182.04 um or 337.1 row pairs, which rounds to 337. That is release 1.x's own
-outline (272.970 x 181.980 um, an L of 41,395.9 um2) at 52.03%. The frozen
-figures will come from the netlist of the RTL freeze.
+The speed grade adds cells, so its L is larger than release 1.x's. The
+synthesized netlist of the RTL freeze (commit f09c5f1) has 9,022.6 um2 of
+cells beside 12,640.3 um2 of macros (LEF areas). At 52% that needs an L of
+41,659.4 um2, so ``H`` is 182.56 um or 338.07 row pairs, which rounds to 338:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Speed grade (frozen)
+     - Release 1.x
+   * - Bounding box ``W x H``
+     - 273.780 x 182.520 um
+     - 272.970 x 181.980 um
+   * - Die area (bounding box)
+     - 49,970.3 um2
+     - 49,675.1 um2
+   * - Notch, northeast
+     - 91.260 x 91.260 um
+     - 90.990 x 90.990 um
+   * - L area
+     - 41,641.9 um2
+     - 41,395.9 um2
+   * - Starting utilization at the freeze
+     - 52.02%
+     - 52.04%
+
+The notch's west face stands at ``x`` = 182.520 um, on the site grid with the
+core margin of 0.54 um. The first netlist of the speed grade (commit 4e9d706)
+rounded to release 1.x's own outline at 52.03%, and the change that followed
+it added 123.5 um2 at trial synthesis, which is one row pair more.
 
 Pins
 ~~~~
@@ -275,8 +307,7 @@ Macros, regions and power
 The macro placement, the short arm's exclusive fence with its 40% bound, the
 keep-outs, the notch's obstructions and the power grid start as release 1.x's
 (Hummingbird-PDCCH specification, sections Macros, Short arm and Layers and
-power), placed by the
-same rules on the speed grade's outline. They change only for a cause seen in
+power), placed by the same rules on the speed grade's outline. They change only for a cause seen in
 the placed timing or the congestion map. IR drop is analysed with 2.5 mW in
 each SRAM against the specification's limit of 3% per rail.
 

@@ -29,6 +29,12 @@ made with eight of those spare gates: `CONTROL` also reads whether a host
 apply waits to start and whether one has been taken since the last ring
 reset, and `ID` reads 0x4A.
 
+A speed grade of release 1.1, `pdcch_fast` (top `pdcch_fast_top`), runs the
+two-engine block at 1105.92 MHz for a chip whose baseband runs at 36 times
+the sample rate, with release 1.1's function and pin plan in a slightly larger
+L. Its RTL and outline are frozen and its layout passed sign-off, but it is
+not released (section Speed grade below).
+
 ![Routed layout, run 07](runs/routed.png)
 
 ## Targets and measured results
@@ -339,6 +345,96 @@ Open items and known weaknesses of release 2.1:
   no proof covers.
 - As in release 2.0, the views have not been read by a chip-level flow.
 
+## Speed grade for 1105.92 MHz (`pdcch_fast`, not released)
+
+The speed grade `pdcch_fast` (top and hand-off block `pdcch_fast_top`) is
+release 1.1's two-engine block closed at 1105.92 MHz (904.224 ps), for a chip
+whose baseband runs at 36 times the sample rate. Function, ports, registers,
+`ID` (0x48) and pin plan are release 1.1's. Two units are retimed: each of the
+combiner's eight products takes two stages, and the verdict forms its next
+queue state for both values of `dci_ready`, which only selects. Its
+specification is the document "Hummingbird-PDCCH speed grade for 1105.92 MHz"
+([doc/pdcch_fast.rst](doc/pdcch_fast.rst)), its sign-off configuration
+[signoff/pdcch_fast.toml](signoff/pdcch_fast.toml) with its locked limits,
+and its make targets start with `pdcch-fast-` (`make pdcch-fast-signoff`
+builds and signs it off; `make signoff` does not, and still builds the four
+releases). It is not released and has no row in the release table.
+
+![Speed grade, routed layout, run 21](runs/pdcch_fast_routed.png)
+
+**RTL freeze.** The speed grade's RTL (its own `pdcch_fast/rtl/` with release
+1.1's units) is frozen at commit f09c5f1. The outline was frozen with it: a
+bounding box of 273.780 x 182.520 um (die area 49,970.3 um2) with the
+northeast 91.260 x 91.260 um notch cut out, an L area of 41,641.9 um2, and a
+starting utilization of 52.02% with the netlist of the freeze (9,022.6 um2 of
+cells and 12,640.3 um2 of macros, run 21). Its pins are release 1.1's,
+scaled by 1.00297 and rounded to the track (`make pdcch-fast-pin-plan`,
+worst deviation 0.024 um).
+
+| target (the specification's) | bound | release 1.1 (run 11) | speed grade, first pass (run 20) | speed grade at the RTL freeze (run 21) |
+|---|---|---|---|---|
+| clock `clk` | 1105.92 MHz (904.224 ps) for the speed grade, 983.04 MHz for 1.1 | signed off at 1017.25 ps | timed at 904.224 ps (sign-off failed on `record` alone) | signed off at 904.224 ps (SIGNOFF PASS) |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +70.7 ps (`func`), +871.7 ps (`shift`), TNS 0 | +24.3 ps (`func`, `dci_ready`), +748.8 ps (`shift`), TNS 0 | +75.9 ps (`func`, `dci_ready`), +748.3 ps (`shift`), TNS 0 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +25.6 ps (SS), +9.5 ps (FF) | +24.5 ps (SS), +9.3 ps (FF) | +25.4 ps (SS), +9.2 ps (FF), both modes |
+| `acs_loop` path group | reported on its own | +176.7 ps at SS | +71.2 ps (flow extraction; engines 0 / 1 +79.5 / +71.2 ps) | +75.0 ps (flow extraction; engines 0 / 1 +75.0 / +82.0 ps) |
+| `dci_ready` path, aim about 310 ps of its 364.2 | slack >= 0 | 82.6 ps to spare (release 1.0, run 07) | +24.3 ps at sign-off; Liberty arc 5.4 ps short | +75.9 ps at sign-off (worst path of the block); Liberty arc 323.7 ps used, 40.5 ps to spare |
+| port budgets (FFT 405, sf 460, DCI 510, sleep 460 ps; ring 3.2 ns) | met | all met; Liberty arcs within budget | all met at sign-off; Liberty arc of `dci_ready` 5.4 ps short | all met at sign-off; Liberty arcs within budget; port register skew 9.7 ps |
+| outline (die area) | 52% at the RTL freeze | 49,675.1 um2 (272.970 x 181.980 um) | 49,675.1 um2 (1.x's outline, 52.03% with its netlist) | 49,970.3 um2 (273.780 x 182.520 um, L of 41,641.9 um2), 52.02% at the freeze |
+| SLVT share of instances | <= 28% | 1.47% | 2.55% | 5.16% |
+| static IR drop per rail, 2.5 mW per SRAM | <= 3% | VDD 1.76%, VSS 1.06% (estimate) | VDD 2.11%, VSS 1.24% (estimate) | VDD 1.98%, VSS 0.94% (estimate) |
+| verdict after the last control RE | <= 13,000 cycles | 8,401 cycles, 8,545.9 ns | 8,402 cycles, 7,597.3 ns (run 19) | 8,402 cycles, 7,597.3 ns |
+| sleep request after the final CRC result | <= 4 cycles | 2 cycles | 2 cycles (speed grade's verdict unit bench) | 2 cycles |
+| 44 decodes with two engines | <= 6,000 cycles | 5,565 cycles | 5,565 cycles (speed grade's decoder unit bench) | 5,565 cycles |
+| cells | ceiling 140,000 for the speed grade | 56,920 synthesized, 66,683 placed | 59,793 synthesized, 69,617 placed | 61,584 synthesized, 70,870 placed |
+| DRC and LVS | clean | 0 markers beyond stock blocks, LVS clean | 0 beyond stock blocks (92,483 stock markers not judged), LVS clean | 0 beyond stock blocks (91,425 stock markers not judged), LVS clean |
+| coverage, lines and branches | >= 90% | 99.9% and 99.1% | 99.87% and 99.07% | 99.87% and 99.07% |
+| mutants, all and control | >= 85% and >= 70% | 96.7% and 90% | 96.7% (29 of 30) and 90% (18 of 20) | 96.7% (29 of 30) and 90% (18 of 20); survivors are 1.x's own |
+| full scan and clock gating | throughout | 9 chains, 12,332 flops | 9 chains, 12,728 flops | 9 chains, 12,728 flops; 58 clock gates over 10,496 flop bits |
+| power, workload at TT | not bounded | 32.6 mW, 24.4 mW in the SRAMs (estimate) | 33.9 mW, 24.5 mW in the SRAMs (estimate) | 33.9 mW, 24.5 mW in the SRAMs (estimate) |
+
+Release 1.1's figures come from run 11 and the table above. The first pass
+(run 20) laid out the speed grade's first netlist in release 1.x's outline,
+where it fitted at 52.03%, and its whole sign-off failed only on `record`,
+since the level had no recorded figures yet. Its own checks found the Liberty
+arc of `dci_ready` 5.4 ps over its share: synthesis had shared one subtractor
+between the two candidate counts and moved the select ahead of it. Keeping
+the candidates as wires (commit f09c5f1) was the last RTL change. Run 21 laid
+out the frozen RTL in the frozen outline (`make pdcch-fast-final`, 525 s) and
+signed it off: `SIGNOFF PASS pdcch_fast: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`, with `--record`, which wrote its
+figures to `runs/signoff.csv`; the own checks passed, 9 of 9. The records are
+[runs/19_pdcch_fast_placement.rst](runs/19_pdcch_fast_placement.rst) (trial
+syntheses, the cost of each RTL change, first placement),
+[runs/20_pdcch_fast_first_pass.rst](runs/20_pdcch_fast_first_pass.rst) and
+[runs/21_pdcch_fast_freeze.rst](runs/21_pdcch_fast_freeze.rst), with the
+excerpts [runs/20_first_pass.txt](runs/20_first_pass.txt) and
+[runs/21_signoff.txt](runs/21_signoff.txt). `acs_loop` figures are from the
+flow's own extraction, since sign-off reports the group only inside the slack
+check. [signoff/pending](signoff/pending) lists no miss of the speed grade.
+
+Open items and known weaknesses of the speed grade:
+
+- It is not released. The die-area goal of its frozen outline is not yet in
+  its limits, so sign-off has not judged it, and no `--release` run was made.
+- No hand-off set was gathered, and no chip-level flow has read its views;
+  only their Liberty port arcs were checked against the port budgets.
+- The three surviving mutants are release 1.x's own, in units that the speed
+  grade does not change, and rest on the design review's reasoning (section
+  Surviving mutants). The bench is locked, so no test can be added for them.
+- Sign-off's RTL check rests 1,298 of 39,554 compare points on random cycles.
+  Its DRC ran the deck on 107 of the die's 532 windows.
+- The verdict comes one cycle later than in release 1.1 (8,402 cycles in the
+  `worst` run), from the combiner's extra stage.
+- The output register's clock gate now opens in every cycle with a queued
+  word, also while `dci_ready` is held low, which costs some clock power.
+- The worst hold slack at FF is +9.2 ps, close to the flow's 8 ps margin, as
+  in release 1.x.
+- The router leaves 12 markers on the ports of the notch faces, which it
+  takes as touching the notch obstruction, as in every release 1.x layout;
+  sign-off's routing check and DRC find none.
+- Timing, power and IR that touch the SRAMs rest on their typical-only views
+  and are estimates.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -355,6 +451,7 @@ Open items and known weaknesses of release 2.1:
 | `views/` | committed abstract and timing views of the routed block, rebuilt by `make layout` and held equal by sign-off |
 | `eco/` | release 1.1: the sleep-control patch, its layout ECO stage, make targets, picture script and committed views; release 2.1: the read-back patch, the change list, release 2.0's sha256, the DEF edit and splice, routing and final scripts, layer, DRC and spare list scripts, lockstep bench and committed views (`eco/readback_views/`) |
 | `pdcch3/` | the three-engine derivative: its design file, its own RTL modules (top, scheduler, verdict, ring), unit bench lists, layout settings and the scripts that differ from release 1.0's (among them the spare cell stage), its committed views and spare cell list (`pdcch3/views/`), and its make targets |
+| `pdcch_fast/` | the speed grade for 1105.92 MHz: its design file, its own RTL modules (top, retimed combiner and verdict), SDC by mode at 904.224 ps, unit bench lists, layout settings and the scripts that differ from release 1.0's (floorplan with the pin plan of release 1.1, speed path report, views), and its make targets |
 | `proofs/` | kept proofs of the derivative's surviving mutants, each building its mutant from the RTL by a scripted edit, and the proof of release 2.1's ring node against 2.0's |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
@@ -406,8 +503,14 @@ Open items and known weaknesses of release 2.1:
 | `make pdcch3-eco-bench` | the release 2.1 configuration's `--only lock,design,bench` in the patched copy |
 | `make pdcch3-eco-own-checks` | release 2.0's own checks on release 2.1's files, the mask check, DRC of the windows that the change crosses against 2.0 (`make pdcch3-eco-drc`), equivalence with the changed RTL, the lockstep bench and the ring node proof |
 | `make pdcch3-eco-signoff` | release 2.1's layout, hand-off set, whole sign-off run and own checks (the last part of `make signoff`; `PDCCH3_ECO_SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make pdcch-fast-sim`, `pdcch-fast-units`, `pdcch-fast-latency` | the speed grade's twelve bench runs in Verilator at 0.904224 ns, its unit benches on the retimed units, and its verdict, sleep-request and 44-decode bounds |
+| `make pdcch-fast-function` | the speed grade's `signoff run --only lock,design,bench,coverage,mutants` |
+| `make pdcch-fast-synth`, `pdcch-fast-place-global`, `pdcch-fast-final` | the speed grade's synthesis, flow through global placement, and layout to GDS with views and picture |
+| `make pdcch-fast-paths` | the worst paths of a saved stage (`FAST_STAGE=...`), with each engine's ACS loop and the port paths, `dci_ready` among them |
+| `make pdcch-fast-own-checks`, `pdcch-fast-pin-plan` | the own checks on the speed grade's layout, among them the abstract's pins against release 1.1's names, edges, layers, order and scaled places |
+| `make pdcch-fast-signoff` | the speed grade's layout, whole sign-off run and own checks (not part of `make signoff`) |
 
-`make ci` first makes the release 1.1 and 2.1 copies, then runs seven lanes side by side,
+`make ci` first makes the release 1.1 and 2.1 copies, then runs ten lanes side by side,
 each with its own build folders and a pinned thread count. The first runs
 `signoff run --only lock,design,bench,coverage,mutants` for release 1.0 (6
 jobs). The second runs synthesis and the flow through global placement, which
@@ -423,8 +526,18 @@ derivative's unit benches and its bench runs with the checker of internal
 states. The fifth runs the derivative's `--only
 lock,design,bench,coverage,mutants`, the sixth the derivative's synthesis
 and flow through global placement with the same three checks as the second,
-and the seventh release 2.1's `--only lock,design,bench` on the changed RTL.
-It ends with a line `N passed, N failed`. A clean clone of 078b43b, the commit from which release 2.1 was built (run 18), with an empty HOME ran `bash .ci/run` in 12 min 11 s (731 s, 24 passed, 0 failed) while release 2.1's sign-off shared the machine; the slowest lane was the derivative's function lane (726 s), and release 2.1's bench lane took 102 s. A clean clone of 6427eff, which names the release, ran it in 12 min 3 s (723 s, 24 passed, 0 failed) on an idle machine, with the same slowest lane (719 s) and the bench lane of 2.1 at 90 s. A clean clone of the release commit 2717dc9 with an empty HOME ran `bash .ci/run` in 15 min 25 s on an idle machine (23 passed, 0 failed), and one of 918b370 in 16 min 51 s while the release run shared the machine. The lanes that set the time are the two function lanes (13 and 15 minutes on the idle machine).
+the seventh release 2.1's `--only lock,design,bench` on the changed RTL. The
+eighth runs the speed grade's `--only lock,design,bench,coverage,mutants`, the
+ninth its synthesis and flow through global placement with the same three
+checks as the second, and the tenth its unit benches and latency bounds.
+It ends with a line `N passed, N failed`. A clean clone of c8a000c, the first
+commit with the speed grade's lanes, with an empty HOME ran `bash .ci/run` in
+20 min 54 s (1,254 s; the lanes 1,245 s, 31 passed, 0 failed) while the speed
+grade's sign-off (run 21) shared the machine; the last lane to end was the
+speed grade's flow lane, with its early sign-off (796 s) ending at 1,245 s,
+and the speed grade's function lane took 1,154 s.
+
+With the seven lanes of before, a clean clone of 078b43b, the commit from which release 2.1 was built (run 18), with an empty HOME ran `bash .ci/run` in 12 min 11 s (731 s, 24 passed, 0 failed) while release 2.1's sign-off shared the machine; the slowest lane was the derivative's function lane (726 s), and release 2.1's bench lane took 102 s. A clean clone of 6427eff, which names the release, ran it in 12 min 3 s (723 s, 24 passed, 0 failed) on an idle machine, with the same slowest lane (719 s) and the bench lane of 2.1 at 90 s. A clean clone of the release commit 2717dc9 with an empty HOME ran `bash .ci/run` in 15 min 25 s on an idle machine (23 passed, 0 failed), and one of 918b370 in 16 min 51 s while the release run shared the machine. The lanes that set the time then were the two function lanes (13 and 15 minutes on the idle machine).
 
 `build/` should be a link to a folder outside the checkout (for example under
 `/var/cache`); every result can be rebuilt from committed files.
