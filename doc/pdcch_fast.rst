@@ -394,13 +394,19 @@ Checks
 * ``make pdcch-fast-sim`` runs the twelve testbench runs at 0.904224 ns, and
   ``make pdcch-fast-units`` the unit benches on the retimed units.
   ``make pdcch-fast-latency`` holds their figures to the cycle bounds above.
-* ``make pdcch-fast-synth`` synthesizes the speed grade, and
-  ``make pdcch-fast-place`` lays it out through detailed placement.
+* ``make pdcch-fast-synth`` synthesizes the speed grade, ``make
+  pdcch-fast-place`` lays it out through detailed placement and ``make
+  pdcch-fast-final`` to GDS and views. ``make pdcch-fast-paths`` reports the
+  worst paths of a saved stage, with each engine's ACS loop and the
+  ``dci_ready`` path.
 * Sign-off runs with the configuration ``signoff/pdcch_fast.toml`` and the
   speed grade's limits, and the project's own checks run as for release 1.x
   (scan shift, four-state outputs after reset, SLVT share, port-register skew,
   latency, floorplan and scan, gated-register reset, and the Liberty arcs
   against the port budgets with ``make pdcch-fast-liberty-budgets``).
-* A check holds the abstract's pins to release 1.1's names, edges, order and
-  layers, and the verdict latency is reported in nanoseconds beside release
-  1.1's.
+* ``make pdcch-fast-pin-plan`` holds the abstract's pins to release 1.1's
+  names, edges, order and layers, and to their scaled places within 0.05 um.
+  The verdict latency is reported in nanoseconds beside release 1.1's.
+* ``make pdcch-fast-signoff`` builds the layout, runs the whole sign-off and
+  the own checks. ``make signoff`` leaves the speed grade out until it is
+  released.
