@@ -23,6 +23,7 @@ include eco/readback_checks.mk
 include pdcch_fast/flow.mk
 include pdcch_fast/units.mk
 include pdcch_fast/checks.mk
+include pdcch_fast/handoff.mk
 
 .PHONY: help ci function equivalence-placed early signoff
 
@@ -130,7 +131,7 @@ FAST_SIGNOFF_JOBS ?= 4
 
 .PHONY: pdcch-fast-signoff
 
-pdcch-fast-signoff: eco-tree pdcch-fast-final
+pdcch-fast-signoff: eco-tree pdcch-fast-final pdcch-fast-handoff
 	status=0; \
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(FAST_SIGNOFF_JOBS) $(FAST_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory pdcch-fast-own-checks || status=1; \

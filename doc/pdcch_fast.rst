@@ -407,6 +407,8 @@ Checks
 * ``make pdcch-fast-pin-plan`` holds the abstract's pins to release 1.1's
   names, edges, order and layers, and to their scaled places within 0.05 um.
   The verdict latency is reported in nanoseconds beside release 1.1's.
-* ``make pdcch-fast-signoff`` builds the layout, runs the whole sign-off and
-  the own checks. ``make signoff`` leaves the speed grade out until it is
+* ``make pdcch-fast-handoff`` gathers the hand-off set in the form of release
+  1.x's, with the speed grade's block name.
+* ``make pdcch-fast-signoff`` builds the layout and hand-off set, runs the
+  whole sign-off and the own checks. ``make signoff`` leaves the speed grade out until it is
   released.

@@ -192,8 +192,10 @@ the last control RE, 7,597.3 ns at 904.224 ps, against 8,401 cycles or
 Not checked
 -----------
 
-- The views were written and their Liberty arcs checked, but no chip-level
-  flow read them, and no hand-off set was gathered for the speed grade.
+- The views were written and their Liberty arcs checked, and ``make
+  pdcch-fast-handoff`` gathered the hand-off set from this layout afterwards
+  (its timing sessions read ``func`` SS +72.7 ps, ``acs_loop`` +75.0 ps and
+  hold +26.1 ps with the flow's extraction), but no chip-level flow read them.
 - Sign-off's DRC sampled 107 of 532 windows. Its RTL check rests 1,298
   compare points on random cycles. Timing, power and IR that touch the SRAMs
   are estimates from their typical-only views.

@@ -416,8 +416,9 @@ Open items and known weaknesses of the speed grade:
 
 - It is not released. The die-area goal of its frozen outline is not yet in
   its limits, so sign-off has not judged it, and no `--release` run was made.
-- No hand-off set was gathered, and no chip-level flow has read its views;
-  only their Liberty port arcs were checked against the port budgets.
+- The hand-off set (`make pdcch-fast-handoff`) was gathered from run 21's
+  layout, but no chip-level flow has read its views; only their Liberty port
+  arcs were checked against the port budgets.
 - The three surviving mutants are release 1.x's own, in units that the speed
   grade does not change, and rest on the design review's reasoning (section
   Surviving mutants). The bench is locked, so no test can be added for them.
@@ -508,7 +509,8 @@ Open items and known weaknesses of the speed grade:
 | `make pdcch-fast-synth`, `pdcch-fast-place-global`, `pdcch-fast-final` | the speed grade's synthesis, flow through global placement, and layout to GDS with views and picture |
 | `make pdcch-fast-paths` | the worst paths of a saved stage (`FAST_STAGE=...`), with each engine's ACS loop and the port paths, `dci_ready` among them |
 | `make pdcch-fast-own-checks`, `pdcch-fast-pin-plan` | the own checks on the speed grade's layout, among them the abstract's pins against release 1.1's names, edges, layers, order and scaled places |
-| `make pdcch-fast-signoff` | the speed grade's layout, whole sign-off run and own checks (not part of `make signoff`) |
+| `make pdcch-fast-handoff` | the speed grade's hand-off set (GDS, LEF, Liberty, netlists, SPEF, SDC by mode, timing reports by mode and corner, scan chains) into `build/pdcch_fast/handoff/` |
+| `make pdcch-fast-signoff` | the speed grade's layout, hand-off set, whole sign-off run and own checks (not part of `make signoff`) |
 
 `make ci` first makes the release 1.1 and 2.1 copies, then runs ten lanes side by side,
 each with its own build folders and a pinned thread count. The first runs
