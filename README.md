@@ -541,7 +541,11 @@ and the speed grade's function lane took 1,154 s. A clean clone of 06cc027,
 which adds the speed grade's documents, ran it on an idle machine in 15 min
 36 s (936 s; the lanes 927 s, 31 passed, 0 failed); the slowest lane was the
 derivative's function lane (927 s), the speed grade's function lane took
-881 s and its flow lane ended at 901 s.
+881 s and its flow lane ended at 901 s. A clean clone of 5134fdd, which adds
+the speed grade's hand-off target, ran it on an idle machine in 16 min 45 s
+(1,005 s; the lanes 997 s, 31 passed, 0 failed), with the derivative's
+early sign-off ending last (997 s) and the speed grade's function lane at
+921 s.
 
 With the seven lanes of before, a clean clone of 078b43b, the commit from which release 2.1 was built (run 18), with an empty HOME ran `bash .ci/run` in 12 min 11 s (731 s, 24 passed, 0 failed) while release 2.1's sign-off shared the machine; the slowest lane was the derivative's function lane (726 s), and release 2.1's bench lane took 102 s. A clean clone of 6427eff, which names the release, ran it in 12 min 3 s (723 s, 24 passed, 0 failed) on an idle machine, with the same slowest lane (719 s) and the bench lane of 2.1 at 90 s. A clean clone of the release commit 2717dc9 with an empty HOME ran `bash .ci/run` in 15 min 25 s on an idle machine (23 passed, 0 failed), and one of 918b370 in 16 min 51 s while the release run shared the machine. The lanes that set the time then were the two function lanes (13 and 15 minutes on the idle machine).
 
