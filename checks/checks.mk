@@ -104,20 +104,24 @@ LATENCY_BENCH ?= tb/pdcch_tb.sv
 LATENCY_VERDICT_LIMIT := 13000
 LATENCY_SLEEP_LIMIT := 4
 
-# A configuration with its own decode bound names the decoder unit bench's log and the bound.
+# The 44 decodes are held to the two-engine bound from the decoder unit bench, which the check
+# runs itself unless a configuration names a log of its own bench and its own bound.
+LATENCY_DECODE_FILES ?= tb/unit/decoder_tb.f
 LATENCY_DECODE_LOG ?=
-LATENCY_DECODE_LIMIT ?=
+LATENCY_DECODE_LIMIT ?= 6000
 
-latency:
+latency: $(if $(LATENCY_DECODE_LOG),,$(UNIT_VECTORS))
 	@mkdir -p $(LATENCY_BUILD)
 	@printf '%s\n' $(addprefix +define+,$(CHECK_DEFINES)) $(CHECK_RTL) $(CHECK_MODELS) $(LATENCY_BENCH) > $(LATENCY_BUILD)/files.f
 	$(if $(LATENCY_BENCH_LOG),,@$(call SIM_BENCH,$(LATENCY_BUILD)/files.f,pdcch_tb) +test=worst \
 	    +period_ns=$(CHECK_PERIOD_NS) > $(LATENCY_BUILD)/worst.log 2>&1 || true)
 	@$(call SIM_BENCH,$(LATENCY_UNIT_FILES),verdict_tb) > $(LATENCY_BUILD)/verdict_tb.log 2>&1 || true
+	$(if $(LATENCY_DECODE_LOG),,@$(call SIM_BENCH,$(LATENCY_DECODE_FILES),decoder_tb) +vectors=$(UNIT_DIR)/vectors \
+	    > $(LATENCY_BUILD)/decoder_tb.log 2>&1 || true)
 	@$(PYTHON) checks/latency.py --bench-log $(or $(LATENCY_BENCH_LOG),$(LATENCY_BUILD)/worst.log) \
 	    --unit-log $(LATENCY_BUILD)/verdict_tb.log \
 	    --verdict-limit $(LATENCY_VERDICT_LIMIT) --sleep-limit $(LATENCY_SLEEP_LIMIT) \
-	    $(if $(LATENCY_DECODE_LOG),--decode-log $(LATENCY_DECODE_LOG) --decode-limit $(LATENCY_DECODE_LIMIT))
+	    --decode-log $(or $(LATENCY_DECODE_LOG),$(LATENCY_BUILD)/decoder_tb.log) --decode-limit $(LATENCY_DECODE_LIMIT)
 
 # GATED REGISTERS AND RESETS
 # A register behind a clock gate can miss a reset that arrives while its gate is closed, so none

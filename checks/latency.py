@@ -61,17 +61,14 @@ def main():
     parser.add_argument("--unit-log", required=True)
     parser.add_argument("--verdict-limit", type=int, required=True)
     parser.add_argument("--sleep-limit", type=int, required=True)
-    parser.add_argument("--decode-log")
-    parser.add_argument("--decode-limit", type=int)
+    parser.add_argument("--decode-log", required=True)
+    parser.add_argument("--decode-limit", type=int, required=True)
     arguments = parser.parse_args()
 
     failures = 0
     rows = [("verdict after the last control RE", verdict_cycles(arguments.bench_log), arguments.verdict_limit),
-            ("sleep after the final CRC result", sleep_cycles(arguments.unit_log), arguments.sleep_limit)]
-    if arguments.decode_log or arguments.decode_limit:
-        if not (arguments.decode_log and arguments.decode_limit):
-            parser.error("--decode-log and --decode-limit go together")
-        rows.append(("44 decodes after fe_done", decode_cycles(arguments.decode_log), arguments.decode_limit))
+            ("sleep after the final CRC result", sleep_cycles(arguments.unit_log), arguments.sleep_limit),
+            ("44 decodes after fe_done", decode_cycles(arguments.decode_log), arguments.decode_limit)]
     for name, figure, limit in rows:
         if figure is None:
             print(f"FAIL {name}: no figure")
@@ -85,8 +82,7 @@ def main():
     if failures:
         print(f"FAIL latency ({failures} of {len(rows)} bounds)")
         sys.exit(1)
-    decode = f", 44 decodes {rows[2][1]} cycles" if len(rows) > 2 else ""
-    print(f"PASS latency (verdict {rows[0][1]} cycles, sleep {rows[1][1]} cycles{decode})")
+    print(f"PASS latency (verdict {rows[0][1]} cycles, sleep {rows[1][1]} cycles, 44 decodes {rows[2][1]} cycles)")
 
 
 if __name__ == "__main__":

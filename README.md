@@ -65,7 +65,7 @@ and signed off with `--release` (run 18), equal to the working build's of run
 | static IR drop per rail, 2.5 mW per SRAM | <= 3% | VDD 1.76%, VSS 1.06% (estimate, typical-only SRAM views) | VDD 1.76%, VSS 1.06% (estimate) | VDD 1.59%, VSS 1.02% with ten SRAMs (estimate) | VDD 1.59%, VSS 1.02% (estimate) |
 | verdict after the last control RE | <= 13,000 cycles | 8,401 cycles (bench run `worst`, `make latency`) | 8,401 cycles | 6,664 cycles (bench run `worst`, `make pdcch3-latency`) | 6,664 cycles |
 | sleep request after the final CRC result | <= 4 cycles | 2 cycles (verdict unit bench, `make latency`) | 2 cycles | 1 cycle (verdict unit bench, three engines) | 1 cycle |
-| 44 decodes with two engines | <= 6,000 cycles | 5,565 cycles (decoder unit bench, `make units`) | 5,565 cycles | not applicable | not applicable |
+| 44 decodes with two engines | <= 6,000 cycles | 5,565 cycles (decoder unit bench, `make latency`) | 5,565 cycles | not applicable | not applicable |
 | 44 decodes with three engines | <= 4,000 cycles | not applicable | not applicable | 3,826 cycles (decoder unit bench, `make pdcch3-latency`) | 3,826 cycles |
 | placed standard cells | about 49,000 (estimate) | 66,662 placed, 56,789 synthesized | 66,683 placed (21 added by the ECO, none moved); 56,920 when the patched RTL is synthesized | 87,036 placed, 935 of them spare gates and tie cells; 74,622 synthesized (plan 75,000) | 87,036 placed, none added, removed, moved or resized; 8 spare gates used, 842 free; 74,494 when the changed RTL is synthesized |
 | layers | signals M1 to M7, power M8 and M9 | 0 signal wire above M7 | the same | 0 signal wire above M7 (floorplan check) | 0 signal wire above M7; masks M1 to M4 and V1 to V3 change, V4 and up equal to 2.0's |
