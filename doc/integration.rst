@@ -235,7 +235,8 @@ Clocks
 resets and chain 8 of the scan is synchronous to it. ``ring_clk`` runs at
 125 MHz (8 ns) and needs no phase or frequency relation to ``clk``. In the
 ``shift`` mode both run at 100 MHz. Both clocks must run while a reset is
-asserted.
+asserted. ``ring_clk`` may stop outside a ring reset while ``CONTROL[0]`` reads
+0. The ``clk`` domain goes on decoding.
 
 Port budgets count from the mean clock arrival at the block's port registers.
 The timing views carry the insertion delay, so chip-level timing closes the
@@ -274,9 +275,12 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain.
 Both assert asynchronously and are released through a two-stage reset
-synchronizer in their own domain. Outputs take their reset values at the first
-edge after the reset port falls. After the port rises, the internal reset is
-released at the second edge and inputs are first taken at the third.
+synchronizer in their own domain. Outputs take their reset values by the
+second edge after the reset port falls. A DCI word presented when ``rst_n``
+falls may still transfer at the first or second edge after the fall, and a ring
+byte may still be forwarded until then. Words not taken by then are dropped.
+After the port rises, the internal reset is released at the second edge and
+inputs are first taken at the third.
 
 We bring the modem up as follows.
 
@@ -1195,7 +1199,7 @@ with 0x4A may it read meaning into bits 2 and 3 of ``CONTROL``, which release
   write the shadow set for the next apply without waiting for ``CONTROL[0]``.
   This also holds while the ``clk`` domain is in reset, where ``CONTROL[0]``
   stays 1.
-* ``CONTROL[3]`` reads 1 once a host apply has been taken since the last ring
+* ``CONTROL[3]`` reads 1 from byte 2 of a host apply until the next ring
   reset. While it reads 1, a ``clk`` reset is followed by the automatic
   re-apply of the last host apply. After a ring reset it reads 0, and a
   ``clk`` reset then leaves the block unconfigured until the host writes and

@@ -190,7 +190,8 @@ The sender must keep these rules:
 * every word of a control symbol is sent exactly once, in any order,
 * symbols come in ascending order, and all words of a symbol are sent before the
   first word of the next one,
-* a symbol starts at least 4,096 cycles after the previous one started.
+* a symbol starts at least 4,096 cycles after the previous one started, also
+  when the two belong to different subframes.
 
 Words are dropped without effect while no subframe is open, while ``rst_n`` is
 active, and for symbols 4 to 13. The block does not check the rules above. A
@@ -262,9 +263,12 @@ taken at edge ``t + 1``.
 
 ``sleep_req`` rises within 4 cycles of the last scheduled CRC result when no
 candidate of the subframe passed, and with no candidate scheduled it rises
-within 4 cycles of the end of the descrambling pass. It stays high until the
+within 4 cycles of the end of the descrambling pass. At the ports, ``sleep_req``
+rises no later than the edge at which the word of a passing last candidate
+would be presented, with ``dci_ready`` high and the queue empty. It stays high
+until the
 next accepted ``sf_start``. It never rises in a subframe that produced a grant,
-and it is low while ``rst_n`` is active.
+and it is low from the second edge after ``rst_n`` falls until the reset ends.
 
 
 DCI port
@@ -282,7 +286,10 @@ it clear. A subframe with no grant sends no word. ``dci_ready`` may depend
 combinationally on ``dci_valid`` and ``dci_data``, because both come straight
 from registers and no loop can form. While ``dci_ready`` is low the queue of
 three words fills and decoding stalls, which delays the verdict but
-changes no result. The verdict latency bound assumes ``dci_ready`` high.
+changes no result. The verdict latency bound assumes ``dci_ready`` high. The
+decode budget (44 decodes in 6,000 cycles, 4,000 with three engines) counts
+from the end of the descrambling pass. The decoder unit bench holds it, and at
+the ports it shows only within the verdict bound.
 
 DCI word
 ~~~~~~~~
@@ -460,7 +467,9 @@ A configuration reaches the decoder as follows.
    sets ``configured`` and acknowledges. ``CONTROL[1]`` reads 1 once the flag has
    crossed back.
 #. After the four phases, with two synchronizer stages each way, the handshake
-   is idle and ``CONTROL[0]`` reads 0. This takes a few ``ring_clk`` cycles.
+   is idle and ``CONTROL[0]`` reads 0. With the ``clk`` domain running,
+   ``CONTROL[0]`` reads 0 at most 12 ``ring_clk`` cycles after the edge that
+   takes byte 2 of the apply frame.
 #. The pending set becomes active at the next accepted ``sf_start``.
 
 A write of 1 to ``CONTROL[0]`` while the handshake is busy is remembered, one at
@@ -493,8 +502,9 @@ Resets
 ------
 
 Each domain may be reset alone while the other runs. Both clocks must run while
-their reset is active. No port accepts a transfer while the logic behind it is
-in reset.
+their reset is active. ``ring_clk`` may stop outside a ring reset while
+``CONTROL[0]`` reads 0. The ``clk`` domain goes on decoding. No port accepts a
+transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -555,8 +565,11 @@ Edges are the rising edges of the domain's clock.
    * - Event
      - At the ports
    * - Reset port falls
-     - Outputs take their reset values at the first edge after
-       (``sleep_req``, ``dci_valid`` and ``ring_out_valid`` low). ``dci_data``,
+     - Outputs take their reset values by the second edge after the reset port
+       falls (``sleep_req``, ``dci_valid`` and ``ring_out_valid`` low). A DCI
+       word presented when ``rst_n`` falls may still transfer at the first or
+       second edge after the fall, and a ring byte may still be forwarded until
+       then. Words not taken by then are dropped. ``dci_data``,
        ``ring_out_first`` and ``ring_out_data`` have no meaning while their valid
        is low.
    * - Reset port rises
@@ -621,7 +634,8 @@ Where requests meet
        presented, the words already queued and then the held grant, with the
        last-grant flag set, are still delivered, ahead of any word of the new
        subframe. The held grant waits for a free queue word, and the verdict
-       takes no result of the new subframe until it is queued. An abandoned
+       takes no passing result of the new subframe until it is queued. Failing
+       results are still taken. An abandoned
        subframe therefore sends a prefix of its grants in schedule order, the
        last one flagged, or nothing if no grant had passed.
    * - ``sf_start`` in the cycle of the last result
@@ -650,7 +664,7 @@ Where requests meet
        lands first, and the host's set follows it whole and replaces it as the
        pending set.
    * - Ring frame cut by a reset of one node
-     - The node stops forwarding at the first edge after ``ring_rst_n`` falls
+     - The node stops forwarding by the second edge after ``ring_rst_n`` falls
        and drops input until the next first byte after the release. Downstream
        nodes see the frame end early and discard it unexecuted when the next
        frame starts. A frame whose byte 2 had already passed its target was
@@ -665,8 +679,9 @@ Where requests meet
        edge, or drops ``dci_valid`` if the queue is empty. No word is lost or
        repeated, whatever the pattern of ``dci_ready``.
    * - ``rst_n`` with grants queued or presented
-     - All are dropped, and ``dci_valid`` is low from the first edge after the
-       reset falls.
+     - A word presented when the reset falls may still transfer at the first or
+       second edge after the fall. All others are dropped, and ``dci_valid`` is
+       low from the second edge after the reset falls.
 
 
 Three-engine derivative

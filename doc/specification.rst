@@ -589,13 +589,13 @@ therefore hold the second engine's result in the engine rather than overflowing
 the queue.
 
 An ``sf_start`` that abandons a subframe keeps its held grant. The grant is
-queued with the last-grant flag at 1 as soon as the queue has a free word, and
-no result of the new subframe is taken before that, so the abandoned subframe's
-words end with a flagged one and leave ahead of the new subframe's. Results of
-the abandoned subframe not yet taken are dropped, since the engines restart.
-The release waits only while ``dci_ready`` keeps the queue full. Failing results
-are still taken meanwhile, because they queue nothing, so the sleep request
-keeps its bound, and only a passing result of the new subframe waits.
+queued with the last-grant flag at 1 as soon as the queue has a free word. The
+verdict takes no passing result of the new subframe until it is queued, so the
+abandoned subframe's words end with a flagged one and leave ahead of the new
+subframe's. Failing results are still taken, because they queue nothing, so the
+sleep request keeps its bound. Results of the abandoned subframe not yet taken
+are dropped, since the engines restart. The release waits only while
+``dci_ready`` keeps the queue full.
 
 
 Memories
