@@ -1,12 +1,12 @@
 # SPEED GRADE: SYNTHESIS AND EQUIVALENCE
-# The speed grade reads the unchanged units from the patched copy of release 1.1, which make
-# eco-tree writes. The copy is made only when one of its files is missing.
+# The speed grade reads the shared units from the patched copy of release 1.2, which make
+# r12-tree writes. The copy is made only when one of its files is missing.
 FAST_DESIGN := pdcch_fast/design.json
 FAST_TOP := pdcch_fast_top
 FAST_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FAST_DESIGN)"))["files"]))')
 FAST_RTL_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FAST_DESIGN)"))["inc"]))')
-FAST_TREE_FILES := $(filter build/eco/tree/%,$(FAST_RTL_FILES))
-FAST_NEEDS_TREE := $(if $(filter-out $(wildcard $(FAST_TREE_FILES)),$(FAST_TREE_FILES)),eco-tree)
+FAST_TREE_FILES := $(filter build/r12/tree/%,$(FAST_RTL_FILES))
+FAST_NEEDS_TREE := $(if $(filter-out $(wildcard $(FAST_TREE_FILES)),$(FAST_TREE_FILES)),r12-tree)
 
 # SYNTHESIS
 FAST_SYNTH_DIR := build/pdcch_fast/synth
@@ -16,8 +16,12 @@ FAST_SYNTH_NETLIST := $(FAST_SYNTH_DIR)/$(FAST_TOP).v
 
 pdcch-fast-synth: $(FAST_SYNTH_NETLIST)
 
+# Units of the copy count by their dates, which its synchronization keeps unless their content
+# changes. A missing copy is made first.
+$(FAST_TREE_FILES): | $(FAST_NEEDS_TREE)
+
 $(FAST_SYNTH_NETLIST): tools/pdcch_fast_synth.tcl pdcch_fast/constraints/func.sdc pdcch_fast/constraints/common.tcl pdcch_fast/constraints/acs_loop.tcl \
-        $(FAST_DESIGN) $(filter-out $(FAST_TREE_FILES),$(FAST_RTL_FILES)) | $(FAST_NEEDS_TREE)
+        $(FAST_DESIGN) $(FAST_RTL_FILES)
 	@test -n "$(FAST_RTL_FILES)" || { echo "$(FAST_DESIGN) lists no RTL files"; exit 1; }
 	rm -rf $(FAST_SYNTH_DIR)/stages $(FAST_SYNTH_DIR)/summary.txt
 	mkdir -p $(FAST_SYNTH_DIR)
