@@ -19,6 +19,7 @@ include pdcch3/checks.mk
 include pdcch3/handoff.mk
 include proofs/proofs.mk
 include eco/pdcch3_eco.mk
+include eco/mends.mk
 include eco/readback_checks.mk
 include pdcch_fast/flow.mk
 include pdcch_fast/units.mk
@@ -28,19 +29,17 @@ include pdcch_fast/handoff.mk
 .PHONY: help ci function equivalence-placed early signoff
 
 help:
-	@echo "make ci        checks run by continuous integration"
-	@echo "make signoff   full build to GDS, then sign-off and the project's own checks"
-	@echo "make handoff   hand-off set from the last layout into build/handoff"
-	@echo "make eco-signoff  the sleep-control ECO on the release 1.0 layout, and its sign-off"
-	@echo "make pdcch3-final    the three-engine derivative to GDS, with its views and spare cell list"
-	@echo "make pdcch3-handoff  the derivative's hand-off set into build/pdcch3/handoff"
-	@echo "make pdcch3-signoff  the derivative's build, sign-off and own checks"
-	@echo "make pdcch3-proofs   kept proofs of the derivative's surviving mutants"
-	@echo "make pdcch3-eco-layout   release 2.1, the metal-only read-back change on the release 2.0 layout"
-	@echo "make pdcch3-eco-handoff  release 2.1's hand-off set into build/pdcch3-eco/tree/build/pdcch3/handoff"
-	@echo "make pdcch3-eco-signoff  release 2.1's layout, sign-off and own checks"
+	@echo "make ci           checks run by continuous integration"
+	@echo "make signoff      releases 1.2 and 2.2 built to GDS from their patched copies, signed off, with own checks"
+	@echo "make r12-layout   release 1.2 to GDS with its views, in build/r12/tree"
+	@echo "make r12-handoff  release 1.2's hand-off set into build/r12/tree/build/handoff"
+	@echo "make r12-signoff  release 1.2's layout, sign-off and own checks"
+	@echo "make r22-layout   release 2.2 to GDS with its views and spare cell list, in build/r22/tree"
+	@echo "make r22-handoff  release 2.2's hand-off set into build/r22/tree/build/pdcch3/handoff"
+	@echo "make r22-signoff  release 2.2's layout, sign-off and own checks"
 	@echo "make pdcch-fast-final    the speed grade for 1105.92 MHz to GDS, with its views"
 	@echo "make pdcch-fast-signoff  the speed grade's build, sign-off and own checks"
+	@echo "make pdcch3-proofs       kept proofs of the derivative's surviving mutants"
 
 # SIGN-OFF FUNCTION CHECKS
 FUNCTION_JOBS ?= 6
@@ -69,59 +68,47 @@ pdcch3-function: eco-tree
 	    -j $(PDCCH3_FUNCTION_JOBS)
 
 # SPEED GRADE: FUNCTION CHECKS
-# The speed grade's design file names units of the release 1.1 copy, so the copy is made first.
+# The speed grade's design file names units of the release 1.2 copy, so the copy is made first.
 FAST_CONFIG := signoff/pdcch_fast.toml
 FAST_FUNCTION_JOBS ?= 6
 
 .PHONY: pdcch-fast-function
 
-pdcch-fast-function: eco-tree
+pdcch-fast-function: r12-tree
 	$(SIGNOFF) run $(FAST_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/pdcch_fast-function \
 	    -j $(FAST_FUNCTION_JOBS)
 
 # CONTINUOUS INTEGRATION
-# Lanes run side by side, each writing its own build folders. Release 1.0 and 1.1 have their
-# function checks, the 1.0 flow through global placement with the checks on its netlist and DEF
-# (those three side by side) and the own benches. The derivative has its function checks, its
-# own unit benches, its bench runs with the checker of internal states, and its flow through
-# global placement with the same checks. Release 2.1 has sign-off's bench on its changed RTL.
-# The speed grade has its function checks, its unit benches with the latency check, and its flow
-# through global placement with the same checks. The release 1.1 copy, which the derivative and
-# the speed grade read, and the release 2.1 copy are made once before the lanes start.
-CI_LANE_FUNCTION := function
-CI_LANE_FLOW := synth place-global equivalence-placed+early+floorplan-check
-CI_LANE_BENCH := model-test cases-check sim units latency gated-reset liberty-budgets
-CI_LANE_ECO := eco-bench eco-units pdcch3-units pdcch3-sim
-CI_LANE_PDCCH3_FUNCTION := pdcch3-function
-CI_LANE_PDCCH3_FLOW := pdcch3-synth pdcch3-place-global pdcch3-equivalence-placed+pdcch3-early+pdcch3-floorplan-check
-CI_LANE_PDCCH3_ECO := pdcch3-eco-bench
+# Lanes run side by side, each writing its own build folders, on the current builds: releases 1.2
+# and 2.2 in their patched copies, and the speed grade. Each has its function checks, its flow
+# through global placement with the checks on its netlist and DEF, and its own benches with the
+# latency check. The copies are made once before the lanes start.
+CI_LANE_R12_FUNCTION := r12-function
+CI_LANE_R12_FLOW := r12-flow
+CI_LANE_R12_BENCH := r12-bench
+CI_LANE_R22_FUNCTION := r22-function
+CI_LANE_R22_FLOW := r22-flow
+CI_LANE_R22_BENCH := r22-bench
 CI_LANE_FAST_FUNCTION := pdcch-fast-function
 CI_LANE_FAST_FLOW := pdcch-fast-synth pdcch-fast-place-global pdcch-fast-equivalence-placed+pdcch-fast-early+pdcch-fast-floorplan-check
-CI_LANE_FAST_BENCH := pdcch-fast-latency
+CI_LANE_FAST_BENCH := pdcch-fast-latency pdcch-fast-transfer-enable
 
 ci:
-	@$(MAKE) --no-print-directory eco-tree pdcch3-eco-tree
-	@bash checks/run_steps.sh "$(CI_LANE_FUNCTION)" "$(CI_LANE_FLOW)" "$(CI_LANE_BENCH)" "$(CI_LANE_ECO)" \
-	    "$(CI_LANE_PDCCH3_FUNCTION)" "$(CI_LANE_PDCCH3_FLOW)" "$(CI_LANE_PDCCH3_ECO)" \
+	@$(MAKE) --no-print-directory r12-tree r22-tree
+	@bash checks/run_steps.sh "$(CI_LANE_R12_FUNCTION)" "$(CI_LANE_R12_FLOW)" "$(CI_LANE_R12_BENCH)" \
+	    "$(CI_LANE_R22_FUNCTION)" "$(CI_LANE_R22_FLOW)" "$(CI_LANE_R22_BENCH)" \
 	    "$(CI_LANE_FAST_FUNCTION)" "$(CI_LANE_FAST_FLOW)" "$(CI_LANE_FAST_BENCH)"
 
 # FULL BUILD AND SIGN-OFF
-# Release 1.0 is built and signed off first, then the sleep-control ECO on its final database,
-# then the three-engine derivative, then the read-back ECO on the derivative's final layout. The
-# own checks run even when the sign-off command fails, and any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change
-# that moves the main figures. The derivative's sign-off runs with fewer jobs, because its
-# timing and extraction take twice the memory of release 1.0's.
-SIGNOFF_FLAGS ?=
-PDCCH3_SIGNOFF_FLAGS ?=
-PDCCH3_SIGNOFF_JOBS ?= 4
-
-signoff: layout handoff
+# The current releases, 1.2 and then 2.2, are built from a clean checkout and signed off, with
+# their own checks. The own checks run even when the sign-off command fails, and any failure
+# fails the target. R12_SIGNOFF_FLAGS and R22_SIGNOFF_FLAGS (--record, --release) go to each
+# release's sign-off. Release 2.2's sign-off runs with fewer jobs, because its timing and
+# extraction take twice the memory of release 1.2's.
+signoff:
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
-	$(MAKE) --no-print-directory pdcch3-signoff || status=1; \
-	$(MAKE) --no-print-directory pdcch3-eco-signoff || status=1; \
+	$(MAKE) --no-print-directory r12-signoff || status=1; \
+	$(MAKE) --no-print-directory r22-signoff || status=1; \
 	exit $$status
 
 # The speed grade is built and signed off by its own target, outside make signoff, until it is
@@ -131,13 +118,16 @@ FAST_SIGNOFF_JOBS ?= 4
 
 .PHONY: pdcch-fast-signoff
 
-pdcch-fast-signoff: eco-tree pdcch-fast-final pdcch-fast-handoff
+pdcch-fast-signoff: r12-tree pdcch-fast-final pdcch-fast-handoff
 	status=0; \
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(FAST_SIGNOFF_JOBS) $(FAST_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory pdcch-fast-own-checks || status=1; \
 	exit $$status
 
 .PHONY: pdcch3-signoff
+
+PDCCH3_SIGNOFF_FLAGS ?=
+PDCCH3_SIGNOFF_JOBS ?= 4
 
 pdcch3-signoff: eco-tree pdcch3-final pdcch3-handoff
 	status=0; \

@@ -181,3 +181,20 @@ liberty-budgets:
 	    --slew $(BUDGET_SLEW_PS) --untimed scan_en,test_mode
 
 OWN_CHECKS += liberty-budgets
+
+# TRANSFER REGISTER LOAD
+# The configuration transfer register must load on an enable and data from ring_clk flops only.
+# The ring reset asserts asynchronously, so in the enable it could split a set at the starting
+# edge. Releases 1.0 and 1.1 have it there and fail this check, so it is not in their list.
+TRANSFER_BUILD := $(CHECKS_BUILD)/transfer
+TRANSFER_DESIGN ?= design.json
+
+.PHONY: transfer-enable
+
+transfer-enable:
+	@mkdir -p $(TRANSFER_BUILD)
+	@$(PYTHON) checks/transfer_enable.py --yosys $(YOSYS) --build $(TRANSFER_BUILD) --design $(TRANSFER_DESIGN) \
+	    $(addprefix --model ,$(CHECK_MODELS)) > $(TRANSFER_BUILD)/check.log 2>&1; \
+	status=$$?; \
+	cat $(TRANSFER_BUILD)/check.log; \
+	exit $$status

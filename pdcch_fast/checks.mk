@@ -14,13 +14,14 @@ FAST_CHECK_ARGS = CHECKS_BUILD=build/pdcch_fast/checks CHECK_PERIOD_NS=$(FAST_PE
     SLVT_DESIGN=$(FAST_FLOW_DIR)/final.def \
     CLOCK_DEF=$(FAST_FLOW_DIR)/final.def CLOCK_SPEF_SLOW=$(FAST_FLOW_DIR)/final_ss.spef \
     CLOCK_SPEF_FAST=$(FAST_FLOW_DIR)/final_ff.spef \
-    LATENCY_BENCH=build/eco/tree/tb/pdcch_tb.sv LATENCY_UNIT_FILES=pdcch_fast/unit/verdict_tb.f \
+    LATENCY_BENCH=build/r12/tree/tb/pdcch_tb.sv LATENCY_UNIT_FILES=pdcch_fast/unit/verdict_tb.f \
     LATENCY_DECODE_LOG=build/pdcch_fast/units/logs/decoder_tb.log LATENCY_DECODE_LIMIT=$(FAST_DECODE_LIMIT) \
     FAST_FLOORPLAN_CHECK_DEF=$(FAST_FLOW_DIR)/final.def \
+    TRANSFER_DESIGN=pdcch_fast/design.json \
     OWN_CHECKS="scan-shift xcheck slvt-share clock-skew latency pdcch-fast-floorplan-check gated-reset \
-    pdcch-fast-liberty-budgets pdcch-fast-pin-plan"
+    pdcch-fast-liberty-budgets pdcch-fast-pin-plan transfer-enable"
 
-.PHONY: pdcch-fast-own-checks pdcch-fast-latency pdcch-fast-pin-plan
+.PHONY: pdcch-fast-own-checks pdcch-fast-latency pdcch-fast-pin-plan pdcch-fast-transfer-enable
 
 pdcch-fast-own-checks: | $(FAST_NEEDS_TREE)
 	status=0; \
@@ -31,6 +32,9 @@ pdcch-fast-own-checks: | $(FAST_NEEDS_TREE)
 # The latency bounds alone: verdict, sleep request and 44 decodes
 pdcch-fast-latency: pdcch-fast-units
 	$(MAKE) --no-print-directory latency $(FAST_CHECK_ARGS)
+
+pdcch-fast-transfer-enable: | $(FAST_NEEDS_TREE)
+	$(MAKE) --no-print-directory transfer-enable $(FAST_CHECK_ARGS)
 
 # Pins of the built abstract against release 1.1's: names, edges, layers, order and scaled places
 pdcch-fast-pin-plan: $(FAST_VIEWS_DIR)/pdcch_fast_top.lef

@@ -1,25 +1,25 @@
 {
   "top": "pdcch_fast_top",
   "files": [
-    "build/eco/tree/rtl/acs_unit.sv",
-    "build/eco/tree/rtl/best_state.sv",
-    "build/eco/tree/rtl/candidate_scheduler.sv",
-    "build/eco/tree/rtl/clock_gate.sv",
-    "build/eco/tree/rtl/config_ring.sv",
-    "build/eco/tree/rtl/config_sync.sv",
-    "build/eco/tree/rtl/crs_estimator.sv",
-    "build/eco/tree/rtl/gold_sequence.sv",
-    "build/eco/tree/rtl/llr_descrambler.sv",
-    "build/eco/tree/rtl/rate_dematcher.sv",
-    "build/eco/tree/rtl/reg_deinterleaver.sv",
-    "build/eco/tree/rtl/reset_sync.sv",
-    "build/eco/tree/rtl/serial_remainder.sv",
-    "build/eco/tree/rtl/sram_256x128.sv",
-    "build/eco/tree/rtl/sram_256x64.sv",
-    "build/eco/tree/rtl/subframe_control.sv",
-    "build/eco/tree/rtl/symbol_buffer.sv",
-    "build/eco/tree/rtl/sync_cell.sv",
-    "build/eco/tree/rtl/viterbi_engine.sv",
+    "build/r12/tree/rtl/acs_unit.sv",
+    "build/r12/tree/rtl/best_state.sv",
+    "build/r12/tree/rtl/candidate_scheduler.sv",
+    "build/r12/tree/rtl/clock_gate.sv",
+    "build/r12/tree/rtl/config_ring.sv",
+    "build/r12/tree/rtl/config_sync.sv",
+    "build/r12/tree/rtl/crs_estimator.sv",
+    "build/r12/tree/rtl/gold_sequence.sv",
+    "build/r12/tree/rtl/llr_descrambler.sv",
+    "build/r12/tree/rtl/rate_dematcher.sv",
+    "build/r12/tree/rtl/reg_deinterleaver.sv",
+    "build/r12/tree/rtl/reset_sync.sv",
+    "build/r12/tree/rtl/serial_remainder.sv",
+    "build/r12/tree/rtl/sram_256x128.sv",
+    "build/r12/tree/rtl/sram_256x64.sv",
+    "build/r12/tree/rtl/subframe_control.sv",
+    "build/r12/tree/rtl/symbol_buffer.sv",
+    "build/r12/tree/rtl/sync_cell.sv",
+    "build/r12/tree/rtl/viterbi_engine.sv",
     "pdcch_fast/rtl/pdcch_fast_top.sv",
     "pdcch_fast/rtl/sfbc_combiner.sv",
     "pdcch_fast/rtl/verdict.sv"
@@ -52,7 +52,7 @@
   "bench": {
     "top": "pdcch_tb",
     "files": [
-      "build/eco/tree/tb/pdcch_tb.sv"
+      "build/r12/tree/tb/pdcch_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -1,5 +1,5 @@
 # SPEED GRADE: BENCH AND UNIT BENCHES
-# The speed grade runs release 1.1's bench from the patched copy with the top of its design file,
+# The speed grade runs release 1.2's bench from the patched copy with the top of its design file,
 # at its own clock period. Its runs must be those of tb/runs.txt.
 FAST_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(FAST_DESIGN)"))["clocks"][0]["period_ns"])')
 FAST_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FAST_DESIGN)"))["files"]))')
@@ -7,10 +7,12 @@ FAST_BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 FAST_DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FAST_DESIGN)"))["bench"]["defines"]))')
 FAST_TB_DIR := build/pdcch_fast/tb
 FAST_TB_BINARY := $(FAST_TB_DIR)/verilator/Vpdcch_tb
-FAST_TB_TREE_FILES := $(filter build/eco/tree/%,$(FAST_RTL) $(FAST_BENCH))
-FAST_TB_NEEDS_TREE := $(if $(filter-out $(wildcard $(FAST_TB_TREE_FILES)),$(FAST_TB_TREE_FILES)),eco-tree)
+FAST_TB_TREE_FILES := $(filter build/r12/tree/%,$(FAST_RTL) $(FAST_BENCH))
+FAST_TB_NEEDS_TREE := $(if $(filter-out $(wildcard $(FAST_TB_TREE_FILES)),$(FAST_TB_TREE_FILES)),r12-tree)
 
 .PHONY: pdcch-fast-sim pdcch-fast-sim-fourstate pdcch-fast-units
+
+$(FAST_TB_TREE_FILES): | $(FAST_TB_NEEDS_TREE)
 
 $(FAST_TB_BINARY): $(FAST_DESIGN) $(FAST_RTL) $(FAST_BENCH) $(TB_MODELS) $(TB_CELLS)
 	@test -n "$(FAST_RTL)" || { echo "$(FAST_DESIGN) lists no RTL files"; exit 1; }

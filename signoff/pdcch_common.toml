@@ -31,12 +31,6 @@ from = ["u_config_sync.req", "u_config_sync.ack", "u_config_sync.configured"]
 reason = "request and acknowledge of the four-phase configuration handshake and the configured flag, each through a two-stage sync_cell into the other clock"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_config_sync.transfer"]
-to = ["u_config_sync.pending"]
-reason = "the transfer register is held from the ring side's request until the acknowledge falls, and pending loads it only on the synchronized request"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]

@@ -37,7 +37,7 @@ reason = "request and acknowledge of the four-phase configuration handshake and 
 scheme = "qualified"
 from = ["u_config_sync.transfer"]
 to = ["u_config_sync.pending"]
-reason = "the transfer register is held from the ring side's request until the acknowledge falls, and pending loads it only on the synchronized request"
+reason = "the transfer register's load enable comes from ring_clk flops only, so all bits load at one edge and a ring reset decides only whether the request rises; it is held from that request until the acknowledge falls, and pending loads it only on the synchronized request"
 
 [[crossing]]
 scheme = "reset"
