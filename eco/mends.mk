@@ -42,7 +42,7 @@ R12_OWN_CHECKS_ARGS := BUDGET_VIEWS=build/flow/views \
     OWN_CHECKS="scan-shift xcheck slvt-share clock-skew latency floorplan-check gated-reset liberty-budgets transfer-enable"
 
 .PHONY: r12-synth r12-layout r12-handoff r12-equivalence r12-function r12-bench r12-flow r12-own-checks \
-    r12-signoff r12-views
+    r12-signoff r12-views r12-pin-plan
 
 r12-synth: r12-tree
 	$(R12_MAKE) synth
@@ -69,10 +69,15 @@ r12-flow: r12-tree
 	$(R12_MAKE) synth place-global
 	$(R12_MAKE) equivalence-placed early floorplan-check
 
+# Pins of the built abstract against release 1.1's, which release 1.2 keeps
+r12-pin-plan:
+	@$(PYTHON) checks/pin_plan.py $(R12_TREE)/build/flow/views/pdcch_top.lef --reference eco/views/pdcch_top.lef
+
 r12-own-checks:
 	status=0; \
 	$(R12_MAKE) own-checks $(R12_OWN_CHECKS_ARGS) || status=1; \
 	$(R12_MAKE) units || status=1; \
+	$(MAKE) --no-print-directory r12-pin-plan || status=1; \
 	exit $$status
 
 R12_SIGNOFF_FLAGS ?=
@@ -110,7 +115,7 @@ R22_CHECK_ARGS = CHECKS_BUILD=build/pdcch3/checks CHECK_RTL="$(R22_RTL)" CHECK_D
     transfer-enable"
 
 .PHONY: r22-synth r22-layout r22-handoff r22-equivalence r22-function r22-bench r22-flow r22-own-checks \
-    r22-signoff r22-views
+    r22-signoff r22-views r22-pin-plan
 
 r22-synth: r22-tree
 	$(R22_MAKE) pdcch3-synth
@@ -136,10 +141,15 @@ r22-flow: r22-tree
 	$(R22_MAKE) pdcch3-synth pdcch3-place-global
 	$(R22_MAKE) pdcch3-equivalence-placed pdcch3-early pdcch3-floorplan-check
 
+# Pins of the built abstract against release 2.0's, which releases 2.1 and 2.2 keep
+r22-pin-plan:
+	@$(PYTHON) checks/pin_plan.py $(R22_TREE)/$(R22_FLOW)/views/pdcch3_top.lef --reference pdcch3/views/pdcch3_top.lef
+
 r22-own-checks:
 	status=0; \
 	$(R22_MAKE) pdcch3-units || status=1; \
 	$(R22_MAKE) own-checks $(R22_CHECK_ARGS) || status=1; \
+	$(MAKE) --no-print-directory r22-pin-plan || status=1; \
 	exit $$status
 
 R22_SIGNOFF_FLAGS ?=

@@ -61,6 +61,18 @@ index ae655f9..cdbd779 100644
  
  .. list-table::
     :header-rows: 1
+diff --git a/flow/settings.tcl b/flow/settings.tcl
+index 6516991..289e1a4 100644
+--- a/flow/settings.tcl
++++ b/flow/settings.tcl
+@@ -41,6 +41,7 @@ set pin_layer_vertical M5
+ set pin_edge_margin 2.0
+ set pin_track_pitch 0.048              ;# M4 and M5
+ set pin_track_offset 0.012
++set pin_plan_lef eco/views/pdcch_top.lef   ;# release 1.1's abstract, kept by release 1.2
+ set corner_span 4.0                    ;# clk and rst_n beside the inside corner
+ set short_arm_cells {u_viterbi_engine\. ^u_verdict\. ^u_survivor\.}
+ set short_arm_ports {dci_* sleep_req}
 diff --git a/model/gen_cases.py b/model/gen_cases.py
 index f0ef2bf..e97aa11 100644
 --- a/model/gen_cases.py
@@ -283,6 +295,18 @@ index 0d2d180..a39416c 100644
      totals = test_cases()
      for message in failures:
          print("FAIL " + message)
+diff --git a/pdcch3/flow/settings.tcl b/pdcch3/flow/settings.tcl
+index 3b4cc0a..801352d 100644
+--- a/pdcch3/flow/settings.tcl
++++ b/pdcch3/flow/settings.tcl
+@@ -42,6 +42,7 @@ set pin_layer_vertical M5
+ set pin_edge_margin 2.0
+ set pin_track_pitch 0.048              ;# M4 and M5
+ set pin_track_offset 0.012
++set pin_plan_lef pdcch3/views/pdcch3_top.lef   ;# release 2.0's abstract, which 2.1 kept
+ set corner_span 4.0                    ;# clk and rst_n beside the inside corner
+ # A backslash is lost when Tcl reads a list, so the dots of these patterns are bracketed.
+ set short_arm_cells {u_viterbi_engine[.] ^u_verdict[.] ^u_survivor[.]}
 diff --git a/rtl/config_sync.sv b/rtl/config_sync.sv
 index aed5d72..9b4aa4a 100644
 --- a/rtl/config_sync.sv

@@ -234,39 +234,44 @@ add_global_connection -net $ground_net -inst_pattern .* -pin_pattern {^VSS$} -gr
 global_connect
 
 # PINS
-# Pins keep clear of macros that touch an edge, since the macros block M1 to M4 there.
-set die_edge_pins {}
-foreach box $macro_boxes {
-    lassign $box x0 y0 x1 y1
-    set margin $pin_edge_margin
-    set low_x [expr {max(0.0, $x0 - $margin)}]
-    set high_x [expr {min($width, $x1 + $margin)}]
-    if {$y0 < $keepout_limit} { lappend die_edge_pins -exclude [format "bottom:%.3f-%.3f" $low_x $high_x] }
-    if {$x0 < $keepout_limit} { lappend die_edge_pins -exclude [format "left:%.3f-%.3f" [expr {$y0 - $margin}] $height] }
-    if {$y1 > $height - $keepout_limit} { lappend die_edge_pins -exclude [format "top:%.3f-%.3f" $low_x $high_x] }
-}
-set_io_pin_constraint -pin_names [get_ports {fft_*}] \
-    -region [format "left:%.3f-%.3f" $pin_edge_margin [expr {$bank_y - $pin_edge_margin}]]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
-    -region [format "bottom:%.3f-%.3f" [expr {$arm_x + 0.5}] [expr {$arm_x + $corner_span}]]
-set_io_pin_constraint -pin_names [get_ports {dci_*}] \
-    -region [format "bottom:%.3f-%.3f" [expr {$arm_x + $corner_span + 0.5}] [expr {$width - $pin_edge_margin}]]
-set_io_pin_constraint -pin_names [get_ports {ring_* scan_* test_*}] \
-    -region [format "bottom:%.3f-%.3f" $pin_edge_margin [expr {$width / 2.0}]]
+# A build that keeps an earlier release's pin plan names its abstract in pin_plan_lef.
+if {[info exists pin_plan_lef]} {
+    source [file join [file dirname [info script]] pin_plan.tcl]
+} else {
+    # Pins keep clear of macros that touch an edge, since the macros block M1 to M4 there.
+    set die_edge_pins {}
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        set margin $pin_edge_margin
+        set low_x [expr {max(0.0, $x0 - $margin)}]
+        set high_x [expr {min($width, $x1 + $margin)}]
+        if {$y0 < $keepout_limit} { lappend die_edge_pins -exclude [format "bottom:%.3f-%.3f" $low_x $high_x] }
+        if {$x0 < $keepout_limit} { lappend die_edge_pins -exclude [format "left:%.3f-%.3f" [expr {$y0 - $margin}] $height] }
+        if {$y1 > $height - $keepout_limit} { lappend die_edge_pins -exclude [format "top:%.3f-%.3f" $low_x $high_x] }
+    }
+    set_io_pin_constraint -pin_names [get_ports {fft_*}] \
+        -region [format "left:%.3f-%.3f" $pin_edge_margin [expr {$bank_y - $pin_edge_margin}]]
+    set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
+        -region [format "bottom:%.3f-%.3f" [expr {$arm_x + 0.5}] [expr {$arm_x + $corner_span}]]
+    set_io_pin_constraint -pin_names [get_ports {dci_*}] \
+        -region [format "bottom:%.3f-%.3f" [expr {$arm_x + $corner_span + 0.5}] [expr {$width - $pin_edge_margin}]]
+    set_io_pin_constraint -pin_names [get_ports {ring_* scan_* test_*}] \
+        -region [format "bottom:%.3f-%.3f" $pin_edge_margin [expr {$width / 2.0}]]
 
-# Subframe and sleep pins sit on the inner edges of the L, which face the notch.
-set sf_ports [lsort [lmap port [get_ports {sf_*}] { get_name $port }]]
-set step [expr {($height - $arm_y - 2 * $pin_edge_margin) / ([llength $sf_ports] + 1)}]
-set y [expr {$height - $pin_edge_margin}]
-foreach port $sf_ports {
-    set y [expr {$y - $step}]
-    set track [expr {round($y / $pin_track_pitch) * $pin_track_pitch + $pin_track_offset}]
-    place_pin -pin_name $port -layer $pin_layer_horizontal -location [list [expr {$arm_x - 0.1}] $track] -pin_size {0.2 0.024}
-}
-set x [expr {round(($arm_x + $width) / 2.0 / $pin_track_pitch) * $pin_track_pitch + $pin_track_offset}]
-place_pin -pin_name sleep_req -layer $pin_layer_vertical -location [list $x [expr {$arm_y - 0.1}]] -pin_size {0.024 0.2}
+    # Subframe and sleep pins sit on the inner edges of the L, which face the notch.
+    set sf_ports [lsort [lmap port [get_ports {sf_*}] { get_name $port }]]
+    set step [expr {($height - $arm_y - 2 * $pin_edge_margin) / ([llength $sf_ports] + 1)}]
+    set y [expr {$height - $pin_edge_margin}]
+    foreach port $sf_ports {
+        set y [expr {$y - $step}]
+        set track [expr {round($y / $pin_track_pitch) * $pin_track_pitch + $pin_track_offset}]
+        place_pin -pin_name $port -layer $pin_layer_horizontal -location [list [expr {$arm_x - 0.1}] $track] -pin_size {0.2 0.024}
+    }
+    set x [expr {round(($arm_x + $width) / 2.0 / $pin_track_pitch) * $pin_track_pitch + $pin_track_offset}]
+    place_pin -pin_name sleep_req -layer $pin_layer_vertical -location [list $x [expr {$arm_y - 0.1}]] -pin_size {0.024 0.2}
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$die_edge_pins
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$die_edge_pins
+}
 
 # REPORT
 report_design_area

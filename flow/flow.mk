@@ -41,7 +41,7 @@ $(FLOW_BUILD)/$(1).odb: flow/$(1).tcl $(2) $(FLOW_COMMON)
 	fi
 endef
 
-$(eval $(call flow_stage,1_floorplan,$(FLOW_NETLIST)))
+$(eval $(call flow_stage,1_floorplan,$(FLOW_NETLIST) flow/pin_plan.tcl))
 $(eval $(call flow_stage,2_pdn,$(FLOW_BUILD)/1_floorplan.odb))
 $(eval $(call flow_stage,3_scan_swap,$(FLOW_BUILD)/2_pdn.odb))
 $(eval $(call flow_stage,4_place_global,$(FLOW_BUILD)/3_scan_swap.odb))

@@ -64,7 +64,7 @@ $(PDCCH3_FLOW_BUILD)/$(1).odb: $(PDCCH3_SCRIPTS)/$(1).tcl $(2) $(PDCCH3_COMMON)
 	fi
 endef
 
-$(eval $(call pdcch3_stage,1_floorplan,$(PDCCH3_SYNTH_NETLIST)))
+$(eval $(call pdcch3_stage,1_floorplan,$(PDCCH3_SYNTH_NETLIST) $(PDCCH3_SCRIPTS)/pin_plan.tcl))
 $(eval $(call pdcch3_stage,2_pdn,$(PDCCH3_FLOW_BUILD)/1_floorplan.odb))
 $(eval $(call pdcch3_stage,3_scan_swap,$(PDCCH3_FLOW_BUILD)/2_pdn.odb))
 $(eval $(call pdcch3_stage,4_place_global,$(PDCCH3_FLOW_BUILD)/3_scan_swap.odb))

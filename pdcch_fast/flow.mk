@@ -55,7 +55,7 @@ $(FAST_FLOW_BUILD)/$(1).odb: $(FAST_SCRIPTS)/$(1).tcl $(2) $(FAST_COMMON)
 	fi
 endef
 
-$(eval $(call fast_stage,1_floorplan,$(FAST_SYNTH_NETLIST)))
+$(eval $(call fast_stage,1_floorplan,$(FAST_SYNTH_NETLIST) $(FAST_SCRIPTS)/pin_plan.tcl))
 $(eval $(call fast_stage,2_pdn,$(FAST_FLOW_BUILD)/1_floorplan.odb))
 $(eval $(call fast_stage,3_scan_swap,$(FAST_FLOW_BUILD)/2_pdn.odb))
 $(eval $(call fast_stage,4_place_global,$(FAST_FLOW_BUILD)/3_scan_swap.odb))

@@ -43,12 +43,26 @@ pdcch-fast-sim-fourstate: pdcch-fast-sim-runs | $(FAST_TB_NEEDS_TREE)
 	$(call TB_RUN_ALL,pdcch_fast-four-state,$(call SIM_BENCH,$(FAST_TB_DIR)/files.f,pdcch_tb))
 
 # UNIT BENCHES
-# The locked unit benches of release 1.1, run on the speed grade's retimed units through the
-# unit bench rules of the testbench make file. The decoder and verdict lists name the retimed
-# verdict, the front end list the retimed combiner.
+# The unit benches of release 1.2, run on the speed grade's retimed units through the unit bench
+# rules of the testbench make file. The decoder and verdict lists name the retimed verdict, the
+# front end list the retimed combiner. The front end bench reads cases that release 1.2's model
+# writes beside its dumps, so the dumps come from the copy's model, ahead of the rule that would
+# make them with the model of release 1.0.
 FAST_UNIT_DIR := build/pdcch_fast/units
 FAST_UNIT_LISTS := $(wildcard pdcch_fast/unit/*_tb.f)
+FAST_UNIT_DUMPS := $(FAST_UNIT_DIR)/dumps/$(UNIT_FRONT_END_CASE)/0/summary.txt
+FAST_MODEL := $(wildcard build/r12/tree/model/*.py)
 
-pdcch-fast-units: | $(FAST_TB_NEEDS_TREE)
+# The unit bench make, which runs with UNIT_DIR set to this folder, keeps its own rule.
+ifneq ($(UNIT_DIR),$(FAST_UNIT_DIR))
+$(FAST_UNIT_DUMPS): $(FAST_MODEL) | $(FAST_TB_NEEDS_TREE)
+	@mkdir -p $(FAST_UNIT_DIR)
+	@rm -rf $(FAST_UNIT_DIR)/dumps
+	@cd build/r12/tree && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_cases.py --dumps $(abspath $(FAST_UNIT_DIR))/dumps \
+	    --case $(UNIT_FRONT_END_CASE) > $(abspath $(FAST_UNIT_DIR))/dumps.log 2>&1 \
+	    || { tail -n 20 $(abspath $(FAST_UNIT_DIR))/dumps.log; rm -rf $(abspath $(FAST_UNIT_DIR))/dumps; exit 1; }
+endif
+
+pdcch-fast-units: $(FAST_UNIT_DUMPS) | $(FAST_TB_NEEDS_TREE)
 	@test -n "$(FAST_UNIT_LISTS)" || { echo "no unit bench lists in pdcch_fast/unit"; exit 1; }
 	$(MAKE) --no-print-directory units UNIT_LISTS="$(FAST_UNIT_LISTS)" UNIT_DIR=$(FAST_UNIT_DIR)
