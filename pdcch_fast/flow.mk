@@ -5,13 +5,14 @@
 FAST_FLOW_BUILD := build/pdcch_fast/flow
 FAST_SCRIPTS := build/pdcch_fast/scripts
 FAST_FLOW_SDC ?= pdcch_fast/constraints/func.sdc
+FAST_LAYOUT_SDC ?= pdcch_fast/constraints/layout.sdc
 FAST_FLOW_SHIFT_SDC ?= pdcch_fast/constraints/shift.sdc
 FAST_FLOORPLAN_CHECK_DEF ?= $(FAST_FLOW_BUILD)/5_scan_stitch.def
 FAST_FLOORPLAN_CHECK_FLAGS ?=
 FAST_EARLY_DIR ?= build/signoff/pdcch_fast-early
 
 FAST_SCRIPT_NAMES := $(sort $(basename $(notdir $(wildcard flow/*.tcl pdcch_fast/flow/*.tcl))))
-FAST_COMMON := $(addprefix $(FAST_SCRIPTS)/,common.tcl settings.tcl) $(FAST_FLOW_SDC) \
+FAST_COMMON := $(addprefix $(FAST_SCRIPTS)/,common.tcl settings.tcl) $(FAST_FLOW_SDC) $(FAST_LAYOUT_SDC) \
     $(wildcard pdcch_fast/constraints/*.tcl)
 FAST_LATE := $(FAST_SCRIPTS)/corners.tcl $(FAST_FLOW_SHIFT_SDC) $(PNR_HOOK_FILES)
 FAST_FLOW_ENV = FLOW_BUILD=$(FAST_FLOW_BUILD) FLOW_NETLIST=$(FAST_SYNTH_NETLIST) FLOW_SDC=$(FAST_FLOW_SDC) \
@@ -41,13 +42,15 @@ endef
 $(foreach name,$(FAST_SCRIPT_NAMES),$(eval $(call fast_script,$(name))))
 
 # STAGES
+# Every stage before the final one reads the layout constraints, with the dci_ready aim.
 define fast_stage
 $(FAST_FLOW_BUILD)/$(1).odb: $(FAST_SCRIPTS)/$(1).tcl $(2) $(FAST_COMMON)
 	@mkdir -p $(FAST_FLOW_BUILD)/logs
 	@rm -f $$@
 	@echo "pdcch_fast layout stage $(1)"
 	@start=$$$$(date +%s); \
-	$(FAST_FLOW_ENV) $(PNR) $(FAST_SCRIPTS)/$(1).tcl > $(FAST_FLOW_BUILD)/logs/$(1).log 2>&1; status=$$$$?; \
+	$(FAST_FLOW_ENV) $(if $(filter 11_final,$(1)),,FLOW_SDC=$(FAST_LAYOUT_SDC)) $(PNR) $(FAST_SCRIPTS)/$(1).tcl \
+	    > $(FAST_FLOW_BUILD)/logs/$(1).log 2>&1; status=$$$$?; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s exit $$$$status" >> $(FAST_FLOW_BUILD)/logs/times.txt; \
 	if [ $$$$status -ne 0 ] || [ ! -f $$@ ]; then \
 	    grep -E '^(ERROR|\[ERROR)|^Error' $(FAST_FLOW_BUILD)/logs/$(1).log | head -n 20; \
