@@ -62,7 +62,7 @@ index ae655f9..cdbd779 100644
  .. list-table::
     :header-rows: 1
 diff --git a/flow/settings.tcl b/flow/settings.tcl
-index 6516991..289e1a4 100644
+index 6516991..0b28309 100644
 --- a/flow/settings.tcl
 +++ b/flow/settings.tcl
 @@ -41,6 +41,7 @@ set pin_layer_vertical M5
@@ -73,6 +73,15 @@ index 6516991..289e1a4 100644
  set corner_span 4.0                    ;# clk and rst_n beside the inside corner
  set short_arm_cells {u_viterbi_engine\. ^u_verdict\. ^u_survivor\.}
  set short_arm_ports {dci_* sleep_req}
+@@ -89,7 +90,7 @@ set place_density 0.60
+ 
+ # DETAILED PLACEMENT AND REPAIR
+ set slvt_limit 0.28
+-set setup_margin 0
++set setup_margin 20                    ;# ps, the repairs keep this much for sign-off's own extraction
+ set max_wire_length 200
+ 
+ # CORNERS
 diff --git a/model/gen_cases.py b/model/gen_cases.py
 index f0ef2bf..e97aa11 100644
 --- a/model/gen_cases.py
