@@ -14,6 +14,17 @@ R22_CONFIG := signoff/pdcch3_r22.toml
 
 .PHONY: r12-tree r22-tree
 
+# A sign-off run with --record writes its figures into the copy's runs/signoff.csv, which the
+# next synchronization of the copy would overwrite, so they are copied into the project's
+# record at once. $(1) copy, $(2) sign-off level
+define MENDS_RECORD
+	@if grep -q '^$(2),' $(1)/runs/signoff.csv; then \
+	    { head -n 1 runs/signoff.csv; { tail -n +2 runs/signoff.csv | grep -v '^$(2),'; \
+	      grep '^$(2),' $(1)/runs/signoff.csv; } | LC_ALL=C sort -t, -k1,1 -k2,2; } > runs/signoff.csv.new \
+	    && mv runs/signoff.csv.new runs/signoff.csv; \
+	fi
+endef
+
 # $(1) copy to start from, $(2) copy to write
 define MENDS_COPY
 	@test -f $(MENDS_PATCH) || { echo "no patch $(MENDS_PATCH)"; exit 1; }
@@ -42,7 +53,7 @@ R12_OWN_CHECKS_ARGS := BUDGET_VIEWS=build/flow/views \
     OWN_CHECKS="scan-shift xcheck slvt-share clock-skew latency floorplan-check gated-reset liberty-budgets transfer-enable"
 
 .PHONY: r12-synth r12-layout r12-handoff r12-equivalence r12-function r12-bench r12-flow r12-own-checks \
-    r12-signoff r12-views r12-pin-plan
+    r12-signoff r12-views r12-pin-plan r12-record
 
 r12-synth: r12-tree
 	$(R12_MAKE) synth
@@ -87,9 +98,14 @@ r12-signoff: r12-handoff
 	status=0; \
 	$(SIGNOFF) run $(R12_CONFIG) --only lock --out build/signoff/r12-lock || status=1; \
 	cd $(R12_TREE) && $(SIGNOFF) run $(R12_CONFIG) -j $(R12_SIGNOFF_JOBS) $(R12_SIGNOFF_FLAGS) || status=1; \
-	cd $(CURDIR) && $(MAKE) --no-print-directory r12-own-checks || status=1; \
+	cd $(CURDIR); \
+	$(MAKE) --no-print-directory r12-record || status=1; \
+	$(MAKE) --no-print-directory r12-own-checks || status=1; \
 	$(MAKE) --no-print-directory r12-equivalence || status=1; \
 	exit $$status
+
+r12-record:
+	$(call MENDS_RECORD,$(R12_TREE),pdcch_r12)
 
 # The committed views of release 1.2, copied from the copy's last layout
 r12-views: r12-layout
@@ -115,7 +131,7 @@ R22_CHECK_ARGS = CHECKS_BUILD=build/pdcch3/checks CHECK_RTL="$(R22_RTL)" CHECK_D
     transfer-enable"
 
 .PHONY: r22-synth r22-layout r22-handoff r22-equivalence r22-function r22-bench r22-flow r22-own-checks \
-    r22-signoff r22-views r22-pin-plan
+    r22-signoff r22-views r22-pin-plan r22-record
 
 r22-synth: r22-tree
 	$(R22_MAKE) pdcch3-synth
@@ -159,9 +175,14 @@ r22-signoff: r22-handoff
 	status=0; \
 	$(SIGNOFF) run $(R22_CONFIG) --only lock --out build/signoff/r22-lock || status=1; \
 	cd $(R22_TREE) && $(SIGNOFF) run $(R22_CONFIG) -j $(R22_SIGNOFF_JOBS) $(R22_SIGNOFF_FLAGS) || status=1; \
-	cd $(CURDIR) && $(MAKE) --no-print-directory r22-own-checks || status=1; \
+	cd $(CURDIR); \
+	$(MAKE) --no-print-directory r22-record || status=1; \
+	$(MAKE) --no-print-directory r22-own-checks || status=1; \
 	$(MAKE) --no-print-directory r22-equivalence || status=1; \
 	exit $$status
+
+r22-record:
+	$(call MENDS_RECORD,$(R22_TREE),pdcch3_r22)
 
 # The committed views and spare list of release 2.2, copied from the copy's last layout
 r22-views: r22-layout

@@ -44,6 +44,21 @@ pdcch3_eco,setup_slack_ns,0.074331
 pdcch3_eco,synth_cells,74494
 pdcch3_eco,timed_endpoints,66281
 pdcch3_eco,wire_length_um,580711
+pdcch3_r22,bench_double_pass_rounds,2
+pdcch3_r22,bench_verdict_cycles,5267
+pdcch3_r22,cell_area_um2,13623.4
+pdcch3_r22,core_area_um2,56163.3
+pdcch3_r22,die_area_um2,56687
+pdcch3_r22,excepted_endpoints,218
+pdcch3_r22,exceptions,10
+pdcch3_r22,hold_slack_ns,0.009206
+pdcch3_r22,max_delays_ns,1.01725
+pdcch3_r22,period_ns,1.01725
+pdcch3_r22,power_mw,36.5539
+pdcch3_r22,setup_slack_ns,0.063104
+pdcch3_r22,synth_cells,74537
+pdcch3_r22,timed_endpoints,66281
+pdcch3_r22,wire_length_um,580918
 pdcch_eco,bench_double_pass_rounds,3
 pdcch_eco,bench_verdict_cycles,6272
 pdcch_eco,cell_area_um2,10502.2
