@@ -89,3 +89,18 @@ pdcch_fast,setup_slack_ns,0.075938
 pdcch_fast,synth_cells,61584
 pdcch_fast,timed_endpoints,53716
 pdcch_fast,wire_length_um,484423
+pdcch_r12,bench_double_pass_rounds,3
+pdcch_r12,bench_verdict_cycles,6272
+pdcch_r12,cell_area_um2,10516.5
+pdcch_r12,core_area_um2,49184.9
+pdcch_r12,die_area_um2,49675.1
+pdcch_r12,excepted_endpoints,218
+pdcch_r12,exceptions,10
+pdcch_r12,hold_slack_ns,0.008115
+pdcch_r12,max_delays_ns,1.01725
+pdcch_r12,period_ns,1.01725
+pdcch_r12,power_mw,32.722
+pdcch_r12,setup_slack_ns,0.068108
+pdcch_r12,synth_cells,57130
+pdcch_r12,timed_endpoints,52131
+pdcch_r12,wire_length_um,473657
