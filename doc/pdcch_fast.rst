@@ -2,22 +2,23 @@ Hummingbird-PDCCH speed grade for 1105.92 MHz
 ==============================================
 
 The speed grade ``pdcch_fast`` (top module and hand-off block
-``pdcch_fast_top``) is the two-engine block of release 1.1 closed at
+``pdcch_fast_top``) is the two-engine block of release 1.2 closed at
 1105.92 MHz instead of 983.04 MHz. The modem's next chip clocks its baseband at
 36 times the 30.72 Msps sample rate rather than 32 times. The block keeps the
-function, ports, registers and pin plan of release 1.1, and its outputs are
-bit-exact against the same reference model. The verdict takes one cycle more
-than in release 1.1, so it arrives about 11% sooner in time, and the front end
+function, ports, registers and pin plan of release 1.2, which are those of
+release 1.1 with three faults mended, and its outputs are bit-exact against the
+same reference model. The verdict takes one cycle more than in release 1.2, so it arrives about 11% sooner in time, and the front end
 sleeps longer in each subframe. Only the internal pipelining of two units changes,
 the SFBC combiner and the verdict.
 
-The speed grade's RTL is frozen at commit f09c5f1, and its outline is sized
-from the synthesized netlist of the freeze and frozen with it (section
-Outline). A later RTL change needs a reason from a report, a review or a
-failing test. Releases 1.0, 1.1, 2.0 and 2.1 stay as they are and keep
-building.
+The speed grade's own RTL is frozen at commit f09c5f1, and its outline is
+sized from the synthesized netlist of the freeze and frozen with it (section
+Outline). Since commit fcdbd63 it takes the units of release 1.2, whose three
+mends (subframe start at the last result, pilot saturation, transfer load
+enable) were made for failing tests. A later RTL change needs a reason from a
+report, a review or a failing test.
 
-This document states only what differs from the specification of release 1.1
+This document states only what differs from the specification of release 1.2
 (Hummingbird-PDCCH specification) and its interface description, which hold
 for the speed grade wherever this one is silent.
 
@@ -56,10 +57,11 @@ for the speed grade wherever this one is silent.
 Sources
 -------
 
-Release 1.1 is the RTL of release 1.0 with the sleep-control patch applied,
-which make builds as a copy of the project. The speed grade is built from that
-copy. Its own folder holds three whole files: the top, which is release 1.1's
-top under the new name, and the retimed combiner and verdict. Every other unit
+Release 1.2 is the RTL of release 1.0 with the sleep-control patch and then
+the patch of the three mends applied, which make builds as copies of the
+project. The speed grade is built from release 1.2's copy. Its own folder holds
+three whole files: the top, which is release 1.2's top under the new name, and
+the retimed combiner and verdict. Every other unit
 and the testbench come from the copy, and no unit exists twice. The design file
 lists the copy's unchanged units and the three files, and passes the top module
 to the testbench as a define. The speed grade has constraint files of its own
@@ -69,7 +71,7 @@ with the new period, and release 1.x's keep 1017.252 ps.
 Function
 --------
 
-Everything that release 1.1's specification and interface description fix at
+Everything that release 1.2's specification and interface description fix at
 the ports holds for the speed grade, cycle for cycle where they give a cycle:
 
 * every output is bit-exact against the reference model, with the same
@@ -193,9 +195,9 @@ against 8,545.9 ns for release 1.1 at 1017.252 ps.
 Testbench
 ---------
 
-The top-level testbench and its cases are those of release 1.1, not edited for
+The top-level testbench and its cases are those of release 1.2, not edited for
 the speed grade. The only addition is the define that names the top
-(``DUT_MODULE=pdcch_fast_top``). All twelve runs of release 1.1 are run
+(``DUT_MODULE=pdcch_fast_top``). All twelve runs of release 1.2 are run
 (``ordinary``, ``worst``, ``workload``, ``smallcce``, ``rb6``, ``sleep``,
 ``backpressure``, ``resets``, ``ring``, ``early``, ``extra`` and
 ``marginal``), at ``+period_ns=0.904224``. The testbench checks exact cycles
@@ -377,7 +379,11 @@ paths inside are timed with 5% OCV on top:
 The ``dci_ready`` path now covers the input buffer, its fanout and one select
 into the 86 flip-flops of ``queue_count``, ``queue_filled``, ``queue_head``,
 ``dci_valid`` and ``dci_data``. We aim at about 310 ps for it, to allow for
-layout spread, and check it at the first placement and in the Liberty arcs. In
+layout spread, and check it at the first placement and in the Liberty arcs.
+The layout stages up to the ECO read constraints with the aim in place of the
+budget (``pdcch_fast/constraints/layout.sdc``), so that their repairs, the hold
+buffers on ``dci_ready`` among them, keep within it. The final stage, the views,
+the hand-off and sign-off read the budget. In
 the ``shift`` mode every port keeps 40% of 10 ns.
 
 A macro read takes about 240 ps (derated, since the macros carry a 10% derate
