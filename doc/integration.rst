@@ -9,8 +9,8 @@ returns DCI grants and a sleep request for its receive front end.
 
 These notes are for the engineer who places the four instances. Ports,
 registers and the ring protocol are specified in the interface description.
-They describe release 1.0, and the last two sections give what release 1.1 and
-the three-engine derivative change.
+They describe release 1.0, and the later sections give what release 1.1, the
+three-engine derivative, releases 2.1, 1.2 and 2.2 and the speed grade change.
 Figures name the run they come from. Run 07 is the last sign-off run, on the
 layout of commit 8138a72, and "run 07 layout" marks figures that we read from
 the hand-off reports and views of that layout. Since run 06 the block gates
@@ -1241,11 +1241,44 @@ extraction (runs 17 and 18). No other path of the block changes, and its
 worst slacks are those of release 2.0: sign-off of release 2.1 (run 18) reads
 setup +74.3 ps at SS and hold +8.6 ps at FF, as run 16.
 
+Releases 1.2 and 2.2: three mends
+---------------------------------
+
+Releases 1.2 and 2.2 are releases 1.1 and 2.1 with three faults of the RTL
+mended. Each is a new layout of the same block (``pdcch_top``,
+``pdcch3_top``) in the same outline, and every pin stands where release 1.1
+(for 1.2) or releases 2.0 and 2.1 (for 2.2) have it, on the same layer and
+with the same size. The abstracts differ from the earlier ones only inside the
+outline (obstructions), so a chip takes the new release by swapping the GDS,
+LEF, timing views, netlist and parasitics, and by closing its timing again.
+The committed views are in ``eco/views12/`` and ``eco/views22/``, and
+``make r12-handoff`` and ``make r22-handoff`` write the hand-off sets into the
+copies' build folders. Every cell, the clock tree and the scan chain order
+are new, and release 2.2's spare gates stand in other places than release
+2.1's.
+
+At the ports the releases differ from 1.1 and 2.1 only where those failed:
+
+* A subframe whose ``sf_start`` is taken in the cycle before the verdict takes
+  the last result of the previous subframe now takes its words and reaches
+  its own verdict. Before, its grants and its sleep request were lost.
+* A pilot received at -32768 on both parts now gives an estimate of +32767,
+  not -32768, so the grants of such a subframe match the model.
+* A ring reset that falls as an apply starts now leaves the transfer register
+  with one whole set, never a mixture of two.
+
+The identification register reads 0x48 in release 1.2 and 0x4A in release
+2.2, as in releases 1.1 and 2.1, so software cannot tell the mended releases
+from the earlier ones by it. Sign-off of release 1.2 (run 22) reads setup
++68.1 ps at SS and hold +8.1 ps at FF, and of release 2.2 (run 23) +63.1 ps
+and +9.2 ps.
+
 Speed grade for 1105.92 MHz
 ---------------------------
 
-The speed grade is a block of its own, ``pdcch_fast_top``, with the function,
-ports, registers and pin plan of release 1.1, closed at 1105.92 MHz for a chip
+The speed grade is a block of its own, ``pdcch_fast_top``, with the function
+of release 1.2 and the ports, registers and pin plan of release 1.1, closed at
+1105.92 MHz for a chip
 whose baseband runs at 36 times the sample rate (the speed grade's
 specification). Its views carry that name so that they cannot be mistaken for
 release 1.x's. Modes, resets, the ring protocol and the bring-up sequence are

@@ -7,9 +7,10 @@ this folder under the run's number. Runs 01 to 08 belong to release 1.0, runs 09
 to 11 to release 1.1, the sleep-control ECO on the final database of release 1.0.
 Run 12 rebuilt both releases beside the derivative, runs 13 to 16 belong to
 the three-engine derivative ``pdcch3`` (release 2.0), runs 17 and 18 to
-release 2.1, the read-back change in metal on release 2.0's final layout, and
+release 2.1, the read-back change in metal on release 2.0's final layout,
 runs 19 to 21 to the speed grade ``pdcch_fast`` at 904.224 ps, which is not
-released.
+released, run 22 to release 1.2 and run 23 to release 2.2, the three mends laid
+out afresh, and run 24 to the speed grade on release 1.2's units.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +213,21 @@ released.
      - 0 beyond stock blocks
      - 49,970.3 um2 die (273.780 x 182.520 um), 61,584 synthesized and 70,870 placed cells
      - SIGNOFF PASS, 28 checks, figures recorded; own checks 9 of 9; 33.9 mW; same DEF on 4 and 6 threads
+   * - 22
+     - release 1.2: the mended RTL laid out afresh with release 1.1's pin plan, whole sign-off (``--record``) and own checks
+     - +68.1 ps (``func``), +863.4 ps (``shift``)
+     - 0
+     - +8.1 ps (FF), +23.8 ps (SS)
+     - 10 tracks on 10 gcell edges after repair; detailed route left only the 12 notch pin markers
+     - 0 beyond stock blocks
+     - 49,675.1 um2 die, 57,130 synthesized and 67,240 placed cells
+     - SIGNOFF PASS, 28 checks, figures recorded; own checks 9 of 9, pin plan, equivalence; earlier layouts of the run moved the pins (before the pin plan) and had +17.6 ps (before the 20 ps repair margin)
+   * - 23
+     - release 2.2: the mended RTL laid out afresh with spare cells and release 2.0's pin plan, whole sign-off (``--record``) and own checks
+     - +63.1 ps (``func``), +819.7 ps (``shift``)
+     - 0
+     - +9.2 ps (FF), +28.5 ps (SS)
+     - 8 tracks on 8 gcell edges after repair; detailed route left only the 12 notch pin markers
+     - 0 beyond stock blocks
+     - 56,687.0 um2 die, 74,537 synthesized and 87,059 placed cells
+     - SIGNOFF PASS, 28 checks, figures recorded; own checks 9 of 9, pin plan, equivalence
