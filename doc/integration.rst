@@ -1349,11 +1349,11 @@ gained a pipeline stage, and arrives 948.6 ns, or 11.1%, sooner in time.
 Power
 ~~~~~
 
-The frozen layout (run 21) draws 33.9 mW on the testbench's workload at TT,
-24.5 mW of it in the SRAMs and 1.29 mW of leakage, against 32.6 mW and
-24.4 mW for release 1.1 at its own clock. The logic's share rises with the
+The layout on release 1.2's units (run 24) draws 34.0 mW on the testbench's
+workload at TT, 24.5 mW of it in the SRAMs and 1.27 mW of leakage, against
+32.7 mW and 24.4 mW for release 1.2 at its own clock. The logic's share rises with the
 clock, and the SRAM share rests on the typical-only views and the fixed
-2.5 mW each, so both are estimates. Static IR drop is 1.98% on VDD and 0.94%
+2.5 mW each, so both are estimates. Static IR drop is 2.18% on VDD and 1.20%
 on VSS, against the limit of 3% per rail, with 2.5 mW in each SRAM
 (estimate).
 
@@ -1361,7 +1361,8 @@ Status
 ~~~~~~
 
 The speed grade is not released. Its RTL and outline are frozen (commit
-f09c5f1), its frozen layout passed sign-off (run 21, SIGNOFF PASS with 28 checks), and its
+f09c5f1, with release 1.2's units since fcdbd63), its layout passed sign-off
+(run 24, SIGNOFF PASS with 28 checks), and its
 outline joins its limits as a die-area goal before closure and release 3.0.
 Until then the chip can plan with this outline, the pin plan above and the
 budgets of release 1.1. The views have not been read by a chip-level flow.

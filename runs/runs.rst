@@ -231,3 +231,12 @@ out afresh, and run 24 to the speed grade on release 1.2's units.
      - 0 beyond stock blocks
      - 56,687.0 um2 die, 74,537 synthesized and 87,059 placed cells
      - SIGNOFF PASS, 28 checks, figures recorded; own checks 9 of 9, pin plan, equivalence
+   * - 24
+     - speed grade on release 1.2's units: layout with the ``dci_ready`` aim, whole sign-off (``--record``) and own checks
+     - +37.7 ps (``func``, combiner interpolation), +743.8 ps (``shift``)
+     - 0
+     - +9.2 ps (FF), +23.6 ps (SS)
+     - 30 tracks on 29 gcell edges after repair; detailed route left only the 12 notch pin markers
+     - 0 beyond stock blocks
+     - 49,970.3 um2 die, 59,981 synthesized and 70,287 placed cells
+     - SIGNOFF PASS, 28 checks, figures recorded; own checks 10 of 10; the layout without the aim had left the ``dci_ready`` Liberty arc 11.4 ps over its share

@@ -76,19 +76,19 @@ pdcch_eco,timed_endpoints,52131
 pdcch_eco,wire_length_um,464603
 pdcch_fast,bench_double_pass_rounds,3
 pdcch_fast,bench_verdict_cycles,6273
-pdcch_fast,cell_area_um2,10930.8
+pdcch_fast,cell_area_um2,10961.8
 pdcch_fast,core_area_um2,49478.7
 pdcch_fast,die_area_um2,49970.3
-pdcch_fast,excepted_endpoints,220
+pdcch_fast,excepted_endpoints,218
 pdcch_fast,exceptions,10
-pdcch_fast,hold_slack_ns,0.009225
+pdcch_fast,hold_slack_ns,0.009192
 pdcch_fast,max_delays_ns,0.904224
 pdcch_fast,period_ns,0.904224
-pdcch_fast,power_mw,33.9306
-pdcch_fast,setup_slack_ns,0.075938
-pdcch_fast,synth_cells,61584
-pdcch_fast,timed_endpoints,53716
-pdcch_fast,wire_length_um,484423
+pdcch_fast,power_mw,33.9847
+pdcch_fast,setup_slack_ns,0.037653
+pdcch_fast,synth_cells,59981
+pdcch_fast,timed_endpoints,53715
+pdcch_fast,wire_length_um,483194
 pdcch_r12,bench_double_pass_rounds,3
 pdcch_r12,bench_verdict_cycles,6272
 pdcch_r12,cell_area_um2,10516.5

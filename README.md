@@ -29,15 +29,53 @@ made with eight of those spare gates: `CONTROL` also reads whether a host
 apply waits to start and whether one has been taken since the last ring
 reset, and `ID` reads 0x4A.
 
-A speed grade of release 1.1, `pdcch_fast` (top `pdcch_fast_top`), runs the
+Releases 1.2 and 2.2 are releases 1.1 and 2.1 with three faults of the shared
+RTL mended (a subframe started in the cycle of the previous verdict was lost,
+a pilot received at -32768 gave an estimate of the wrong sign, and a ring
+reset at the start of an apply could copy a mixed set). Each is a new layout
+of its build in the same frozen outline with the same pin plan, so a chip can
+take it in place of the release before (section Releases 1.2 and 2.2). They
+replace releases 1.1 and 2.1. Both passed the whole sign-off in the working
+build, and their release runs from a clean checkout are still to be made.
+
+A speed grade of release 1.2, `pdcch_fast` (top `pdcch_fast_top`), runs the
 two-engine block at 1105.92 MHz for a chip whose baseband runs at 36 times
-the sample rate, with release 1.1's function and pin plan in a slightly larger
-L. Its RTL and outline are frozen and its layout passed sign-off, but it is
+the sample rate, with release 1.2's function and release 1.1's pin plan in a
+slightly larger L. Its RTL and outline are frozen and its layout passed sign-off, but it is
 not released (section Speed grade below).
 
-![Routed layout, run 07](runs/routed.png)
+![Release 1.2, routed layout, run 22](runs/release12_routed.png)
 
 ## Targets and measured results
+
+Releases 1.2 and 2.2 were measured on the layouts that `make r12-layout` and
+`make r22-layout` built in the working build from commits c3e452a and
+4a42db1 (runs 22 and 23, final DEF `5718cd7e07a94060...` and
+`09b083dd9eeacb1e...`), by their whole sign-off and own checks, or on the
+mended RTL and benches. The speed grade's figures are in its own section.
+
+| target (the specification's) | bound | release 1.2 (run 22) | release 2.2 (run 23) |
+|---|---|---|---|
+| clock `clk` | 983.04 MHz (1017.25 ps) | signed off at 1017.25 ps in `func` | signed off at 1017.25 ps in `func` |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +68.1 ps (`func`), +863.4 ps (`shift`, 10 ns), TNS 0 | +63.1 ps (`func`), +819.7 ps (`shift`), TNS 0 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +23.8 ps (SS), +8.1 ps (FF), both modes | +28.5 ps (SS), +9.2 ps (FF), both modes |
+| `acs_loop` path group | reported on its own | +158.2 ps at SS by the flow's extraction | +140.8 ps at SS by the flow's extraction (third engine) |
+| port budgets (FFT 405, sf 460, DCI 510, sleep 460 ps; ring 3.2 ns) | met | all met; port-register skew 9.0 ps; Liberty arcs within budget | all met; port-register skew 8.8 ps; Liberty arcs within budget |
+| outline (die area goal) and pins | frozen | 49,675.1 um2 (272.970 x 181.980 um), goal passed; every pin where release 1.1 has it | 56,687.0 um2 (291.600 x 194.400 um), goal passed; every pin where releases 2.0 and 2.1 have it |
+| starting utilization over the L | 52% at the freeze | 51.31% with the mended RTL's netlist | 51.87% |
+| SLVT share of instances | <= 28% | 1.77% | 0.71% |
+| static IR drop per rail, 2.5 mW per SRAM | <= 3% | VDD 1.59%, VSS 0.90% (estimate) | VDD 1.22%, VSS 1.02% (estimate) |
+| verdict after the last control RE | <= 13,000 cycles | 8,401 cycles (`make latency`) | 6,664 cycles |
+| sleep request after the final CRC result | <= 4 cycles | 2 cycles | 1 cycle |
+| 44 decodes | <= 6,000 cycles with two engines, 4,000 with three | 5,565 cycles (decoder unit bench, `make latency`) | 3,826 cycles |
+| placed standard cells | about 49,000 (estimate) | 67,240 placed, 57,130 synthesized | 87,059 placed, 850 of them spare gates and 85 tie cells; 74,537 synthesized |
+| DRC and LVS | clean | 0 markers beyond stock blocks (95,741 stock markers in 13 rules not judged, 107 of 532 windows), LVS clean | 0 markers beyond stock blocks (116,533 stock markers in 16 rules not judged, 120 of 600 windows), LVS clean |
+| coverage, lines and branches | >= 90% | 99.87% and 98.94% | 99.69% and 98.84% |
+| mutants, all and control | >= 85% and >= 70% | 96.7% (29 of 30) and 90% (18 of 20) | 96.7% (29 of 30) and 95% (19 of 20) |
+| full scan and clock gating | throughout | 9 chains, 12,332 flops; 58 clock gates over 10,102 register bits | 9 chains, 15,829 flops; 68 clock gates over 12,858 register bits |
+| power, workload at TT | not bounded | 32.7 mW, 24.4 mW of it in the SRAMs (estimate) | 36.6 mW, 27.0 mW of it in the SRAMs (estimate) |
+
+### Releases 1.0 to 2.1
 
 Release 1.0's figures were measured on the layout that `make layout` built
 from a clean checkout of commit 8138a72 (run 07), or on the RTL and benches of
@@ -87,6 +125,8 @@ is [runs/09_sleep_ctrl_eco.rst](runs/09_sleep_ctrl_eco.rst).
 | 1.1 | b0d624b | 1.0 with `SLEEP_CTRL`, made as an ECO on the final database of 1.0 | run 11 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS for both configurations) |
 | 2.0 | 2717dc9 | the three-engine derivative `pdcch3` (top `pdcch3_top`) with spare cells, its views and hand-off set | run 15 (closure, figures recorded), run 16 (`make pdcch3-signoff PDCCH3_SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS, 30 checks, and own checks 8 of 8) |
 | 2.1 | 83f521b | 2.0 with `CONTROL` bits 2 and 3 and ID 0x4A, made in metal (M1 to M4) with eight spare gates of 2.0; abstract equal to 2.0's | run 17 (ECO in the working build, figures recorded), run 18 (`make pdcch3-eco-signoff PDCCH3_ECO_SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS, 30 checks, frozen 17 of 17, goals 8 of 8, and own checks all passed) |
+| 1.2 | c3e452a (layout), 9f0b8ae (record) | 1.1 with the three mends, a new layout in 1.x's outline with 1.1's pin plan | run 22 (`make r12-signoff R12_SIGNOFF_FLAGS=--record` in the working build: SIGNOFF PASS, 28 checks; own checks, unit benches, pin plan and equivalence passed); no release run from a clean checkout yet |
+| 2.2 | 4a42db1 (layout), af25044 (record) | 2.1 with the three mends, a new layout with spare cells in 2.x's outline with 2.0's pin plan | run 23 (`make r22-signoff R22_SIGNOFF_FLAGS=--record` in the working build: SIGNOFF PASS, 28 checks; own checks, unit benches, pin plan and equivalence passed); no release run from a clean checkout yet |
 
 Release 1.0 was signed off by run 07, in which `make signoff SIGNOFF_FLAGS=--record`
 rebuilt every result to GDS from a clean checkout and ran the whole sign-off and
@@ -97,8 +137,12 @@ with [signoff/pending](signoff/pending) empty. Its records are
 
 Release 1.1 keeps the RTL and scripts of 1.0, so `make` still rebuilds 1.0
 exactly: in run 11 the final DEF and netlist of 1.0, rebuilt from a clean
-checkout of b0d624b, equalled run 07's byte for byte. Commits after b0d624b
-change only documents and run records.
+checkout of b0d624b, equalled run 07's byte for byte. The floorplan scripts of
+1.0 and 2.0 gained a branch for a pin plan that only releases 1.2 and 2.2
+take (commit 4a42db1). After it, `make layout` and `make pdcch3-final` in the
+working build of run 22 rebuilt the final DEF and netlist of 1.0
+(`fc67beac316ddc8a...`, `777c6d76b09bcf88...`) and of 2.0 (the sha256 of
+`eco/release20.sha256`) equal to runs 07 and 16.
 
 The change to the RTL, model, benches and documents is the patch
 [eco/sleep_ctrl.patch](eco/sleep_ctrl.patch), which make applies to a copy of
@@ -107,9 +151,9 @@ the project in `build/eco/tree`. The layout change is the stage
 cells added in free sites, no cell moved, 57 nets rerouted. The ECO has its own
 sign-off configuration, [signoff/pdcch_eco.toml](signoff/pdcch_eco.toml), with
 the same limits, a frozen table that starts at the final DEF of 1.0, and goals
-on the cells added and moved and the nets rerouted. `make signoff` builds 1.0,
-signs it off, then builds the ECO and signs it off, and runs the own checks on
-both. The ECO's record is [runs/09_sleep_ctrl_eco.rst](runs/09_sleep_ctrl_eco.rst),
+on the cells added and moved and the nets rerouted. Up to commit 721018b
+`make signoff` built 1.0, signed it off, then built the ECO and signed it off,
+and ran the own checks on both; `make eco-signoff` does the latter. The ECO's record is [runs/09_sleep_ctrl_eco.rst](runs/09_sleep_ctrl_eco.rst),
 the release run's [runs/11_release.rst](runs/11_release.rst), and its
 abstract and timing views are committed under `eco/views/`.
 
@@ -143,7 +187,98 @@ on 918b370. Later commits change only documents, proofs and run records, and no
 input of the layout or the sign-off changed after 032116c apart from the
 record of run 15.
 
-## Status
+## Releases 1.2 and 2.2
+
+Releases 1.2 (`pdcch_top`) and 2.2 (`pdcch3_top`) are releases 1.1 and 2.1
+with three faults of the shared RTL mended. Releases 1.0 to 2.1 have all three.
+
+| fault | mend | test that failed before the mend |
+|---|---|---|
+| An `sf_start` taken one edge before the verdict takes the last result lost the new subframe: `verdict_done`, registered at the edge where `sf_go` rises, closed the subframe that `sf_go` had just opened, so the symbol buffer dropped every word of it and it never reached a verdict | `subframe_control` ignores `verdict_done` while `sf_go` is high. A reading of the units of all three tops found no other completion flag of the old subframe that acts on the new one | control unit bench, case "verdict at sf_go"; top bench, phase "sf_start at the last result" of the `early` run, which sweeps a second `sf_start` across the window with 36 grants and with none |
+| A pilot received at -32768 on both parts gave an estimate of +32768, which the 16-bit table held as -32768 | the estimator and the model saturate that value to 32767, and the specification states the rule. No other scaled quantity of the data path overflows at -32768 | front-end unit bench, cases `pilot_overflow` and `all_minimum`, which the model writes beside its dumps |
+| A ring reset asserted just before the edge that starts an apply could load part of a set into the transfer register, because the reset was in its load enable | the load enable comes from `ring_clk` flops only | `make transfer-enable`, a structural check of the elaborated RTL, which fails on releases 1.0 and 1.1 |
+
+The mends, their tests and the documents that change with them are one patch,
+[eco/mends.patch](eco/mends.patch), which make applies to the patched copy of
+release 1.1 (release 1.2, `build/r12/tree`) and to that of release 2.1
+(release 2.2, `build/r22/tree`); the rules are in
+[eco/mends.mk](eco/mends.mk). Each release is laid out afresh by the flow of
+its build in its frozen outline, with the pin plan of the release that it
+replaces: every pin of release 1.2 stands where release 1.1 has it, and every
+pin of release 2.2 where release 2.0 and 2.1 have it (`make r12-pin-plan`,
+`make r22-pin-plan`, worst deviation 0.000 um), so a chip can take them in
+place of 1.1 and 2.1. Their abstracts, timing views and, for 2.2, the spare
+cell list are committed under `eco/views12/` and `eco/views22/`, and sign-off
+holds them equal to the rebuild. Release 2.2 is a new layout, not a metal
+change: its masks all differ from 2.1's.
+
+The ECO stages of releases 1.1 and 2.1 (`eco/sleep_ctrl.tcl`, and
+`eco/control_readback.eco` with `eco/readback_*`, `eco/check_masks.py`,
+`eco/gds_layers.py` and `eco/release20.sha256`) are not needed by the new
+layouts. They stay in the tree, outside `make signoff` and CI, and run at
+commit 721018b (`make eco-signoff` and `make pdcch3-eco-signoff`, runs 11,
+12 and 18).
+
+**Status.** Both were signed off in the working build. Release 1.2 (run 22):
+`make r12-signoff R12_SIGNOFF_FLAGS=--record` ran the lock check from the
+project root (PASS), `signoff run signoff/pdcch_r12.toml -j 8 --record` in the
+copy (`SIGNOFF PASS pdcch_r12: 28 passed; not applicable: lock, frozen,
+antenna, levels, faults, record`, 1,190 s), the own checks (9 of 9, with
+`transfer-enable`), the unit benches (9 of 9), the pin plan and the
+equivalence of the final netlist with the mended RTL (EQUIVALENT). Release 2.2
+(run 23): the same with `make r22-signoff R22_SIGNOFF_FLAGS=--record`
+(`SIGNOFF PASS pdcch3_r22: 28 passed`, same not applicable, 2,756 s), own
+checks 9 of 9, unit benches 3 of 3, pin plan and equivalence. Their figures
+are recorded in `runs/signoff.csv` as `pdcch_r12` and `pdcch3_r22`, and the
+excerpts are [runs/22_signoff.txt](runs/22_signoff.txt) and
+[runs/23_signoff.txt](runs/23_signoff.txt). The records are
+[runs/22_release12.rst](runs/22_release12.rst) and
+[runs/23_release22.rst](runs/23_release22.rst).
+[signoff/pending](signoff/pending) lists no miss.
+
+Open items and known weaknesses of releases 1.2 and 2.2:
+
+- Neither has had a release run: `make signoff` (`--release`) from a clean
+  checkout, which rebuilds both and signs them off, has not been run on them.
+  Both layouts were built and signed off in the working build.
+- The hold slack at FF is +8.1 ps (1.2) and +9.2 ps (2.2), close to the
+  flow's 8 ps margin, as in every earlier release. A chip-level timing that
+  reads a block's hold a few picoseconds worse than the block alone leaves
+  about that much.
+- The saturating branch of the pilot estimate is reached by the front-end unit
+  bench's cases only, so sign-off's coverage, which runs the top bench, lists
+  it as not covered (`crs_estimator.sv`, branch at line 200).
+- The top bench's new phase takes the expected words of the second subframe
+  from the first subframe's undisturbed output, not from the model, because
+  the cases are locked. It covers 100 RB with 36 grants and with none, not
+  the 50 RB and single-grant variants.
+- The transfer register's split cannot be shown in zero-delay simulation, so
+  its mend rests on the structural check. After a ring reset at the starting
+  edge, a host apply taken at that same edge can leave a mixture in the
+  register one edge later, but no request carries it, because the first start
+  after a ring reset is a host apply's, which reloads the register at the
+  edge that raises the request (design review, R5).
+- The combiner's all-minimum case catches a product register one bit
+  narrower; the partial sums, total and rounder have a spare bit at these
+  values, so a one-bit narrowing of those would pass it.
+- Sign-off's RTL check rests 1,109 of 38,366 (1.2) and 1,424 of 48,933 (2.2)
+  compare points on random cycles, and its DRC samples windows (107 of 532,
+  120 of 600).
+- The SRAM views are typical only, so figures that touch them are estimates.
+- No chip-level flow has read the views. Only their Liberty port arcs were
+  checked against the port budgets.
+- Release 2.2's spare gates are new instances in new places: the spare list
+  of release 2.1 does not apply to it.
+- Global routing after repair leaves one track of overflow on each of 10
+  gcell edges (1.2) and 8 (2.2), none short of tracks, and detailed routing
+  then leaves only the 12 markers of the notch-face ports that every 1.x and
+  2.x layout has (sign-off's routing check and DRC find none). The third
+  unit's local density in 2.2 is 48.7% against the project's 50%.
+
+## Status of releases 1.0 to 2.1
+
+Releases 1.0 to 2.1 have the three faults that releases 1.2 and 2.2 mend.
+
 
 Release 1.0 is **signed off**: the whole sign-off run 07 (`make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout) printed SIGNOFF PASS, with 29
@@ -348,67 +483,73 @@ Open items and known weaknesses of release 2.1:
 ## Speed grade for 1105.92 MHz (`pdcch_fast`, not released)
 
 The speed grade `pdcch_fast` (top and hand-off block `pdcch_fast_top`) is
-release 1.1's two-engine block closed at 1105.92 MHz (904.224 ps), for a chip
-whose baseband runs at 36 times the sample rate. Function, ports, registers,
-`ID` (0x48) and pin plan are release 1.1's. Two units are retimed: each of the
-combiner's eight products takes two stages, and the verdict forms its next
-queue state for both values of `dci_ready`, which only selects. Its
-specification is the document "Hummingbird-PDCCH speed grade for 1105.92 MHz"
-([doc/pdcch_fast.rst](doc/pdcch_fast.rst)), its sign-off configuration
-[signoff/pdcch_fast.toml](signoff/pdcch_fast.toml) with its locked limits,
-and its make targets start with `pdcch-fast-` (`make pdcch-fast-signoff`
-builds and signs it off; `make signoff` does not, and still builds the four
-releases). It is not released and has no row in the release table.
+release 1.2's two-engine block closed at 1105.92 MHz (904.224 ps), for a chip
+whose baseband runs at 36 times the sample rate. Function, ports, registers
+and `ID` (0x48) are release 1.2's, and its pin plan is release 1.1's, scaled.
+Two units are retimed: each of the combiner's eight products takes two stages,
+and the verdict forms its next queue state for both values of `dci_ready`,
+which only selects. Its specification is the document "Hummingbird-PDCCH speed
+grade for 1105.92 MHz" ([doc/pdcch_fast.rst](doc/pdcch_fast.rst)), its
+sign-off configuration [signoff/pdcch_fast.toml](signoff/pdcch_fast.toml) with
+its locked limits, and its make targets start with `pdcch-fast-` (`make
+pdcch-fast-signoff` builds and signs it off; `make signoff` does not). It is
+not released and has no row in the release table.
 
-![Speed grade, routed layout, run 21](runs/pdcch_fast_routed.png)
+![Speed grade, routed layout, run 24](runs/pdcch_fast_routed.png)
 
-**RTL freeze.** The speed grade's RTL (its own `pdcch_fast/rtl/` with release
-1.1's units) is frozen at commit f09c5f1. The outline was frozen with it: a
-bounding box of 273.780 x 182.520 um (die area 49,970.3 um2) with the
-northeast 91.260 x 91.260 um notch cut out, an L area of 41,641.9 um2, and a
-starting utilization of 52.02% with the netlist of the freeze (9,022.6 um2 of
-cells and 12,640.3 um2 of macros, run 21). Its pins are release 1.1's,
-scaled by 1.00297 and rounded to the track (`make pdcch-fast-pin-plan`,
-worst deviation 0.024 um).
+**RTL freeze.** The speed grade's own RTL (`pdcch_fast/rtl/`) is frozen at
+commit f09c5f1, and since commit fcdbd63 it takes release 1.2's units with the
+three mends. The outline was frozen with the RTL: a bounding box of 273.780 x
+182.520 um (die area 49,970.3 um2) with the northeast 91.260 x 91.260 um notch
+cut out, an L area of 41,641.9 um2, and a starting utilization of 52.02% with
+the netlist of the freeze (9,022.6 um2 of cells and 12,640.3 um2 of macros,
+run 21); the netlist on release 1.2's units starts at 51.74%. Its pins are
+release 1.1's, scaled by 1.00297 and rounded to the track (`make
+pdcch-fast-pin-plan`, worst deviation 0.024 um).
 
-| target (the specification's) | bound | release 1.1 (run 11) | speed grade, first pass (run 20) | speed grade at the RTL freeze (run 21) |
+| target (the specification's) | bound | release 1.2 (run 22) | speed grade at the RTL freeze (run 21) | speed grade on release 1.2's units (run 24) |
 |---|---|---|---|---|
-| clock `clk` | 1105.92 MHz (904.224 ps) for the speed grade, 983.04 MHz for 1.1 | signed off at 1017.25 ps | timed at 904.224 ps (sign-off failed on `record` alone) | signed off at 904.224 ps (SIGNOFF PASS) |
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +70.7 ps (`func`), +871.7 ps (`shift`), TNS 0 | +24.3 ps (`func`, `dci_ready`), +748.8 ps (`shift`), TNS 0 | +75.9 ps (`func`, `dci_ready`), +748.3 ps (`shift`), TNS 0 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +25.6 ps (SS), +9.5 ps (FF) | +24.5 ps (SS), +9.3 ps (FF) | +25.4 ps (SS), +9.2 ps (FF), both modes |
-| `acs_loop` path group | reported on its own | +176.7 ps at SS | +71.2 ps (flow extraction; engines 0 / 1 +79.5 / +71.2 ps) | +75.0 ps (flow extraction; engines 0 / 1 +75.0 / +82.0 ps) |
-| `dci_ready` path, aim about 310 ps of its 364.2 | slack >= 0 | 82.6 ps to spare (release 1.0, run 07) | +24.3 ps at sign-off; Liberty arc 5.4 ps short | +75.9 ps at sign-off (worst path of the block); Liberty arc 323.7 ps used, 40.5 ps to spare |
-| port budgets (FFT 405, sf 460, DCI 510, sleep 460 ps; ring 3.2 ns) | met | all met; Liberty arcs within budget | all met at sign-off; Liberty arc of `dci_ready` 5.4 ps short | all met at sign-off; Liberty arcs within budget; port register skew 9.7 ps |
-| outline (die area) | 52% at the RTL freeze | 49,675.1 um2 (272.970 x 181.980 um) | 49,675.1 um2 (1.x's outline, 52.03% with its netlist) | 49,970.3 um2 (273.780 x 182.520 um, L of 41,641.9 um2), 52.02% at the freeze |
-| SLVT share of instances | <= 28% | 1.47% | 2.55% | 5.16% |
-| static IR drop per rail, 2.5 mW per SRAM | <= 3% | VDD 1.76%, VSS 1.06% (estimate) | VDD 2.11%, VSS 1.24% (estimate) | VDD 1.98%, VSS 0.94% (estimate) |
-| verdict after the last control RE | <= 13,000 cycles | 8,401 cycles, 8,545.9 ns | 8,402 cycles, 7,597.3 ns (run 19) | 8,402 cycles, 7,597.3 ns |
-| sleep request after the final CRC result | <= 4 cycles | 2 cycles | 2 cycles (speed grade's verdict unit bench) | 2 cycles |
-| 44 decodes with two engines | <= 6,000 cycles | 5,565 cycles | 5,565 cycles (speed grade's decoder unit bench) | 5,565 cycles |
-| cells | ceiling 140,000 for the speed grade | 56,920 synthesized, 66,683 placed | 59,793 synthesized, 69,617 placed | 61,584 synthesized, 70,870 placed |
-| DRC and LVS | clean | 0 markers beyond stock blocks, LVS clean | 0 beyond stock blocks (92,483 stock markers not judged), LVS clean | 0 beyond stock blocks (91,425 stock markers not judged), LVS clean |
-| coverage, lines and branches | >= 90% | 99.9% and 99.1% | 99.87% and 99.07% | 99.87% and 99.07% |
+| clock `clk` | 1105.92 MHz (904.224 ps) for the speed grade, 983.04 MHz for 1.2 | signed off at 1017.25 ps | signed off at 904.224 ps (SIGNOFF PASS) | signed off at 904.224 ps (SIGNOFF PASS) |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +68.1 ps (`func`), +863.4 ps (`shift`), TNS 0 | +75.9 ps (`func`, `dci_ready`), +748.3 ps (`shift`), TNS 0 | +37.7 ps (`func`, combiner interpolation), +743.8 ps (`shift`), TNS 0 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +23.8 ps (SS), +8.1 ps (FF) | +25.4 ps (SS), +9.2 ps (FF), both modes | +23.6 ps (SS), +9.2 ps (FF), both modes |
+| `acs_loop` path group | reported on its own | +158.2 ps (flow extraction) | +75.0 ps (flow extraction; engines 0 / 1 +75.0 / +82.0 ps) | +64.3 ps (flow extraction; engines 0 / 1 +64.3 / +79.9 ps) |
+| `dci_ready` path, aim about 310 ps of its 364.2 | slack >= 0 | not applicable | +75.9 ps at sign-off; Liberty arc 323.7 ps used, 40.5 ps to spare | +99.0 ps by the flow's extraction; Liberty arc 305.4 ps used, 58.8 ps to spare |
+| port budgets (FFT 405, sf 460, DCI 510, sleep 460 ps; ring 3.2 ns) | met | all met; Liberty arcs within budget | all met; Liberty arcs within budget; port register skew 9.7 ps | all met; Liberty arcs within budget; port register skew 9.8 ps |
+| outline (die area) | 52% at the RTL freeze | 49,675.1 um2 (272.970 x 181.980 um) | 49,970.3 um2 (273.780 x 182.520 um, L of 41,641.9 um2), 52.02% at the freeze | the same, 51.74% with this netlist |
+| SLVT share of instances | <= 28% | 1.77% | 5.16% | 3.14% |
+| static IR drop per rail, 2.5 mW per SRAM | <= 3% | VDD 1.59%, VSS 0.90% (estimate) | VDD 1.98%, VSS 0.94% (estimate) | VDD 2.18%, VSS 1.20% (estimate) |
+| verdict after the last control RE | <= 13,000 cycles | 8,401 cycles, 8,545.9 ns | 8,402 cycles, 7,597.3 ns | 8,402 cycles, 7,597.3 ns |
+| sleep request after the final CRC result | <= 4 cycles | 2 cycles | 2 cycles | 2 cycles |
+| 44 decodes with two engines | <= 6,000 cycles | 5,565 cycles | 5,565 cycles | 5,565 cycles |
+| cells | ceiling 140,000 for the speed grade | 57,130 synthesized, 67,240 placed | 61,584 synthesized, 70,870 placed | 59,981 synthesized, 70,287 placed |
+| DRC and LVS | clean | 0 markers beyond stock blocks, LVS clean | 0 beyond stock blocks (91,425 stock markers not judged), LVS clean | 0 beyond stock blocks (92,185 stock markers in 14 rules not judged), LVS clean |
+| coverage, lines and branches | >= 90% | 99.87% and 98.94% | 99.87% and 99.07% | 99.87% and 98.96% |
 | mutants, all and control | >= 85% and >= 70% | 96.7% and 90% | 96.7% (29 of 30) and 90% (18 of 20) | 96.7% (29 of 30) and 90% (18 of 20); survivors are 1.x's own |
-| full scan and clock gating | throughout | 9 chains, 12,332 flops | 9 chains, 12,728 flops | 9 chains, 12,728 flops; 58 clock gates over 10,496 flop bits |
-| power, workload at TT | not bounded | 32.6 mW, 24.4 mW in the SRAMs (estimate) | 33.9 mW, 24.5 mW in the SRAMs (estimate) | 33.9 mW, 24.5 mW in the SRAMs (estimate) |
+| full scan and clock gating | throughout | 9 chains, 12,332 flops | 9 chains, 12,728 flops; 58 clock gates over 10,496 flop bits | the same |
+| power, workload at TT | not bounded | 32.7 mW, 24.4 mW in the SRAMs (estimate) | 33.9 mW, 24.5 mW in the SRAMs (estimate) | 34.0 mW, 24.5 mW in the SRAMs (estimate) |
 
-Release 1.1's figures come from run 11 and the table above. The first pass
-(run 20) laid out the speed grade's first netlist in release 1.x's outline,
-where it fitted at 52.03%, and its whole sign-off failed only on `record`,
-since the level had no recorded figures yet. Its own checks found the Liberty
-arc of `dci_ready` 5.4 ps over its share: synthesis had shared one subtractor
-between the two candidate counts and moved the select ahead of it. Keeping
-the candidates as wires (commit f09c5f1) was the last RTL change. Run 21 laid
-out the frozen RTL in the frozen outline (`make pdcch-fast-final`, 525 s) and
-signed it off: `SIGNOFF PASS pdcch_fast: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record`, with `--record`, which wrote its
-figures to `runs/signoff.csv`; the own checks passed, 9 of 9. The records are
-[runs/19_pdcch_fast_placement.rst](runs/19_pdcch_fast_placement.rst) (trial
-syntheses, the cost of each RTL change, first placement),
-[runs/20_pdcch_fast_first_pass.rst](runs/20_pdcch_fast_first_pass.rst) and
-[runs/21_pdcch_fast_freeze.rst](runs/21_pdcch_fast_freeze.rst), with the
-excerpts [runs/20_first_pass.txt](runs/20_first_pass.txt) and
-[runs/21_signoff.txt](runs/21_signoff.txt). `acs_loop` figures are from the
+The first pass (run 20) laid out the speed grade's first netlist in release
+1.x's outline, where it fitted at 52.03%, and found the Liberty arc of
+`dci_ready` 5.4 ps over its share; keeping the select's candidates as wires
+(commit f09c5f1) was the last change of the speed grade's own RTL. Run 21
+laid out the frozen RTL in the frozen outline and signed it off. Run 24 laid
+it out on release 1.2's units: a first layout left the `dci_ready` arc 11.4
+ps over its share, because the hold repair before routing had put three
+buffers on its trunk that the routed wires no longer needed, so the layout
+stages up to the ECO now time `dci_ready` against its 310 ps aim
+(`pdcch_fast/constraints/layout.sdc`), while the final stage, the views, the
+hand-off and sign-off read the budget. `make pdcch-fast-signoff
+FAST_SIGNOFF_FLAGS=--record` then printed `SIGNOFF PASS pdcch_fast: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
+(2,378 s), renewed the speed grade's figures in `runs/signoff.csv`, and the own
+checks passed 10 of 10 with the transfer-enable check. The records are
+[runs/19_pdcch_fast_placement.rst](runs/19_pdcch_fast_placement.rst),
+[runs/20_pdcch_fast_first_pass.rst](runs/20_pdcch_fast_first_pass.rst),
+[runs/21_pdcch_fast_freeze.rst](runs/21_pdcch_fast_freeze.rst) and
+[runs/24_pdcch_fast_mends.rst](runs/24_pdcch_fast_mends.rst), with the
+excerpts [runs/20_first_pass.txt](runs/20_first_pass.txt),
+[runs/21_signoff.txt](runs/21_signoff.txt) and
+[runs/24_signoff.txt](runs/24_signoff.txt). `acs_loop` figures are from the
 flow's own extraction, since sign-off reports the group only inside the slack
 check. [signoff/pending](signoff/pending) lists no miss of the speed grade.
 
@@ -416,18 +557,21 @@ Open items and known weaknesses of the speed grade:
 
 - It is not released. The die-area goal of its frozen outline is not yet in
   its limits, so sign-off has not judged it, and no `--release` run was made.
-- The hand-off set (`make pdcch-fast-handoff`) was gathered from run 21's
+- The worst `func` path at sign-off has +37.7 ps (run 24) against +75.9 ps in
+  run 21. It lies in the combiner's interpolation, which the mends do not
+  touch, so the change comes from the new placement.
+- The hand-off set (`make pdcch-fast-handoff`) was gathered from run 24's
   layout, but no chip-level flow has read its views; only their Liberty port
   arcs were checked against the port budgets.
 - The three surviving mutants are release 1.x's own, in units that the speed
   grade does not change, and rest on the design review's reasoning (section
-  Surviving mutants). The bench is locked, so no test can be added for them.
-- Sign-off's RTL check rests 1,298 of 39,554 compare points on random cycles.
+  Surviving mutants).
+- Sign-off's RTL check rests 1,142 of 39,554 compare points on random cycles.
   Its DRC ran the deck on 107 of the die's 532 windows.
-- The verdict comes one cycle later than in release 1.1 (8,402 cycles in the
+- The verdict comes one cycle later than in release 1.2 (8,402 cycles in the
   `worst` run), from the combiner's extra stage.
-- The output register's clock gate now opens in every cycle with a queued
-  word, also while `dci_ready` is held low, which costs some clock power.
+- The output register's clock gate opens in every cycle with a queued word,
+  also while `dci_ready` is held low, which costs some clock power.
 - The worst hold slack at FF is +9.2 ps, close to the flow's 8 ps margin, as
   in release 1.x.
 - The router leaves 12 markers on the ports of the notch faces, which it
@@ -445,12 +589,12 @@ Open items and known weaknesses of the speed grade:
 | `model/` | bit-exact reference model, transmitter and channel, case generator |
 | `tests/cases/` | generated bench stimuli and expected outputs (made by `model/gen_cases.py`) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | layout scripts, one per stage, and their settings |
-| `checks/` | the project's own checks (floorplan, scan shift, four-state, SLVT share, clock skew, latency, gated-register reset, Liberty arcs against port budgets) |
+| `flow/` | layout scripts, one per stage, their settings, and the pin plan script that releases 1.2, 2.2 and the speed grade source |
+| `checks/` | the project's own checks (floorplan, scan shift, four-state, SLVT share, clock skew, latency, gated-register reset, Liberty arcs against port budgets, pin plan, transfer register load enable) |
 | `signoff/` | sign-off configuration, the specification's locked limits, pending list |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
 | `views/` | committed abstract and timing views of the routed block, rebuilt by `make layout` and held equal by sign-off |
-| `eco/` | release 1.1: the sleep-control patch, its layout ECO stage, make targets, picture script and committed views; release 2.1: the read-back patch, the change list, release 2.0's sha256, the DEF edit and splice, routing and final scripts, layer, DRC and spare list scripts, lockstep bench and committed views (`eco/readback_views/`) |
+| `eco/` | releases 1.2 and 2.2: the patch of the three mends, their make rules and committed views (`eco/views12/`, `eco/views22/`); release 1.1: the sleep-control patch, its layout ECO stage, make targets, picture script and committed views; release 2.1: the read-back patch, the change list, release 2.0's sha256, the DEF edit and splice, routing and final scripts, layer, DRC and spare list scripts, lockstep bench and committed views (`eco/readback_views/`) |
 | `pdcch3/` | the three-engine derivative: its design file, its own RTL modules (top, scheduler, verdict, ring), unit bench lists, layout settings and the scripts that differ from release 1.0's (among them the spare cell stage), its committed views and spare cell list (`pdcch3/views/`), and its make targets |
 | `pdcch_fast/` | the speed grade for 1105.92 MHz: its design file, its own RTL modules (top, retimed combiner and verdict), SDC by mode at 904.224 ps, unit bench lists, layout settings and the scripts that differ from release 1.0's (floorplan with the pin plan of release 1.1, speed path report, views), and its make targets |
 | `proofs/` | kept proofs of the derivative's surviving mutants, each building its mutant from the RTL by a scripted edit, and the proof of release 2.1's ring node against 2.0's |
@@ -484,7 +628,14 @@ Open items and known weaknesses of the speed grade:
 | `make layout` | everything from the netlist to the routed GDS and hand-off views |
 | `make handoff` | the hand-off set (GDS, LEF, Liberty, netlists, SPEF, SDC, timing reports) from the last layout into `build/handoff/` |
 | `make liberty-budgets` | the committed timing views' port arcs against the port budgets |
-| `make signoff` | a full build from a clean checkout, the hand-off set, the whole sign-off run and the project's own checks, for release 1.0, then for the ECO, then for the derivative, then for release 2.1 (`SIGNOFF_FLAGS=--record` renews the record of 1.0 and the ECO, `--release` applies the release bars; `PDCCH3_SIGNOFF_FLAGS` and `PDCCH3_ECO_SIGNOFF_FLAGS` do the same for the derivative and release 2.1) |
+| `make signoff` | releases 1.2 and 2.2 from a clean checkout: each layout, its hand-off set, whole sign-off run, own checks, pin plan and equivalence (`R12_SIGNOFF_FLAGS` and `R22_SIGNOFF_FLAGS` take `--record` or `--release`) |
+| `make r12-tree`, `r22-tree` | the patched copies of releases 1.2 and 2.2 (`build/r12/tree`, `build/r22/tree`) |
+| `make r12-layout`, `r12-handoff`, `r12-signoff` | release 1.2's layout to GDS with views, its hand-off set, and its sign-off with own checks |
+| `make r22-layout`, `r22-handoff`, `r22-signoff` | the same for release 2.2, with spare cells and their list |
+| `make r12-function`, `r12-flow`, `r12-bench`; `r22-function`, `r22-flow`, `r22-bench` | the continuous integration lanes of each release (see below) |
+| `make r12-pin-plan`, `r22-pin-plan` | the built abstract's pins against release 1.1's and release 2.0's |
+| `make transfer-enable` | the structural check of the transfer register's load enable on a design file (`TRANSFER_DESIGN=`) |
+| `make r12-views`, `r22-views` | copy the last layout's views into `eco/views12/` or `eco/views22/` |
 | `make eco-layout` | the patched copy in `build/eco/tree` and the ECO stage on the final database of release 1.0, with GDS, views and a picture of the new cells |
 | `make eco-handoff` | the hand-off set of release 1.1 into `build/eco/tree/build/handoff/` |
 | `make eco-signoff` | the ECO's whole sign-off, own checks, unit benches and equivalence proof |
@@ -498,12 +649,12 @@ Open items and known weaknesses of the speed grade:
 | `make pdcch3-equivalence-final` | the derivative's final netlist, spare cells included, against its RTL |
 | `make pdcch3-handoff` | the derivative's hand-off set (GDS, LEF, Liberty, netlists, SPEF, SDC by mode, timing reports, scan chains, spare cells) into `build/pdcch3/handoff/` |
 | `make pdcch3-proofs` | the kept proofs of the derivative's surviving mutants |
-| `make pdcch3-signoff` | the derivative's layout, hand-off set, whole sign-off run and own checks (also part of `make signoff`) |
+| `make pdcch3-signoff` | release 2.0's layout, hand-off set, whole sign-off run and own checks |
 | `make pdcch3-eco-layout` | release 2.1: the patched copy in `build/pdcch3-eco/tree`, the check of the start against release 2.0's sha256, the ECO stage, GDS, views, marked spare list, picture and the list of GDS layers that differ from 2.0 |
 | `make pdcch3-eco-handoff` | release 2.1's hand-off set with the marked spare list and the layer list (`pdcch3_top_masks.csv`) |
 | `make pdcch3-eco-bench` | the release 2.1 configuration's `--only lock,design,bench` in the patched copy |
 | `make pdcch3-eco-own-checks` | release 2.0's own checks on release 2.1's files, the mask check, DRC of the windows that the change crosses against 2.0 (`make pdcch3-eco-drc`), equivalence with the changed RTL, the lockstep bench and the ring node proof |
-| `make pdcch3-eco-signoff` | release 2.1's layout, hand-off set, whole sign-off run and own checks (the last part of `make signoff`; `PDCCH3_ECO_SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make pdcch3-eco-signoff` | release 2.1's layout, hand-off set, whole sign-off run and own checks (`PDCCH3_ECO_SIGNOFF_FLAGS=--release` applies the release bars) |
 | `make pdcch-fast-sim`, `pdcch-fast-units`, `pdcch-fast-latency` | the speed grade's twelve bench runs in Verilator at 0.904224 ns, its unit benches on the retimed units, and its verdict, sleep-request and 44-decode bounds |
 | `make pdcch-fast-function` | the speed grade's `signoff run --only lock,design,bench,coverage,mutants` |
 | `make pdcch-fast-synth`, `pdcch-fast-place-global`, `pdcch-fast-final` | the speed grade's synthesis, flow through global placement, and layout to GDS with views and picture |
@@ -512,42 +663,31 @@ Open items and known weaknesses of the speed grade:
 | `make pdcch-fast-handoff` | the speed grade's hand-off set (GDS, LEF, Liberty, netlists, SPEF, SDC by mode, timing reports by mode and corner, scan chains) into `build/pdcch_fast/handoff/` |
 | `make pdcch-fast-signoff` | the speed grade's layout, hand-off set, whole sign-off run and own checks (not part of `make signoff`) |
 
-`make ci` first makes the release 1.1 and 2.1 copies, then runs ten lanes side by side,
-each with its own build folders and a pinned thread count. The first runs
-`signoff run --only lock,design,bench,coverage,mutants` for release 1.0 (6
-jobs). The second runs synthesis and the flow through global placement, which
-stops on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply, and then, side by side, the
-equivalence check of that flow's netlist against the RTL, `signoff run
---early` on the placed DEF and the floorplan and scan check. The third runs the
-model's self-tests and case check, the bench in Verilator, the unit benches,
-the latency bounds, the gated-register reset check and the Liberty arcs against
-the port budgets. The fourth runs the ECO configuration's `--only
-lock,design,bench` and the unit benches in the patched copy, the
-derivative's unit benches and its bench runs with the checker of internal
-states. The fifth runs the derivative's `--only
-lock,design,bench,coverage,mutants`, the sixth the derivative's synthesis
-and flow through global placement with the same three checks as the second,
-the seventh release 2.1's `--only lock,design,bench` on the changed RTL. The
-eighth runs the speed grade's `--only lock,design,bench,coverage,mutants`, the
-ninth its synthesis and flow through global placement with the same three
-checks as the second, and the tenth its unit benches and latency bounds.
-It ends with a line `N passed, N failed`. A clean clone of c8a000c, the first
-commit with the speed grade's lanes, with an empty HOME ran `bash .ci/run` in
-20 min 54 s (1,254 s; the lanes 1,245 s, 31 passed, 0 failed) while the speed
-grade's sign-off (run 21) shared the machine; the last lane to end was the
-speed grade's flow lane, with its early sign-off (796 s) ending at 1,245 s,
-and the speed grade's function lane took 1,154 s. A clean clone of 06cc027,
-which adds the speed grade's documents, ran it on an idle machine in 15 min
-36 s (936 s; the lanes 927 s, 31 passed, 0 failed); the slowest lane was the
-derivative's function lane (927 s), the speed grade's function lane took
-881 s and its flow lane ended at 901 s. A clean clone of 5134fdd, which adds
-the speed grade's hand-off target, ran it on an idle machine in 16 min 45 s
-(1,005 s; the lanes 997 s, 31 passed, 0 failed), with the derivative's
-early sign-off ending last (997 s) and the speed grade's function lane at
-921 s.
+`make ci` first makes the patched copies of releases 1.2 and 2.2 (and the
+copies of 1.1 and 2.1 that they start from), then runs nine lanes side by side,
+each with its own build folders and a pinned thread count, three for each
+current build. For release 1.2 and for release 2.2 in their copies, and for
+the speed grade: `signoff run --only lock,design,bench,coverage,mutants` (6
+jobs; in a copy the lock is out of reach and not applicable, so the speed
+grade's lane, which runs from the project's root, holds the lock); synthesis
+and the flow through global placement, which stops on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply, and then the equivalence check of that flow's netlist
+against the RTL, `signoff run --early` on the placed DEF and the floorplan and
+scan check; and the benches: for release 1.2 the model's self-tests and case
+check, the bench in Verilator, the unit benches, the latency bounds, the
+gated-register reset check and the transfer-enable check, for release 2.2 its
+unit benches, its bench runs with the checker of internal states, the latency
+bounds and the transfer-enable check, and for the speed grade its unit
+benches, latency bounds and transfer-enable check. It ends with a line `N
+passed, N failed`. A clean clone of fc1182e with an empty HOME ran `bash
+.ci/run` in 10 min 35 s (the lanes 632 s, 14 passed, 0 failed) while the
+speed grade's sign-off (run 24) shared the machine; release 2.2's function
+lane ended last.
 
-With the seven lanes of before, a clean clone of 078b43b, the commit from which release 2.1 was built (run 18), with an empty HOME ran `bash .ci/run` in 12 min 11 s (731 s, 24 passed, 0 failed) while release 2.1's sign-off shared the machine; the slowest lane was the derivative's function lane (726 s), and release 2.1's bench lane took 102 s. A clean clone of 6427eff, which names the release, ran it in 12 min 3 s (723 s, 24 passed, 0 failed) on an idle machine, with the same slowest lane (719 s) and the bench lane of 2.1 at 90 s. A clean clone of the release commit 2717dc9 with an empty HOME ran `bash .ci/run` in 15 min 25 s on an idle machine (23 passed, 0 failed), and one of 918b370 in 16 min 51 s while the release run shared the machine. The lanes that set the time then were the two function lanes (13 and 15 minutes on the idle machine).
+Releases 1.0 to 2.1 left CI with commit fcdbd63. Their last CI run was that of
+721018b (16 min 45 s for a clean clone of 5134fdd on an idle machine, 31
+passed).
 
 `build/` should be a link to a folder outside the checkout (for example under
 `/var/cache`); every result can be rebuilt from committed files.
