@@ -10,7 +10,8 @@ the three-engine derivative ``pdcch3`` (release 2.0), runs 17 and 18 to
 release 2.1, the read-back change in metal on release 2.0's final layout,
 runs 19 to 21 to the speed grade ``pdcch_fast`` at 904.224 ps, which is not
 released, run 22 to release 1.2 and run 23 to release 2.2, the three mends laid
-out afresh, and run 24 to the speed grade on release 1.2's units.
+out afresh, run 24 to the speed grade on release 1.2's units, and run 25 to the
+release run of releases 1.2 and 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +241,12 @@ out afresh, and run 24 to the speed grade on release 1.2's units.
      - 0 beyond stock blocks
      - 49,970.3 um2 die, 59,981 synthesized and 70,287 placed cells
      - SIGNOFF PASS, 28 checks, figures recorded; own checks 10 of 10; the layout without the aim had left the ``dci_ready`` Liberty arc 11.4 ps over its share
+   * - 25
+     - release run of releases 1.2 and 2.2: ``make signoff`` with ``--release`` from a clean clone of c94ecea
+     - as runs 22 and 23
+     - 0
+     - as runs 22 and 23
+     - as runs 22 and 23
+     - 0 beyond stock blocks
+     - final DEF and netlist of both equal to runs 22 and 23
+     - SIGNOFF PASS for both (29 checks each, record 17 of 17), own checks, unit benches, pin plans and equivalence passed; make exit 0

@@ -35,8 +35,8 @@ a pilot received at -32768 gave an estimate of the wrong sign, and a ring
 reset at the start of an apply could copy a mixed set). Each is a new layout
 of its build in the same frozen outline with the same pin plan, so a chip can
 take it in place of the release before (section Releases 1.2 and 2.2). They
-replace releases 1.1 and 2.1. Both passed the whole sign-off in the working
-build, and their release runs from a clean checkout are still to be made.
+replace releases 1.1 and 2.1, and a release run from a clean checkout
+signed both off (run 25).
 
 A speed grade of release 1.2, `pdcch_fast` (top `pdcch_fast_top`), runs the
 two-engine block at 1105.92 MHz for a chip whose baseband runs at 36 times
@@ -52,7 +52,8 @@ Releases 1.2 and 2.2 were measured on the layouts that `make r12-layout` and
 `make r22-layout` built in the working build from commits c3e452a and
 4a42db1 (runs 22 and 23, final DEF `5718cd7e07a94060...` and
 `09b083dd9eeacb1e...`), by their whole sign-off and own checks, or on the
-mended RTL and benches. The speed grade's figures are in its own section.
+mended RTL and benches. The release run (run 25) rebuilt both to the same
+bytes and signed them off with `--release`. The speed grade's figures are in its own section.
 
 | target (the specification's) | bound | release 1.2 (run 22) | release 2.2 (run 23) |
 |---|---|---|---|
@@ -125,8 +126,8 @@ is [runs/09_sleep_ctrl_eco.rst](runs/09_sleep_ctrl_eco.rst).
 | 1.1 | b0d624b | 1.0 with `SLEEP_CTRL`, made as an ECO on the final database of 1.0 | run 11 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS for both configurations) |
 | 2.0 | 2717dc9 | the three-engine derivative `pdcch3` (top `pdcch3_top`) with spare cells, its views and hand-off set | run 15 (closure, figures recorded), run 16 (`make pdcch3-signoff PDCCH3_SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS, 30 checks, and own checks 8 of 8) |
 | 2.1 | 83f521b | 2.0 with `CONTROL` bits 2 and 3 and ID 0x4A, made in metal (M1 to M4) with eight spare gates of 2.0; abstract equal to 2.0's | run 17 (ECO in the working build, figures recorded), run 18 (`make pdcch3-eco-signoff PDCCH3_ECO_SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS, 30 checks, frozen 17 of 17, goals 8 of 8, and own checks all passed) |
-| 1.2 | c3e452a (layout), 9f0b8ae (record) | 1.1 with the three mends, a new layout in 1.x's outline with 1.1's pin plan | run 22 (`make r12-signoff R12_SIGNOFF_FLAGS=--record` in the working build: SIGNOFF PASS, 28 checks; own checks, unit benches, pin plan and equivalence passed); no release run from a clean checkout yet |
-| 2.2 | 4a42db1 (layout), af25044 (record) | 2.1 with the three mends, a new layout with spare cells in 2.x's outline with 2.0's pin plan | run 23 (`make r22-signoff R22_SIGNOFF_FLAGS=--record` in the working build: SIGNOFF PASS, 28 checks; own checks, unit benches, pin plan and equivalence passed); no release run from a clean checkout yet |
+| 1.2 | the commit that adds run 25's record (built from c94ecea) | 1.1 with the three mends, a new layout in 1.x's outline with 1.1's pin plan | run 22 (`make r12-signoff R12_SIGNOFF_FLAGS=--record` in the working build: SIGNOFF PASS, 28 checks), run 25 (`make signoff` with `--release` from a clean checkout of c94ecea: SIGNOFF PASS, 29 checks, record 17 of 17; own checks, unit benches, pin plan and equivalence passed) |
+| 2.2 | the same commit as 1.2 | 2.1 with the three mends, a new layout with spare cells in 2.x's outline with 2.0's pin plan | run 23 (`make r22-signoff R22_SIGNOFF_FLAGS=--record` in the working build: SIGNOFF PASS, 28 checks), run 25 (the same release run: SIGNOFF PASS, 29 checks, record 17 of 17; own checks, unit benches, pin plan and equivalence passed) |
 
 Release 1.0 was signed off by run 07, in which `make signoff SIGNOFF_FLAGS=--record`
 rebuilt every result to GDS from a clean checkout and ran the whole sign-off and
@@ -219,7 +220,17 @@ layouts. They stay in the tree, outside `make signoff` and CI, and run at
 commit 721018b (`make eco-signoff` and `make pdcch3-eco-signoff`, runs 11,
 12 and 18).
 
-**Status.** Both were signed off in the working build. Release 1.2 (run 22):
+**Status.** Both are **signed off**. In run 25 a clean clone of commit
+c94ecea, placed beside the locked files, with an empty build folder, ran
+`make signoff R12_SIGNOFF_FLAGS=--release R22_SIGNOFF_FLAGS=--release`
+(4,933 s): `SIGNOFF PASS pdcch_r12: 29 passed` and `SIGNOFF PASS pdcch3_r22:
+29 passed` (not applicable in both: lock inside the copy, frozen, antenna,
+levels, faults; the lock passed from the project's root, and the record
+compared 17 of 17 items), the own checks, unit benches, pin plans and
+equivalence passed, and the make ended with exit status 0. Its final DEFs and
+netlists equal the working build's by sha256 ([runs/25_release_run.rst](runs/25_release_run.rst),
+excerpt [runs/25_release.txt](runs/25_release.txt)). Before it, in the working
+build, release 1.2 (run 22):
 `make r12-signoff R12_SIGNOFF_FLAGS=--record` ran the lock check from the
 project root (PASS), `signoff run signoff/pdcch_r12.toml -j 8 --record` in the
 copy (`SIGNOFF PASS pdcch_r12: 28 passed; not applicable: lock, frozen,
@@ -238,9 +249,6 @@ excerpts are [runs/22_signoff.txt](runs/22_signoff.txt) and
 
 Open items and known weaknesses of releases 1.2 and 2.2:
 
-- Neither has had a release run: `make signoff` (`--release`) from a clean
-  checkout, which rebuilds both and signs them off, has not been run on them.
-  Both layouts were built and signed off in the working build.
 - The hold slack at FF is +8.1 ps (1.2) and +9.2 ps (2.2), close to the
   flow's 8 ps margin, as in every earlier release. A chip-level timing that
   reads a block's hold a few picoseconds worse than the block alone leaves
