@@ -126,8 +126,8 @@ is [runs/09_sleep_ctrl_eco.rst](runs/09_sleep_ctrl_eco.rst).
 | 1.1 | b0d624b | 1.0 with `SLEEP_CTRL`, made as an ECO on the final database of 1.0 | run 11 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS for both configurations) |
 | 2.0 | 2717dc9 | the three-engine derivative `pdcch3` (top `pdcch3_top`) with spare cells, its views and hand-off set | run 15 (closure, figures recorded), run 16 (`make pdcch3-signoff PDCCH3_SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS, 30 checks, and own checks 8 of 8) |
 | 2.1 | 83f521b | 2.0 with `CONTROL` bits 2 and 3 and ID 0x4A, made in metal (M1 to M4) with eight spare gates of 2.0; abstract equal to 2.0's | run 17 (ECO in the working build, figures recorded), run 18 (`make pdcch3-eco-signoff PDCCH3_ECO_SIGNOFF_FLAGS=--release` from a clean checkout: SIGNOFF PASS, 30 checks, frozen 17 of 17, goals 8 of 8, and own checks all passed) |
-| 1.2 | the commit that adds run 25's record (built from c94ecea) | 1.1 with the three mends, a new layout in 1.x's outline with 1.1's pin plan | run 22 (`make r12-signoff R12_SIGNOFF_FLAGS=--record` in the working build: SIGNOFF PASS, 28 checks), run 25 (`make signoff` with `--release` from a clean checkout of c94ecea: SIGNOFF PASS, 29 checks, record 17 of 17; own checks, unit benches, pin plan and equivalence passed) |
-| 2.2 | the same commit as 1.2 | 2.1 with the three mends, a new layout with spare cells in 2.x's outline with 2.0's pin plan | run 23 (`make r22-signoff R22_SIGNOFF_FLAGS=--record` in the working build: SIGNOFF PASS, 28 checks), run 25 (the same release run: SIGNOFF PASS, 29 checks, record 17 of 17; own checks, unit benches, pin plan and equivalence passed) |
+| 1.2 | 48f4155 (built from c94ecea) | 1.1 with the three mends, a new layout in 1.x's outline with 1.1's pin plan | run 22 (`make r12-signoff R12_SIGNOFF_FLAGS=--record` in the working build: SIGNOFF PASS, 28 checks), run 25 (`make signoff` with `--release` from a clean checkout of c94ecea: SIGNOFF PASS, 29 checks, record 17 of 17; own checks, unit benches, pin plan and equivalence passed) |
+| 2.2 | 48f4155 (built from c94ecea) | 2.1 with the three mends, a new layout with spare cells in 2.x's outline with 2.0's pin plan | run 23 (`make r22-signoff R22_SIGNOFF_FLAGS=--record` in the working build: SIGNOFF PASS, 28 checks), run 25 (the same release run: SIGNOFF PASS, 29 checks, record 17 of 17; own checks, unit benches, pin plan and equivalence passed) |
 
 Release 1.0 was signed off by run 07, in which `make signoff SIGNOFF_FLAGS=--record`
 rebuilt every result to GDS from a clean checkout and ran the whole sign-off and
