@@ -691,7 +691,9 @@ benches, latency bounds and transfer-enable check. It ends with a line `N
 passed, N failed`. A clean clone of fc1182e with an empty HOME ran `bash
 .ci/run` in 10 min 35 s (the lanes 632 s, 14 passed, 0 failed) while the
 speed grade's sign-off (run 24) shared the machine; release 2.2's function
-lane ended last.
+lane ended last. A clean clone of ebc4f3e, the commit after the release
+record, ran it on an idle machine in 9 min 45 s (the lanes 581 s, 14 passed,
+0 failed).
 
 Releases 1.0 to 2.1 left CI with commit fcdbd63. Their last CI run was that of
 721018b (16 min 45 s for a clean clone of 5134fdd on an idle machine, 31
